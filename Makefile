@@ -106,6 +106,7 @@ $(foreach partition,$(PARTITIONS),$(eval $(call partition_rules,$(partition))))
 
 -include flow/top.mk
 -include flow/backend.mk
+-include flow/checks.mk
 
 # CHECKS
 .PHONY: loop_latency loop_latency_bad reset_sim reset_sim_bad
@@ -189,3 +190,36 @@ $(1).scan_shift_bad: $(2)
 endef
 $(eval $(call scan_shift_rules,band_channel,band_channel.final,1))
 $(eval $(call scan_shift_rules,stitcher,stitcher.final,1))
+$(eval $(call scan_shift_rules,sbc_top,sbc_top.final,21))
+
+# SIGN-OFF
+# Every level from its sources to GDS, the project's own checks, then a whole sign-off run of
+# each level. The top's views of its partitions are found when make reads its rules, so the
+# top is built in a second make once the partitions' views exist.
+SIGNOFF_THREADS ?= 8
+OWN_CHECKS := model_test loop_latency loop_latency_bad reset_sim reset_sim_bad \
+              band_channel.check_floorplan stitcher.check_floorplan sbc_top.check_layout \
+              sbc_top.check_floorplan_bad \
+              band_channel.scan_shift stitcher.scan_shift sbc_top.scan_shift sbc_top.scan_shift_bad \
+              flat_timing flat_timing_bad check_cells check_cells_bad b0_preview
+
+.PHONY: signoff signoff_build signoff_checks signoff_runs
+signoff: signoff_build
+	$(MAKE) -k signoff_checks; status=$$?; \
+	$(MAKE) signoff_runs || status=1; \
+	exit $$status
+
+signoff_build:
+	$(MAKE) band_channel.views stitcher.views
+	$(MAKE) sbc_top.final
+
+signoff_checks: $(OWN_CHECKS)
+
+signoff_runs:
+	@mkdir -p $(BUILD)/signoff; status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/$$level \
+	    > $(BUILD)/signoff/$$level.log 2>&1 || status=1; \
+	  tail -n 1 $(BUILD)/signoff/$$level.log; \
+	done; \
+	exit $$status

@@ -49,7 +49,7 @@ set_input_delay {*}$fabric -min 0 [get_ports rst_fabric_n]
 
 # SCAN PORTS
 # The tester uses the scan ports only in shift mode. Here they keep half a period of their
-# chain's clock on each side, as the partitions' ports do. Chain 20 holds the top's clk_fabric
+# chain's clock on each side, as the partitions' ports do, for hold and the port budgets. Chain 20 holds the top's clk_fabric
 # flops, every other chain clk_sample.
 set sample_chains {}
 foreach chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 21} {
@@ -65,6 +65,14 @@ set_input_delay {*}$fabric -max 1250 [get_ports {scan_in[20]}]
 set_input_delay {*}$fabric -min 0 [get_ports {scan_in[20]}]
 set_output_delay {*}$fabric -max 1250 [get_ports {scan_out[20]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[20]}]
+# The tester drives scan_in and samples scan_out only in shift mode, at the 10 ns shift
+# clock. In functional mode scan_in reaches nothing but scan inputs that scan_en holds
+# deselected, and scan_out is left unobserved, so setup on these ports is not checked at the
+# functional period. The partitions' own scan arcs already take half a period each, which a
+# route across the die cannot add to. Hold stays checked.
+set_false_path -setup -from [get_ports scan_in*]
+# Same for the scan outputs.
+set_false_path -setup -to [get_ports scan_out*]
 
 # SAMPLE RESET
 # An input delay with no clock marks rst_sample_n as driven from outside, and the bound

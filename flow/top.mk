@@ -93,7 +93,7 @@ top_reports = $(foreach mode,func shift,&& $(TOP_ENV) REPORT_STAGE=$(1) REPORT_M
 .PHONY: sbc_top.floorplan sbc_top.pdn sbc_top.place sbc_top.cts sbc_top.grt sbc_top.route sbc_top.final
 
 sbc_top.floorplan: $(TOP_DIR)/synth.v $(TOP_VIEWS)
-	$(call run_stage,sbc_top,floorplan,$(TOP_DIR)/synth.v flow/top_floorplan.tcl $(TOP_COMMON),\
+	$(call run_stage,sbc_top,floorplan,$(TOP_DIR)/synth.v flow/top_floorplan.tcl flow/top_scan.tcl flow/scan_stitch.tcl $(TOP_COMMON),\
 	  $(TOP_DIR)/floorplan.odb,\
 	  rm -f $(TOP_DIR)/floorplan.odb && $(TOP_ENV) NETLIST=$(TOP_DIR)/synth.v $(TOP_OPENROAD) flow/top_floorplan.tcl)
 
@@ -103,7 +103,7 @@ sbc_top.pdn: sbc_top.floorplan
 	  rm -f $(TOP_DIR)/pdn.odb && $(TOP_ENV) $(TOP_OPENROAD) flow/top_pdn.tcl)
 
 sbc_top.place: sbc_top.pdn
-	$(call run_stage,sbc_top,place,$(TOP_DIR)/pdn.odb flow/top_place.tcl $(TOP_COMMON),\
+	$(call run_stage,sbc_top,place,$(TOP_DIR)/pdn.odb flow/top_place.tcl flow/top_scan.tcl flow/scan_stitch.tcl $(TOP_COMMON),\
 	  $(TOP_DIR)/place.odb,\
 	  rm -f $(TOP_DIR)/place.odb && $(TOP_ENV) $(TOP_OPENROAD) flow/top_place.tcl $(call top_reports,place))
 
@@ -141,8 +141,8 @@ sbc_top.check_layout: sbc_top.final
 	CHECK_ODB=$(TOP_DIR)/final.odb $(TOP_OPENROAD) scripts/check_top_floorplan.tcl > $(TOP_DIR)/reports/check_layout.txt 2>&1; \
 	status=$$?; cat $(TOP_DIR)/reports/check_layout.txt; exit $$status
 
-# The check must fail on a copy of the placed top with a wide channel, a pin on the wrong edge
-# and a cell and a wire in the keep-out.
+# The check must fail on a copy of the placed top with a wide channel, a pin on the wrong edge,
+# a cell and a wire in the keep-out, a broken own chain and a functional load on a scan input.
 sbc_top.check_floorplan_bad: sbc_top.place
 	TOP_DIR=$(TOP_DIR) $(TOP_OPENROAD) flow/top_damage_floorplan.tcl > $(TOP_DIR)/logs/damage.log 2>&1
 	@if CHECK_ODB=$(TOP_DIR)/damaged.odb $(TOP_OPENROAD) scripts/check_top_floorplan.tcl \

@@ -12,6 +12,10 @@ link_design sbc_top
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
+# SCAN FLOPS
+source $::env(FLOW_DIR)/top_scan.tcl
+top_swap_scan_flops scan_en
+
 proc um {dbu} {
   return [ord::dbu_to_microns $dbu]
 }

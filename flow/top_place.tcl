@@ -201,6 +201,13 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# TOP SCAN CHAINS
+# The top's own flops are stitched by location once placed: chain 20 for clk_fabric and
+# chain 21 for clk_sample. The scan flops keep their functional inputs, so the chain wiring
+# does not move them.
+source $::env(FLOW_DIR)/top_scan.tcl
+top_stitch_chains {clk_fabric 20 clk_sample 21} {*stage1*} $::env(TOP_DIR)/reports/scan_chains.rpt
+
 # ELECTRICAL REPAIR
 # Long nets get a repeater at least every 100 um, where M6 and M7 are close to their least
 # delay per micron. Slew repair alone left 200 um hops of about 90 ps on the scan ports.

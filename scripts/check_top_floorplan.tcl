@@ -366,5 +366,195 @@ foreach supply {VDD VSS} {
     "straps up to level $highest, pins on $pin_layers"
 }
 
+# SCAN
+# Chains 0 to 19 pass straight through the top to a partition's own chain; the top's flops
+# form chain 20 on clk_fabric and chain 21 on clk_sample. Every load that a scan input reaches
+# through buffers must be a scan input of a flop or a partition, which is what lets functional
+# mode leave the scan ports' setup unchecked.
+set partition_chains {}
+for {set chain 0} {$chain < 20} {incr chain} {
+  set owner [expr {$chain < 16 ? "u_band[expr {$chain / 4}]" : "u_stitcher"}]
+  dict set partition_chains $chain [list $owner [expr {$chain % 4}]]
+}
+set own_chains {20 clk_fabric 21 clk_sample}
+set sync_first {*stage1*}
+
+proc buffered_loads {net} {
+  set loads {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    if {$current eq "NULL"} continue
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      } else {
+        lappend loads $iterm
+      }
+    }
+  }
+  return $loads
+}
+
+proc buffered_driver {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return $driver
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+proc reaches_port {net port} {
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    if {$current eq "NULL"} continue
+    if {[lsearch -exact [lmap bterm [$current getBTerms] {$bterm getName}] $port] >= 0} {
+      return 1
+    }
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return 0
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [buffered_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(CKINV|INV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+set stray_loads {}
+for {set chain 0} {$chain < 22} {incr chain} {
+  set in_port [$block findBTerm "scan_in\[$chain\]"]
+  set out_port [$block findBTerm "scan_out\[$chain\]"]
+  if {$in_port eq "NULL" || $out_port eq "NULL"} {
+    report 0 "scan chain $chain" "port missing"
+    continue
+  }
+  foreach load [buffered_loads [$in_port getNet]] {
+    set master [[$load getInst] getMaster]
+    set pin [[$load getMTerm] getName]
+    if {!([string match SDFH* [$master getName]] && $pin eq "SI") && !([$master isBlock] && [string match scan_in* $pin])} {
+      lappend stray_loads "scan_in\[$chain\] -> [pin_name $load]"
+    }
+  }
+  if {[dict exists $partition_chains $chain]} {
+    lassign [dict get $partition_chains $chain] owner bit
+    set loads [lmap load [buffered_loads [$in_port getNet]] {pin_name $load}]
+    set driver [buffered_driver [$out_port getNet]]
+    set driver_name [expr {$driver eq "" ? "nothing" : [pin_name $driver]}]
+    report [expr {$loads eq [list "$owner/scan_in\[$bit\]"] && $driver_name eq "$owner/scan_out\[$bit\]"}] \
+      "scan chain $chain" "to [join $loads {, }], from $driver_name"
+    continue
+  }
+
+  # Own chain: walk from the input through each flop's QN to the output.
+  set clock [dict get $own_chains $chain]
+  set net [$in_port getNet]
+  set length 0
+  set broken ""
+  set last ""
+  set ends 0
+  while {1} {
+    set flops {}
+    foreach load [buffered_loads $net] {
+      if {[[$load getMTerm] getName] eq "SI"} {
+        lappend flops [$load getInst]
+      }
+    }
+    if {[llength $flops] == 0} {
+      set ends [reaches_port $net "scan_out\[$chain\]"]
+      break
+    }
+    if {[llength $flops] > 1} {
+      set broken "[llength $flops] scan inputs on [$net getName]"
+      break
+    }
+    set flop [lindex $flops 0]
+    if {[info exists seen([$flop getName])]} {
+      set broken "[$flop getName] seen twice"
+      break
+    }
+    set seen([$flop getName]) 1
+    if {[clock_port [$flop findITerm CLK]] ne $clock} {
+      set broken "[$flop getName] clocked from [clock_port [$flop findITerm CLK]]"
+      break
+    }
+    incr length
+    set last $flop
+    set net [[$flop findITerm QN] getNet]
+  }
+  if {$broken eq "" && !$ends} {
+    set broken "last net does not reach scan_out\[$chain\]"
+  }
+  set end_ok [expr {$last ne "" && ![string match $sync_first [$last getName]]}]
+  report [expr {$broken eq "" && $end_ok}] "scan chain $chain" \
+    "$length flops on $clock[expr {$broken ne "" ? ", $broken" : ""}][expr {$last ne "" ? ", ends on [$last getName]" : ""}]"
+}
+
+set plain {}
+set asynchronous {}
+set scan_total 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
+  if {[string match SDFH* [$master getName]]} {
+    incr scan_total
+    if {![info exists seen([$inst getName])]} {
+      lappend plain [$inst getName]
+    }
+  } elseif {[string match DFFASRHQN* [$master getName]]} {
+    lappend asynchronous [$inst getName]
+  } else {
+    lappend plain [$inst getName]
+  }
+}
+# The two asynchronous stages of the sample reset synchronizer have no scan twin.
+report [expr {[llength $plain] == 0 && [llength $asynchronous] <= 2}] "top flops on a chain" \
+  "$scan_total scan flops, [llength $asynchronous] asynchronous reset stages off the chains[expr {[llength $plain] ? ", also off: [lrange $plain 0 5]" : ""}]"
+report [expr {[llength $stray_loads] == 0}] "scan inputs reach scan pins only" \
+  "[llength $stray_loads] other loads [lrange $stray_loads 0 3]"
+
 puts "$failures failed"
 exit [expr {$failures ? 1 : 0}]
