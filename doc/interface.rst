@@ -145,6 +145,9 @@ external delay against the port's clock pin, with a minimum of 0.
    * - [21]
      - top ``clk_sample`` flops
 
+The scan ports are used only in mode ``shift``. In mode ``func`` the tester holds ``scan_in`` and
+does not observe ``scan_out``, which shows the last flop of its chain.
+
 Partitions
 ----------
 

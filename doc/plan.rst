@@ -810,7 +810,11 @@ Each converter port is placed on the track under its band channel's input pin, a
 11.88 um south gap, and each wideband port over the stitcher's own pin. The scan ports are at
 the north end of the west edge because the band channels' scan pins are on their north edges.
 No row fits in the 0.54 um gap above the stitcher, so the ``wb_*`` nets run from the stitcher's
-pins to the north ports without port buffers.
+pins to the north ports without port buffers. AHB-Lite, ``irq``, ``clk_fabric`` and
+``rst_fabric_n`` are packed into the south end of the west edge, below the stitcher's south
+edge, so that their nets run over the band channels straight into the logic region. Spread over
+the whole edge they came down the channel beside band 3 together with the register bus, and
+global routing overflowed at its mouth.
 
 Clock tree
 ==========
@@ -900,6 +904,15 @@ Without these margins B0 would need 600 to 1,000 edits in a band channel, where 
 reaches 100 ps at about 8 fF and multiplier operand bits carry 9 to 11 fF. The 3% moved-cell
 limit allows about 1,040 cells in a band channel and 1,430 in the stitcher at their synthesized
 counts, and about 270 in the top at its estimate.
+
+The scan ports carry data only in mode ``shift``, at the 10 ns clock. In mode ``func`` the top
+keeps their half-period delays for hold and for the port budgets but does not check their setup,
+because each partition's own scan arcs already take half a period and the route across the die
+cannot fit beside them. The top's floorplan check shows that every scan input reaches nothing but
+scan inputs of flops and partitions, through buffers, so the exception covers no functional
+path. The top's two asynchronous reset stages meet a removal check from ``rst_sample_n`` only in
+mode ``shift``, where the pin is an ordinary tester input, so the flow repairs hold once more
+with the shift constraints after the clock tree.
 
 B0 late change
 --------------

@@ -20,6 +20,14 @@ if {![grt::have_routes]} {
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -output_drc $reports/drt_drc.rpt -droute_end_iter 64 -verbose 1
 
+# ANTENNAS
+set antenna_nets [check_antennas -report_file $reports/drt_antennas.rpt]
+if {$antenna_nets > 0} {
+  repair_antennas -iterations 5
+  detailed_route -output_drc $reports/drt_drc.rpt -droute_end_iter 64 -verbose 1
+  check_antennas -report_file $reports/drt_antennas_repaired.rpt
+}
+
 set violations 0
 if {[file exists $reports/drt_drc.rpt]} {
   set channel [open $reports/drt_drc.rpt]

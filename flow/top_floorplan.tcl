@@ -195,33 +195,44 @@ foreach bterm [$block getBTerms] {
 place_port clk_sample M5 [on_track [expr {$keepout_west - 2.0}] $m5_pitch $m5_offset] 0
 place_port rst_sample_n M5 [on_track [expr {$keepout_west - 4.0}] $m5_pitch $m5_offset] 0
 
-# West edge, north to south: the scan chains, test, then AHB-Lite and the fabric clock and
-# reset. The chains come first because the band channels' scan pins are on their north edges
-# and a chain port keeps half a clk_sample period, while AHB-Lite has 1.1 ns of a 2.5 ns period.
-set west_patterns {
-  scan_in* scan_out* test_mode scan_en
+# West edge. The test ports take the north end, because the band channels' scan pins are on
+# their north edges. AHB-Lite and the fabric clock and reset are packed into the south end,
+# below the stitcher's south edge, so that their nets run over the band channels straight
+# into the logic region under the stitcher. Spread over the whole edge, they came down the
+# channel beside band 3 and overflowed its mouth together with the register bus.
+proc ports_matching {patterns} {
+  set found {}
+  foreach pattern $patterns {
+    set matched {}
+    foreach bterm [$::block getBTerms] {
+      set port [$bterm getName]
+      if {[string match $pattern $port] && $port ni $found} {
+        lappend matched $port
+      }
+    }
+    lappend found {*}[lsort -dictionary $matched]
+  }
+  return $found
+}
+
+proc place_west {ports top bottom} {
+  set step [expr {($top - $bottom) / ([llength $ports] - 1)}]
+  set index 0
+  foreach port $ports {
+    set y [on_track [expr {$top - $index * $step}] $::m4_pitch $::m4_offset]
+    place_port $port M4 0 $y
+    incr index
+  }
+}
+
+set test_ports [ports_matching {scan_in* scan_out* test_mode scan_en}]
+set fabric_ports [ports_matching {
   ahb_hsel ahb_htrans* ahb_hwrite ahb_hsize* ahb_hready ahb_haddr* ahb_hwdata*
   ahb_hrdata* ahb_hreadyout ahb_hresp irq clk_fabric rst_fabric_n
-}
-set west_ports {}
-foreach pattern $west_patterns {
-  set matched {}
-  foreach bterm [$block getBTerms] {
-    set port [$bterm getName]
-    if {[string match $pattern $port] && $port ni $west_ports} {
-      lappend matched $port
-    }
-  }
-  lappend west_ports {*}[lsort -dictionary $matched]
-}
-set west_top [expr {$die_height - 2.0}]
-set west_step [expr {($die_height - 4.0) / ([llength $west_ports] - 1)}]
-set index 0
-foreach port $west_ports {
-  set y [on_track [expr {$west_top - $index * $west_step}] $m4_pitch $m4_offset]
-  place_port $port M4 0 $y
-  incr index
-}
+}]
+set fabric_top [expr {[um [[[$block findInst u_stitcher] getBBox] yMin]] - 6.0}]
+place_west $test_ports [expr {$die_height - 2.0}] [expr {$fabric_top + 12.0}]
+place_west $fabric_ports $fabric_top 2.0
 
 set unplaced {}
 foreach bterm [$block getBTerms] {

@@ -1,14 +1,22 @@
 source $::env(FLOW_DIR)/top_setup.tcl
 source $::env(FLOW_DIR)/top_clock.tcl
-read_db $::env(TOP_DIR)/drt.odb
+# The first pass reads the detailed route and repairs with the functional constraints and
+# scan_en free. The second reads its result and repairs with the shift constraints, where
+# rst_sample_n meets the reset synchronizer's removal checks.
+set pass_input [expr {$::env(HOLD_MODE) eq "shift" ? "route" : "drt"}]
+read_db $::env(TOP_DIR)/$pass_input.odb
 set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
+if {$::env(HOLD_MODE) eq "shift"} {
+  read_sdc $::env(SHIFT_SDC)
+} else {
+  read_sdc $::env(FUNC_SDC)
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports test_mode]
+}
 set_top_wire_rc
 set_propagated_clock [all_clocks]
 foreach corner {ss ff} {
-  read_spef -corner $corner $::env(TOP_DIR)/drt.spef
+  read_spef -corner $corner $::env(TOP_DIR)/$pass_input.spef
 }
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -49,12 +57,12 @@ global_route -end_incremental
 check_placement -verbose
 global_connect
 
-set channel [open $reports/route_hold.rpt w]
+set channel [open $reports/route_hold_$::env(HOLD_MODE).rpt w]
 puts $channel "nets routed again after hold repair [dict size $touched]"
 if {[dict size $touched]} {
-  detailed_route -output_drc $reports/route_hold_drc.rpt -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $reports/route_hold_$::env(HOLD_MODE)_drc.rpt -droute_end_iter 64 -verbose 1
   set violations 0
-  set drc [open $reports/route_hold_drc.rpt]
+  set drc [open $reports/route_hold_$::env(HOLD_MODE)_drc.rpt]
   foreach line [split [read $drc] \n] {
     if {[string match "violation type:*" [string trim $line]]} {
       incr violations
@@ -76,4 +84,4 @@ write_spef $::env(TOP_DIR)/route.spef
 foreach corner {ss ff} {
   read_spef -corner $corner $::env(TOP_DIR)/route.spef
 }
-report_boundary_arrivals $reports/route_boundary.rpt
+report_boundary_arrivals $reports/route_boundary_$::env(HOLD_MODE).rpt
