@@ -114,14 +114,14 @@ sbc_top.cts: sbc_top.place
 	  $(TOP_ENV) HOLD_ODB=$(TOP_DIR)/cts.odb $(TOP_OPENROAD) flow/top_shift_hold.tcl $(call top_reports,cts))
 
 sbc_top.grt: sbc_top.cts
-	$(call run_stage,sbc_top,grt,$(TOP_DIR)/cts.odb flow/top_grt.tcl flow/top_clock.tcl $(TOP_COMMON),\
+	$(call run_stage,sbc_top,grt,$(TOP_DIR)/cts.odb flow/top_grt.tcl flow/top_routing.tcl flow/top_clock.tcl $(TOP_COMMON),\
 	  $(TOP_DIR)/grt.odb,\
 	  rm -f $(TOP_DIR)/grt.odb && $(TOP_ENV) $(TOP_OPENROAD) flow/top_grt.tcl $(call top_reports,grt))
 
 # Detailed routing, then hold repair on the extracted wires in two sessions of their own,
 # first with the functional constraints and then with the shift constraints.
 sbc_top.route: sbc_top.grt
-	$(call run_stage,sbc_top,route,$(TOP_DIR)/grt.odb flow/top_drt.tcl flow/top_route_hold.tcl flow/top_clock.tcl $(TOP_COMMON),\
+	$(call run_stage,sbc_top,route,$(TOP_DIR)/grt.odb flow/top_drt.tcl flow/top_route_hold.tcl flow/top_routing.tcl flow/top_clock.tcl $(TOP_COMMON),\
 	  $(TOP_DIR)/route.odb,\
 	  rm -f $(TOP_DIR)/route.odb && $(TOP_ENV) $(TOP_OPENROAD_DRT) flow/top_drt.tcl && \
 	  $(TOP_ENV) HOLD_MODE=func $(TOP_OPENROAD_DRT) flow/top_route_hold.tcl && \

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/top_setup.tcl
 source $::env(FLOW_DIR)/top_clock.tcl
+source $::env(FLOW_DIR)/top_routing.tcl
 read_db $::env(TOP_DIR)/cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
@@ -12,16 +13,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 set reports $::env(TOP_DIR)/reports
 
 # LAYERS
-# Clock nets keep M4 and M5 for the short hops between padding buffers: held to M6 and M7, each
-# hop took a via stack up and down and the padded groups came out 150 ps late. Over the
-# partitions only M6 and M7 are free, and M6 is the only horizontal layer there, so it keeps its full capacity:
-# at 10% the register bus and the band buses overflowed it over band 3, where they turn toward
-# the stitcher and the logic region. In the channels M2 and M3 also carry the rails' vias and
-# every pin access, so they are derated to push long nets up.
-set_routing_layers -signal M2-M7 -clock M4-M7
-foreach {layer adjustment} {M2 0.50 M3 0.35 M4 0.20 M5 0.20 M6 0.0 M7 0.0} {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+set_top_global_routing
 
 # GLOBAL ROUTE
 utl::teeFileBegin $reports/grt_congestion.rpt

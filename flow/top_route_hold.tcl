@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/top_setup.tcl
 source $::env(FLOW_DIR)/top_clock.tcl
+source $::env(FLOW_DIR)/top_routing.tcl
 # The first pass reads the detailed route and repairs with the functional constraints and
 # scan_en free. The second reads its result and repairs with the shift constraints, where
 # rst_sample_n meets the reset synchronizer's removal checks.
@@ -19,7 +20,7 @@ foreach corner {ss ff} {
   read_spef -corner $corner $::env(TOP_DIR)/$pass_input.spef
 }
 set_dont_use $::env(DONT_USE_CELLS)
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_top_global_routing
 
 set platform $::env(PLATFORM_DIR)
 set reports $::env(TOP_DIR)/reports
