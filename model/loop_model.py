@@ -16,7 +16,7 @@ PHASE_DELAY = 13       # pair at the adder inputs to the phase accumulator
 PHASOR_DELAY = 16      # pair at the adder inputs to phasor k+1 at the stitcher pins
 TRANSPORT = 2          # top register stages, each way
 ROTATOR_DELAY = 5      # phasor at the band pins to the band sample using it, 6 in the other phase
-FORWARD = TRANSPORT + 8 - 1   # band_i at the band pins to output 2m at the adder inputs
+FORWARD = TRANSPORT + sm.STITCHER_FORWARD   # band_i at the band pins to output 2m at the adder inputs
 BUDGET = 24            # registered read data to band output, worst phase
 CROSSOVER_MHZ = (-250.0, 0.0, 250.0)
 BAND_CENTRE_MHZ = (-375.0, -125.0, 125.0, 375.0)
@@ -233,7 +233,7 @@ def run_loop(stimulus, path_phase, settings, band0_phase=0, start_phase=(0, 0, 0
     """Close the loop over the stimulus, stepping cycle t = output index at the adder inputs.
 
     Band sample m reaches the adder as output 2m at t = 2m and was rotated with the phasor
-    that stood at the stitcher pins at t = 2m - 16.
+    that stood at the stitcher pins at t = 2m - 18.
     """
     samples = stimulus.bands.shape[1]
     cycles = 2 * samples

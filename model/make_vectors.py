@@ -275,6 +275,154 @@ def run_calibration(rng, args):
     return writes, adc, all_valid()
 
 
+# CLOSED-LOOP TRACKING
+# All three loops run from sample 0 with random start phases, and the output is compared bit for
+# bit. Crossover 0 tracks band 1 moving 1.6 MHz up and back, which takes its integrator through
+# 2^16 to 2^18. Crossover 1 carries a weak common tone in band-limited noise, so that its products
+# stay below 2^18 and its coherence hovers around the threshold. Crossover 2 loses band 3's copy
+# of its tone for a while and holds.
+TRACKING_SAMPLES = 24000
+TRACKING_OFFSETS = (-0.0083, 0.0011, 0.0097)    # tone offsets from each crossover, cycles a sample
+TRACKING_SHIFT = 1.6e-3
+TRACKING_COH = (6 << 8) | 100
+
+
+def band_noise(rng, centre, width, rms, samples):
+    """Gaussian noise confined to centre +- width / 2 (cycles a sample)."""
+    spectrum = np.fft.rfft(rng.normal(size=samples))
+    spectrum[np.abs(np.fft.rfftfreq(samples) - centre) > width / 2] = 0
+    noise = np.fft.irfft(spectrum, samples)
+    return noise * rms / np.sqrt(np.mean(noise ** 2))
+
+
+def run_tracking(rng, args):
+    samples = TRACKING_SAMPLES
+    n = np.arange(samples)
+    low, middle, high = TRACKING_OFFSETS
+    angles = rng.uniform(0, 2 * np.pi, 6)
+
+    # band 1 ramps up over 9000 samples, holds, and returns
+    shift = np.clip((n - 3000) / 9000, 0, 1) * TRACKING_SHIFT
+    shift = np.where(n > 16000, np.clip(1 - (n - 16000) / 4000, -1, 1) * TRACKING_SHIFT, shift)
+    band1_turns = np.cumsum(0.125 + low + shift)
+
+    x = np.zeros((sm.BANDS, samples))
+    x[0] += 2500 * np.cos(2 * np.pi * (0.375 + low) * n + angles[0])
+    x[1] += 2500 * np.cos(2 * np.pi * band1_turns + angles[1])
+    x[1] += 150 * np.cos(2 * np.pi * (0.375 + middle) * n + angles[2])
+    x[2] += 150 * np.cos(2 * np.pi * (0.125 + middle) * n + angles[3])
+    x[1] += band_noise(rng, 0.375, 0.04, 150.0, samples)
+    x[2] += band_noise(rng, 0.125, 0.04, 150.0, samples)
+    x[2] += 2000 * np.cos(2 * np.pi * (0.375 + high) * n + angles[4])
+    gate = np.where((n > 9000) & (n < 14000), 0.0, 1.0)
+    x[3] += 2000 * gate * np.cos(2 * np.pi * (0.125 + high) * n + angles[5])
+    x += rng.normal(0, 20, size=x.shape)
+
+    writes = [band_reg(k, NCO_FREQ, 0x40000000) for k in range(sm.BANDS)]
+    writes += [stitcher_reg(PHASE0 + 4 * k, int(value)) for k, value in enumerate(rng.integers(0, 1 << 24, 3))]
+    writes += [stitcher_reg(BAND0_PHASE, int(rng.integers(0, 1 << 24))),
+               stitcher_reg(COH, TRACKING_COH),
+               stitcher_reg(ST_CTRL, 1)]
+    return writes, to_adc(x), all_valid(samples)
+
+
+# DESKEW WRITES IN TRAFFIC
+# Each band takes four DESKEW writes while the stream runs, one in each phase of the four-cycle
+# frame, among them a write of the delay already in force and a write of 0.
+TRAFFIC_DESKEW = (
+    # delay before the stream, then the four writes
+    (3, (5, 5, 0, 9)),
+    (8, (2, 7, 7, 1)),
+    (1, (12, 3, 0, 6)),
+    (0, (1, 1, 4, 2)),
+)
+
+
+def run_traffic(rng, args):
+    nco = (118.3, 371.9, -382.4, -131.7)
+    writes = [band_reg(k, NCO_FREQ, nco_word(mhz)) for k, mhz in enumerate(nco)]
+    writes += [band_reg(k, DESKEW, first) for k, (first, _) in enumerate(TRAFFIC_DESKEW)]
+    writes += [stitcher_reg(ST_CTRL, 0)]
+    noise = rng.normal(0, 700, size=(sm.BANDS, SAMPLES))
+    adc = np.array([to_adc(noise[k] + tone(140.0 + 65 * k, 2000, 0.8 * k)) for k in range(sm.BANDS)])
+
+    # slot 60 + 44 (4i + k) + i holds band k's write i, so its residue modulo 4 is i
+    slots = []
+    for i in range(4):
+        for k, (_, delays) in enumerate(TRAFFIC_DESKEW):
+            slots.append((60 + 44 * (4 * i + k) + i, BAND_BASE[k] + DESKEW, delays[i]))
+    return writes, adc, all_valid(), sorted(slots)
+
+
+# CALIBRATION RESTART
+# Every band calibrates from sample 0 as in the calibration run, then its channel changes and
+# software clears cal_en, writes a longer TRAIN delay and sets cal_en again. The PRBS and the
+# reference delay restart at the first calibration sample after the rise. The converters restart
+# their symbols from the seed so that they meet the new reference when the writes reach the
+# partitions TRAINING_LATENCY cycles after their slot, the latency that the traffic run finds in
+# this bench. At any other latency the calibration does not converge, and the bench fails then.
+TRAINING_SAMPLES = 4000
+TRAINING_LATENCY = 6
+TRAINING_CHANNELS = (
+    [0.8 - 0.2j, 0.3 + 0.1j, -0.05j],
+    [1.0, 0.2 - 0.25j],
+    [0.9 + 0.1j, 0.15j, -0.1],
+    [0.95, -0.2 + 0.1j, 0.05],
+)
+TRAINING_GAP = 10          # band samples from the restart to the first new symbol
+
+
+def symbol_wave(shaped, nco_mhz, scale, samples):
+    """Converter signal of a symbol-rate stream on odd samples, through the halfband, on the NCO."""
+    stuffed = np.zeros(samples, dtype=complex)
+    stuffed[1::2] = shaped[:samples // 2]
+    baseband = np.convolve(stuffed, sm.HALFBAND / 16384.0)[:samples]
+    n = np.arange(samples)
+    return 2 * scale * np.real(baseband * np.exp(2j * np.pi * nco_mhz / 1000.0 * n))
+
+
+def qpsk(count):
+    bits = sm.prbs15_bits(2 * count)
+    return (1 - 2 * bits[0::2]) + 1j * (1 - 2 * bits[1::2])
+
+
+def run_training(rng, args):
+    samples = TRAINING_SAMPLES
+    symbols = samples // 2
+    writes = []
+    slots = []
+    adc = []
+    for band, ((nco, scale, channel, delay, amplitude, mu_shift), second) in enumerate(
+            zip(CALIBRATION_BANDS, TRAINING_CHANNELS)):
+        train = 11 + delay
+        writes += [band_reg(band, NCO_FREQ, nco_word(nco)),
+                   band_reg(band, DESKEW, delay),
+                   band_reg(band, LMS, mu_shift),
+                   band_reg(band, TRAIN, (amplitude << 16) | train),
+                   band_reg(band, CTRL, 0x1)]
+
+        # cal_en off, TRAIN, cal_en on, ten slots apart
+        off = 300 + 30 * band
+        cycle_on = SLOT_CYCLES * (off + 20) + TRAINING_LATENCY
+        restart = -(-(cycle_on + 2 - sm.CALIBRATION_CYCLE) // 2)
+        first = restart + TRAINING_GAP
+        slots += [(off, BAND_BASE[band] + CTRL, 0x0),
+                  (off + 10, BAND_BASE[band] + TRAIN, (amplitude << 16) | (first - restart + train)),
+                  (off + 20, BAND_BASE[band] + CTRL, 0x1)]
+
+        old = np.zeros(symbols, dtype=complex)
+        old[:first] = qpsk(first)
+        new = np.zeros(symbols, dtype=complex)
+        new[first:] = qpsk(symbols - first)
+        shaped = np.convolve(old, channel)[:symbols] + np.convolve(new, second)[:symbols]
+        adc.append(to_adc(symbol_wave(shaped, nco, scale, samples)))
+    writes += [stitcher_reg(ST_CTRL, 0)]
+
+    adc = np.array(adc)
+    adc[:, -CALIBRATION_TAIL:] = 0
+    return writes, adc, all_valid(samples), slots
+
+
 RUNS = {
     "datapath": run_datapath,
     "gaps": run_gaps,
@@ -283,6 +431,9 @@ RUNS = {
     "taps2": run_taps2,
     "rails": run_rails,
     "calibration": run_calibration,
+    "tracking": run_tracking,
+    "traffic": run_traffic,
+    "training": run_training,
 }
 
 
@@ -310,22 +461,137 @@ def register_words(results, stitched):
     return words + [stitched.status]
 
 
-def settled_registers(name, writes, adc, valid, args, results, stitched):
-    """Register words after the run, which must not change while the pipeline drains."""
+def settled_registers(name, writes, adc, valid, args, results, stitched, timed=()):
+    """Register words after the run, which must not change while the pipeline drains.
+
+    Returns the words and the drained run, whose loop trace runs on past the last sample.
+    """
     samples = adc.shape[1] + DRAIN_SAMPLES
     long_adc = np.zeros((sm.BANDS, samples), dtype=np.int64)
     long_adc[:, :adc.shape[1]] = adc
     long_valid = np.ones((sm.BANDS, samples), dtype=bool)
     long_valid[:, :adc.shape[1]] = valid
-    drained = sm.receiver(long_adc, long_valid, writes, args.eq_taps, args.lms_delay)
+    drained = sm.receiver(long_adc, long_valid, writes, args.eq_taps, args.lms_delay, trace=True, timed=timed)
     words = register_words(results, stitched)
-    if register_words(*drained) != words:
+    if register_words(*drained[:2]) != words:
         raise SystemExit(f"{name}: registers still change after the last converter sample")
-    return words
+    return words, drained
 
 
-def write_run(name, writes, adc, valid, args):
-    results, stitched = sm.receiver(adc, valid, writes, args.eq_taps, args.lms_delay)
+def write_loop_trace(path, trace, stitcher_config):
+    """INTEG and PHASE of every crossover, before frame 0 and after each frame's pair."""
+    integ = np.concatenate((np.zeros((sm.CROSSOVERS, 1), dtype=np.int64), trace.integ), axis=1)
+    phase = np.concatenate((np.array(stitcher_config.phase, dtype=np.int64)[:, None], trace.phase), axis=1)
+    first_integ = sm.ADDER_CYCLE + 1 + sm.INTEG_STEP
+    first_phase = sm.ADDER_CYCLE + 1 + sm.PHASE_STEP
+    with open(path, "w") as handle:
+        handle.write(header())
+        handle.write(f"// word 0: band cycles {{INTEG, PHASE}} in which crossover 0 shows its step of frame 0,\n"
+                     f"// crossover k and frame f show theirs 4f + k cycles later\n")
+        handle.write(f"// then {{INTEG 2, INTEG 1, INTEG 0, PHASE 2, PHASE 1, PHASE 0}} before frame 0 and after\n"
+                     f"// every frame, 24 bits each\n")
+        handle.write(f"{first_integ:04X}{first_phase:04X}\n")
+        for f in range(integ.shape[1]):
+            fields = [integ[2, f], integ[1, f], integ[0, f], phase[2, f], phase[1, f], phase[0, f]]
+            handle.write("".join(f"{int(value) & 0xFFFFFF:06X}" for value in fields) + "\n")
+
+
+# WRITES IN TRAFFIC
+# NAME.timed lists writes that the bench makes while the stream runs, each in its slot s of five
+# clk_sample cycles. The bench issues them on the same clk_fabric edge of the 5 ns clock pattern,
+# so each reaches the partition pins in cycle 5s + k for one constant k, which the crossing sets.
+# The model gives the run for every k in TIMED_LATENCIES, and the bench takes the one that its
+# output matches. Slots that differ by one move k + 5s by one frame phase, so four writes in
+# slots of different residues modulo 4 meet all four phases of the four-cycle frame for every k.
+# A register that answers in two cycles takes at most 17.5 ns for its whole access, so no write
+# reaches the partitions 18 cycles after its slot starts.
+TIMED_LATENCIES = range(0, 18)
+SLOT_CYCLES = 5
+TRAINING_WINDOW = 200      # calibration samples at the end of a run that judge convergence
+TRAINING_LIMIT = 0.5       # converged below this rms error against the reference, relative to it
+
+
+def training_error(result, calibrating, ref_i, ref_q, window):
+    """Rms of the LMS error against the reference, over the last window calibration samples with
+    a reference and a signal."""
+    e = result.stages["e_i"] + 1j * result.stages["e_q"]
+    d = ref_i + 1j * ref_q
+    z = result.stages["z_i"] + 1j * result.stages["z_q"]
+    used = np.nonzero(calibrating & (d != 0) & (z != 0))[0][-window:]
+    if not len(used):
+        return float("inf")
+    return float(np.sqrt(np.mean(np.abs(d[used] - e[used]) ** 2) / np.mean(np.abs(d[used]) ** 2)))
+
+
+def band_events(timed, band):
+    return [(cycle, address & 0xFF, data) for cycle, address, data in timed if address >> 8 == band + 1]
+
+
+def timed_effect(timed, configs, samples):
+    """What the writes in traffic do to each band, so that latencies with one effect share a run."""
+    effect = []
+    for k, config in enumerate(configs):
+        events = band_events(timed, k)
+        restarts = tuple(sm.deskew_restart(cycle) for cycle, offset, _ in events if offset == 0x18)
+        calibrating, ref_i, ref_q = sm.calibration_schedule(samples, config, events)
+        effect.append((restarts, calibrating.tobytes(), ref_i.tobytes(), ref_q.tobytes()))
+    return tuple(effect)
+
+
+def model_run(name, writes, adc, valid, args, timed=()):
+    results, stitched = sm.receiver(adc, valid, writes, args.eq_taps, args.lms_delay, timed=timed)
+    words, drained = settled_registers(name, writes, adc, valid, args, results, stitched, timed)
+    return results, stitched, words, drained
+
+
+def wb_words(stitched):
+    return [((int(q) & 0xFFFF) << 16) | (int(i) & 0xFFFF) for i, q in zip(stitched.wb_i, stitched.wb_q)]
+
+
+def timed_streams(name, writes, adc, valid, args, slots):
+    """Distinct model runs over TIMED_LATENCIES, with each latency's stream and convergence."""
+    configs = sm.configure(writes, args.eq_taps)[0]
+    samples = (adc.shape[1] + DRAIN_SAMPLES) // 2
+    streams = []
+    keys = {}
+    latency_stream = []
+    for latency in TIMED_LATENCIES:
+        timed = [(SLOT_CYCLES * slot + latency, address, data) for slot, address, data in slots]
+        effect = timed_effect(timed, configs, samples)
+        if effect not in keys:
+            run = model_run(name, writes, adc, valid, args, timed)
+            errors = []
+            for k, result in enumerate(run[0]):
+                if any(address >> 8 == k + 1 and address & 0xFF == 0x00 for _, address, _ in slots):
+                    schedule = sm.calibration_schedule(len(result.band_i), configs[k], band_events(timed, k))
+                    errors.append(training_error(result, *schedule, TRAINING_WINDOW))
+            keys[effect] = len(streams)
+            streams.append((run, errors))
+        latency_stream.append(keys[effect])
+
+    # latencies with different effects may still give one output
+    unique = []
+    for run, errors in streams:
+        key = (tuple(wb_words(run[1])), tuple(run[2]))
+        unique.append(key)
+    if len(set(unique)) != len(unique):
+        merged = {}
+        order = []
+        for index, key in enumerate(unique):
+            if key not in merged:
+                merged[key] = len(order)
+                order.append(index)
+        latency_stream = [merged[unique[stream]] for stream in latency_stream]
+        streams = [streams[index] for index in order]
+    return streams, latency_stream
+
+
+def write_run(name, writes, adc, valid, args, slots=()):
+    if slots:
+        streams, latency_stream = timed_streams(name, writes, adc, valid, args, slots)
+    else:
+        streams, latency_stream = [(model_run(name, writes, adc, valid, args), [])], []
+    results, stitched, words, drained = streams[0][0]
     os.makedirs(args.out, exist_ok=True)
     base = os.path.join(args.out, name)
 
@@ -337,11 +603,11 @@ def write_run(name, writes, adc, valid, args):
 
     with open(base + ".wb.hex", "w") as handle:
         handle.write(header())
-        for wb_i, wb_q in zip(stitched.wb_i, stitched.wb_q):
-            handle.write(f"{int(wb_q) & 0xFFFF:04X}{int(wb_i) & 0xFFFF:04X}\n")
+        for word in wb_words(stitched):
+            handle.write(f"{word:08X}\n")
 
     configs = sm.configure(writes, args.eq_taps)[0]
-    uses_lms = any(config.cal_en for config in configs)
+    uses_lms = any(config.cal_en for config in configs) or any(address & 0xFF == 0 for _, address, _ in slots)
     lines = [f"run {name}",
              f"adc_samples {adc.shape[1]}",
              f"wb_samples {len(stitched.wb_i)}",
@@ -354,15 +620,17 @@ def write_run(name, writes, adc, valid, args):
         lines.append(f"band{k}_miss_count {result.miss_count}")
         for unit, count in result.saturations.items():
             lines.append(f"band{k}_saturated_{unit} {count}")
-        words = " ".join(f"{sm.pack_tap(tap_i, tap_q):07X}" for tap_i, tap_q in result.taps)
-        lines.append(f"band{k}_taps {words}")
-        if configs[k].cal_en:
+        words_k = " ".join(f"{sm.pack_tap(tap_i, tap_q):07X}" for tap_i, tap_q in result.taps)
+        lines.append(f"band{k}_taps {words_k}")
+        if configs[k].cal_en and not slots:
             ref_i, ref_q = sm.training_reference(len(result.band_i), configs[k].train_delay,
                                                  configs[k].train_amplitude)
             error = np.abs((ref_i - result.stages["e_i"]) + 1j * (ref_q - result.stages["e_q"]))
             lines.append(f"band{k}_lms_error_rms_first_200 {np.sqrt(np.mean(error[:200] ** 2)):.0f}")
             lines.append(f"band{k}_lms_error_rms_last_200 {np.sqrt(np.mean(error[-400:-200] ** 2)):.0f}")
-    lines.append(f"stitcher_status_sum {stitched.status}")
+    lines.append(f"stitcher_status_sum {stitched.status & 1}")
+    if stitched.status & ~1:
+        lines.append(f"stitcher_loop_status 0x{stitched.status & ~1:02X}")
     for unit, count in stitched.saturations.items():
         lines.append(f"stitcher_saturated_{unit} {count}")
 
@@ -373,16 +641,56 @@ def write_run(name, writes, adc, valid, args):
     differ = (clamped_i != stitched.wb_i) | (clamped_q != stitched.wb_q)
     lines.append(f"stitcher_rotated_beyond_16_bits {int(np.count_nonzero(wide))}")
     lines.append(f"stitcher_wb_needing_17_bit_rotation {int(np.count_nonzero(differ))}")
+
+    if slots:
+        lines.append("figures above of stream 0")
+        lines.append(f"timed_writes {len(slots)}, slot of {SLOT_CYCLES} cycles")
+        lines.append(f"timed_streams {len(streams)} over latencies {TIMED_LATENCIES.start} to {TIMED_LATENCIES.stop - 1}")
+        for latency, stream in zip(TIMED_LATENCIES, latency_stream):
+            errors = streams[stream][1]
+            text_errors = " ".join(f"{value:.2f}" for value in errors)
+            lines.append(f"latency {latency} stream {stream}" + (f" relative training error {text_errors}" if errors else ""))
     with open(base + ".meta", "w") as handle:
         handle.write(header())
         handle.write("\n".join(lines) + "\n")
 
-    words = settled_registers(name, writes, adc, valid, args, results, stitched)
+    stitcher_config = sm.configure(writes, args.eq_taps)[1]
+    if stitcher_config.loop_en:
+        write_loop_trace(base + ".loop.hex", drained[2], stitcher_config)
     with open(base + ".expect.hex", "w") as handle:
         handle.write(header())
         handle.write("// per band 0 to 3: STATUS, MISS_COUNT, WTAP 0 to EQ_TAPS - 1, then stitcher STATUS\n")
-        handle.write("".join(f"{word:08X}\n" for word in words))
+        if slots:
+            handle.write("// one block of these for each stream of NAME.alt.hex\n")
+        for (_, _, stream_words, _), _ in streams:
+            handle.write("".join(f"{word:08X}\n" for word in stream_words))
+
+    if slots:
+        write_timed(base, slots, streams, latency_stream)
     return results, stitched
+
+
+def write_timed(base, slots, streams, latency_stream):
+    with open(base + ".timed", "w") as handle:
+        handle.write(header())
+        handle.write("// slot, AHB address, data\n")
+        for slot, address, data in slots:
+            handle.write(f"{slot:04X} {address:03X} {data:08X}\n")
+
+    reference = wb_words(streams[0][0][1])
+    with open(base + ".alt.hex", "w") as handle:
+        handle.write(header())
+        handle.write("// word 0: {first latency, latencies, streams}, 16 bits each\n")
+        handle.write("// then per latency: {converged, stream}, converged in bit 16\n")
+        handle.write("// then {stream, output index, wb} where a stream differs from NAME.wb.hex, 8, 24 and 32 bits\n")
+        handle.write(f"{TIMED_LATENCIES.start:04X}{len(TIMED_LATENCIES):04X}{len(streams):04X}\n")
+        for stream in latency_stream:
+            converged = all(value < TRAINING_LIMIT for value in streams[stream][1])
+            handle.write(f"{int(converged):012X}{stream:04X}\n")
+        for index, ((_, stitched, _, _), _) in enumerate(streams[1:], start=1):
+            for n, (want, have) in enumerate(zip(wb_words(stitched), reference)):
+                if want != have:
+                    handle.write(f"{index:02X}{n:06X}{want:08X}\n")
 
 
 def loop_writes():
@@ -411,8 +719,8 @@ def main():
 
     for name in args.runs:
         rng = np.random.default_rng(sorted(RUNS).index(name) + 1)
-        writes, adc, valid = RUNS[name](rng, args)
-        results, stitched = write_run(name, writes, adc, valid, args)
+        writes, adc, valid, *slots = RUNS[name](rng, args)
+        results, stitched = write_run(name, writes, adc, valid, args, *slots)
         status = " ".join(f"{r.status:02X}" for r in results)
         print(f"{name}: {adc.shape[1]} samples, {len(writes)} writes, band status {status}, "
               f"stitcher sum saturated {stitched.saturations['sum']}")

@@ -250,8 +250,11 @@ def training_reference(count, train_delay, amplitude):
     return ref_i, ref_q
 
 
-def lms_equalize(z_i, z_q, taps, ref_i, ref_q, mu_shift, lms_delay):
-    """Equalizer with sign-error LMS, update of sample m used from e[m + lms_delay]."""
+def lms_equalize(z_i, z_q, taps, ref_i, ref_q, mu_shift, lms_delay, calibrating=None):
+    """Equalizer with sign-error LMS, update of sample m used from e[m + lms_delay].
+
+    With calibrating given, only the samples it marks make an update.
+    """
     count = len(z_i)
     eq_taps = len(taps)
     accum = np.array([[tap_i << 10, tap_q << 10] for tap_i, tap_q in taps], dtype=np.int64)
@@ -289,7 +292,8 @@ def lms_equalize(z_i, z_q, taps, ref_i, ref_q, mu_shift, lms_delay):
         step = np.empty((eq_taps, 2), dtype=np.int64)
         step[:, 0] = (sign_i * hist_i + sign_q * hist_q) >> mu_shift
         step[:, 1] = (sign_q * hist_i - sign_i * hist_q) >> mu_shift
-        pending[m] = step
+        if calibrating is None or calibrating[m]:
+            pending[m] = step
 
     final = [(int(w >> 10), int(v >> 10)) for w, v in accum]
     return e_i, e_q, final, int(eq_saturated), tap_saturated
@@ -312,45 +316,122 @@ class BandResult:
     stages: dict
 
 
-def band_channel(adc, valid, config, phasor_cos, phasor_sin, lms_delay=LMS_DELAY):
-    """One band channel from converter sample 0, returns band samples m = 0 .. len(adc)/2 - 1."""
+# WRITES IN TRAFFIC
+# A write in traffic is given by the cycle c in which its reg_valid rises at the band channel's
+# pin, counted from converter sample 0, and lands at the end of c + 1. The deskew buffer takes a
+# new delay at the frame of four cycles after the one it lands in, and the fill restarts at band
+# sample 2 floor(c / 4) - DESKEW_LEAD. Band sample m is a calibration sample when cal_en is set in
+# cycle 2m + CALIBRATION_CYCLE, and a CTRL write sets or clears cal_en from cycle c + 2.
+DESKEW_LEAD = 6
+CALIBRATION_CYCLE = 28
+
+
+def deskew_restart(cycle):
+    """First band sample of the fill that a DESKEW write with reg_valid in cycle c restarts."""
+    return 2 * (cycle // 4) - DESKEW_LEAD
+
+
+def deskew_restarts(y, depth, restarts):
+    """Deskew output with DESKEW writes in traffic, restarts as (first band sample, new delay)."""
+    z = delay(y, depth)
+    for first, new_depth in sorted(restarts):
+        if first < 0:
+            raise ValueError("DESKEW write in traffic before the fill has started")
+        moved = delay(y, new_depth)
+        moved[first:first + new_depth] = 0
+        z[first:] = moved[first:]
+    return z
+
+
+def calibration_schedule(samples, config, events):
+    """Calibration samples and the training reference of each run of them.
+
+    events are (cycle, offset, data) band writes in traffic. A rise of cal_en restarts the PRBS
+    and the reference delay, with TRAIN as it stands at the run's first sample.
+    """
+    cycles = CALIBRATION_CYCLE + 2 * np.arange(samples)
+    calibrating = np.full(samples, config.cal_en, dtype=bool)
+    train = [(-1, config.train_delay, config.train_amplitude)]
+    for cycle, offset, data in events:
+        if offset == 0x00:
+            calibrating[cycles >= cycle + 2] = bool(data & 1)
+        elif offset == 0x30:
+            train.append((cycle + 2, data & 0xFF, (data >> 16) & 0xFFFF))
+    ref_i = np.zeros(samples, dtype=np.int64)
+    ref_q = np.zeros(samples, dtype=np.int64)
+    m = 0
+    while m < samples:
+        if not calibrating[m]:
+            m += 1
+            continue
+        end = m
+        while end < samples and calibrating[end]:
+            end += 1
+        train_delay, amplitude = [(d, a) for cycle, d, a in train if cycle <= cycles[m]][-1]
+        ref_i[m:end], ref_q[m:end] = training_reference(end - m, train_delay, amplitude)
+        m = end
+    return calibrating, ref_i, ref_q
+
+
+def band_front(adc, valid, config, lms_delay=LMS_DELAY, events=()):
+    """Band channel up to the equalizer output, which the phase loop never reaches.
+
+    events are writes in traffic as (cycle, offset, data), of DESKEW, CTRL (cal_en) and TRAIN.
+    """
+    for cycle, offset, data in events:
+        if offset not in (0x00, 0x18, 0x30) or (offset == 0x00 and bool(data & 2) != config.eq_bypass):
+            raise ValueError(f"band write of offset 0x{offset:02X} in traffic is not modelled")
     x, missing = input_stage(adc, valid)
     t, trim_sat = trim(x, config.offset, config.gain)
     m_i, m_q = nco_mixer(t, config.nco_freq, config.nco_phase)
     y_i, dec_sat_i = halfband_decimator(m_i)
     y_q, dec_sat_q = halfband_decimator(m_q)
-    z_i = deskew(y_i, config.deskew)
-    z_q = deskew(y_q, config.deskew)
+    restarts = [(deskew_restart(cycle), data & 0xFF) for cycle, offset, data in events if offset == 0x18]
+    z_i = deskew_restarts(y_i, config.deskew, restarts)
+    z_q = deskew_restarts(y_q, config.deskew, restarts)
 
     taps = list(config.taps)
     tap_sat = 0
+    calibrating, ref_i, ref_q = calibration_schedule(len(z_i), config, events)
     if config.eq_bypass:
         e_i, e_q, eq_sat = z_i.copy(), z_q.copy(), 0
-    elif config.cal_en:
-        ref_i, ref_q = training_reference(len(z_i), config.train_delay, config.train_amplitude)
-        e_i, e_q, taps, eq_sat, tap_sat = lms_equalize(z_i, z_q, taps, ref_i, ref_q,
-                                                        config.mu_shift, lms_delay)
+    elif calibrating.any():
+        e_i, e_q, taps, eq_sat, tap_sat = lms_equalize(z_i, z_q, taps, ref_i, ref_q, config.mu_shift,
+                                                        lms_delay, calibrating)
     else:
         e_i, e_q, eq_sat = equalize(z_i, z_q, taps)
-
-    cos = np.broadcast_to(np.asarray(phasor_cos, dtype=np.int64), e_i.shape)
-    sin = np.broadcast_to(np.asarray(phasor_sin, dtype=np.int64), e_i.shape)
-    b_i, b_q, rot_sat = rotate(e_i, e_q, cos, sin)
 
     saturations = {
         "trim": trim_sat,
         "decimator": dec_sat_i + dec_sat_q,
         "equalizer": eq_sat,
-        "rotator": rot_sat,
         "lms_tap": tap_sat,
     }
-    status = 0
-    for bit, hit in enumerate([missing, trim_sat, dec_sat_i + dec_sat_q, eq_sat, rot_sat, tap_sat]):
-        if hit:
-            status |= 1 << bit
     stages = {"x": x, "t": t, "m_i": m_i, "m_q": m_q, "y_i": y_i, "y_q": y_q,
               "z_i": z_i, "z_q": z_q, "e_i": e_i, "e_q": e_q}
-    return BandResult(b_i, b_q, status, min(missing, 0xFFFF), taps, saturations, stages)
+    return BandResult(None, None, 0, min(missing, 0xFFFF), taps, saturations, stages)
+
+
+def band_rotate(front, phasor_cos, phasor_sin):
+    """Rotator and status of a band whose equalizer output is in front.stages."""
+    e_i = front.stages["e_i"]
+    e_q = front.stages["e_q"]
+    cos = np.broadcast_to(np.asarray(phasor_cos, dtype=np.int64), e_i.shape)
+    sin = np.broadcast_to(np.asarray(phasor_sin, dtype=np.int64), e_i.shape)
+    b_i, b_q, rot_sat = rotate(e_i, e_q, cos, sin)
+
+    saturations = dict(front.saturations, rotator=rot_sat)
+    saturations = {unit: saturations[unit] for unit in ("trim", "decimator", "equalizer", "rotator", "lms_tap")}
+    status = 0
+    for bit, hit in enumerate([front.miss_count, *saturations.values()]):
+        if hit:
+            status |= 1 << bit
+    return BandResult(b_i, b_q, status, front.miss_count, front.taps, saturations, front.stages)
+
+
+def band_channel(adc, valid, config, phasor_cos, phasor_sin, lms_delay=LMS_DELAY):
+    """One band channel from converter sample 0, returns band samples m = 0 .. len(adc)/2 - 1."""
+    return band_rotate(band_front(adc, valid, config, lms_delay), phasor_cos, phasor_sin)
 
 
 # STITCHER UNITS
@@ -506,7 +587,9 @@ class CrossoverLoop:
     acc_mag: int = 0
 
     def low_coherence(self):
-        return magnitude(self.avg_re, self.avg_im) * 256 <= self.coh_thresh * self.avg_mag
+        top = (1 << 32) - 1
+        span = magnitude(min(abs(self.avg_re), top), min(abs(self.avg_im), top))
+        return span * 256 <= self.coh_thresh * min(self.avg_mag, top)
 
     def update(self, a, b, loop_en=True):
         """One update from the pair (a = band k+1, b = band k), each (i, q); returns (e, held)."""
@@ -540,9 +623,136 @@ class CrossoverLoop:
         ki_term = (error * self.ki) >> KI_SHIFT
         integ_old = self.integ
         self.integ = sat24(self.integ + ki_term)
-        self.limit_seen |= abs(self.integ) >= INTEG_LIMIT
+        self.limit_seen |= self.integ != integ_old + ki_term
         self.phase = (self.phase - (integ_old + kp_term)) % PHASE_TURN
         return error, False
+
+
+# CLOSED LOOP
+# Cycles of the adder time base, in which output n is at the summing adder's inputs in cycle n.
+# The band channel puts band sample m on its bus in its cycle 2m + 35, two transport stages
+# carry it to the stitcher, and the stitcher's own pipeline takes 9 more cycles to the adder, so
+# output 2m is at the adder in band-channel cycle 2m + 46.
+BAND_OUT = 35
+TRANSPORT = 2
+STITCHER_FORWARD = 9
+ADDER_CYCLE = BAND_OUT + TRANSPORT + STITCHER_FORWARD
+PHASOR_TAKEN = 30      # band sample m uses the phasor at the band pins in cycle 2m + 30
+PHASOR_LOOKBACK = ADDER_CYCLE - PHASOR_TAKEN + TRANSPORT
+INTEG_STEP = 12        # pair at the adder to its step in INTEG k
+PHASE_STEP = 13        # pair at the adder to its step in PHASE k
+PHASOR_STEP = 16       # pair at the adder to the phasor it gives at the stitcher pins
+CROSSOVER_HISTORY = len(CROSSOVER) - 1 + len(INTERPOLATOR) - 1
+
+
+@dataclass
+class LoopTrace:
+    """Register values of each crossover after its pair of frame f, which is output 4f + k + 1."""
+    integ: np.ndarray
+    phase: np.ndarray
+    error: np.ndarray
+    held: np.ndarray
+    loops: list
+
+
+def pair_at(w_i, w_q, crossover, n):
+    """Frame-summed pair of output n as the overlap buffer stores it: ((a_i, a_q), (b_i, b_q))."""
+    turns = (1 - crossover) * np.arange(max(n - 3, 0), n + 1)
+    pair = []
+    for band in (crossover + 1, crossover):
+        i = sat16(w_i[band, max(n - 3, 0):n + 1])[0]
+        q = sat16(w_q[band, max(n - 3, 0):n + 1])[0]
+        i, q = quarter_turns(i, q, turns)
+        pair.append((int(sat16(int(np.sum(i)) >> 2)[0]), int(sat16(int(np.sum(q)) >> 2)[0])))
+    return pair[0], pair[1]
+
+
+def stitcher_block(b_i, b_q, first, last):
+    """Adder inputs w of outputs 2 first .. 2 last - 1, from band samples up to last - 1."""
+    start = max(first - CROSSOVER_HISTORY, 0)
+    w_i = []
+    w_q = []
+    for k in range(BANDS):
+        u_i, _ = crossover_filter(b_i[k, start:last])
+        u_q, _ = crossover_filter(b_q[k, start:last])
+        v_i, _ = interpolate(u_i)
+        v_q, _ = interpolate(u_q)
+        r_i, r_q = fixed_rotation(v_i, v_q, ROTATION_STEPS[k], start=2 * start)
+        w_i.append(r_i[2 * (first - start):])
+        w_q.append(r_q[2 * (first - start):])
+    return np.array(w_i), np.array(w_q)
+
+
+def closed_loop(fronts, stitcher_config, block=16):
+    """Band rotators and stitcher with the phase loops closed, from the equalizer outputs.
+
+    Band sample m of band k+1 is rotated with the phasor that stood at the stitcher pins at
+    t = 2m - PHASOR_LOOKBACK. That phasor is refreshed once a frame, in slot k + 1, from the
+    accumulator as it stood after the pair of output t - PHASOR_STEP. A block of band samples
+    needs only pairs that earlier blocks have formed, because PHASOR_LOOKBACK + PHASOR_STEP
+    is at least twice the block.
+    """
+    assert 2 * block <= PHASOR_LOOKBACK + PHASOR_STEP
+    e_i = np.array([front.stages["e_i"] for front in fronts])
+    e_q = np.array([front.stages["e_q"] for front in fronts])
+    samples = e_i.shape[1]
+    outputs = 2 * samples
+    frames = outputs // FRAME
+
+    config = stitcher_config
+    loops = [CrossoverLoop(kp=config.kp, ki=config.ki, coh_thresh=config.coh_thresh,
+                           coh_shift=config.coh_shift, phase=config.phase[k]) for k in range(CROSSOVERS)]
+    integ = np.zeros((CROSSOVERS, frames), dtype=np.int64)
+    phase = np.zeros((CROSSOVERS, frames), dtype=np.int64)
+    error = np.zeros((CROSSOVERS, frames), dtype=np.int64)
+    held = np.ones((CROSSOVERS, frames), dtype=bool)
+
+    cos = np.zeros((BANDS, samples), dtype=np.int64)
+    sin = np.zeros((BANDS, samples), dtype=np.int64)
+    cos[0], sin[0] = phasor(config.band0_phase)
+    b_i = np.zeros((BANDS, samples), dtype=np.int64)
+    b_q = np.zeros((BANDS, samples), dtype=np.int64)
+    w_i = np.zeros((BANDS, outputs), dtype=np.int64)
+    w_q = np.zeros((BANDS, outputs), dtype=np.int64)
+    next_pair = [k + 1 for k in range(CROSSOVERS)]
+
+    for first in range(0, samples, block):
+        last = min(first + block, samples)
+
+        # phasors of bands 1 to 3
+        for k in range(CROSSOVERS):
+            for m in range(first, last):
+                t = 2 * m - PHASOR_LOOKBACK
+                refresh = t - ((t - (k + 1)) % FRAME)
+                f = (refresh - PHASOR_STEP - (k + 1)) // FRAME
+                value = phase[k, f] if f >= 0 else config.phase[k]
+                cos[k + 1, m], sin[k + 1, m] = phasor(value)
+
+        r_i, r_q, _ = rotate(e_i[:, first:last], e_q[:, first:last], cos[:, first:last], sin[:, first:last])
+        b_i[:, first:last] = r_i
+        b_q[:, first:last] = r_q
+        w_i[:, 2 * first:2 * last], w_q[:, 2 * first:2 * last] = stitcher_block(b_i, b_q, first, last)
+
+        # pairs complete in this block, one a frame per crossover
+        for k in range(CROSSOVERS):
+            while next_pair[k] < 2 * last:
+                n = next_pair[k]
+                f = (n - k - 1) // FRAME
+                a, b = pair_at(w_i, w_q, k, n)
+                error[k, f], held[k, f] = loops[k].update(a, b, config.loop_en)
+                integ[k, f] = loops[k].integ
+                phase[k, f] = loops[k].phase
+                next_pair[k] += FRAME
+
+    return cos, sin, LoopTrace(integ, phase, error, held, loops)
+
+
+def loop_status(loops):
+    """STATUS bits 1 to 6 of the stitcher from the loops' sticky events."""
+    status = 0
+    for k, loop in enumerate(loops):
+        status |= (int(loop.limit_seen) << (1 + k)) | (int(loop.hold_seen) << (4 + k))
+    return status
 
 
 # RECEIVER
@@ -552,14 +762,33 @@ def static_phasors(stitcher_config):
     return [tuple(int(v) for v in phasor(phase)) for phase in phases]
 
 
-def receiver(adc, valid, writes, eq_taps=EQ_TAPS, lms_delay=LMS_DELAY):
-    """Whole datapath with the loop holding, adc and valid shaped (4, samples)."""
+def receiver(adc, valid, writes, eq_taps=EQ_TAPS, lms_delay=LMS_DELAY, trace=False, timed=()):
+    """Whole datapath, adc and valid shaped (4, samples).
+
+    writes come before sample 0. timed are band writes in traffic as (cycle, AHB address, data),
+    with the cycle of reg_valid at the partition pins. With loop_en written the loops run closed
+    from sample 0. With trace the loop trace comes third, and it is None while the loop holds.
+    """
     bands, stitcher_config = configure(writes, eq_taps)
+    events = [[] for _ in range(BANDS)]
+    for cycle, address, data in sorted(timed):
+        target = address >> 8
+        if not 1 <= target <= BANDS:
+            raise ValueError(f"write to 0x{address:03X} in traffic is not modelled")
+        events[target - 1].append((cycle, address & 0xFF, data))
+    fronts = [band_front(adc[k], valid[k], bands[k], lms_delay, events[k]) for k in range(BANDS)]
+    loop_trace = None
     if stitcher_config.loop_en:
-        raise ValueError("bit-exact receiver model needs the loop holding (loop_en = 0)")
-    phasors = static_phasors(stitcher_config)
-    results = [band_channel(adc[k], valid[k], bands[k], *phasors[k], lms_delay=lms_delay)
-               for k in range(BANDS)]
+        cos, sin, loop_trace = closed_loop(fronts, stitcher_config)
+        results = [band_rotate(fronts[k], cos[k], sin[k]) for k in range(BANDS)]
+    else:
+        phasors = static_phasors(stitcher_config)
+        results = [band_rotate(fronts[k], *phasors[k]) for k in range(BANDS)]
     band_i = np.array([r.band_i for r in results])
     band_q = np.array([r.band_q for r in results])
-    return results, stitcher(band_i, band_q)
+    stitched = stitcher(band_i, band_q)
+    if loop_trace is not None:
+        stitched.status |= loop_status(loop_trace.loops)
+    if trace:
+        return results, stitched, loop_trace
+    return results, stitched

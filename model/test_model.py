@@ -375,10 +375,139 @@ def test_full_averages():
         assert loop.avg_im == settled and loop.avg_re == 0, (full, loop.avg_im)
 
 
+# CLOSED LOOP
+def crossover_stimulus(samples, amplitude=2500.0, offsets=(-0.0083, 0.0011, 0.0097), angles=(0.3, 2.1, 4.0, 5.2)):
+    """Converter tones at all three crossovers, every NCO at a quarter of the rate."""
+    n = np.arange(samples)
+    x = np.zeros((sm.BANDS, samples))
+    for k, offset in enumerate(offsets):
+        x[k] += amplitude * np.cos(2 * np.pi * (0.375 + offset) * n + angles[k])
+        x[k + 1] += amplitude * np.cos(2 * np.pi * (0.125 + offset) * n + angles[k + 1])
+    adc = np.clip(np.round(x), -8192, 8191).astype(np.int64)
+    writes = [(0x100 * (k + 1) + 0x10, 0x40000000) for k in range(sm.BANDS)]
+    return adc, np.ones((sm.BANDS, samples), dtype=bool), writes
+
+
+def test_closed_loop_holding():
+    # with loop_en clear the stepped loop gives the static phasors and the same output
+    adc, valid, writes = crossover_stimulus(1200)
+    writes += [(0x510, 0x2A0000), (0x530, 0x123456), (0x534, 0x654321), (0x538, 0xABCDEF)]
+    bands, stitcher_config = sm.configure(writes)
+    fronts = [sm.band_front(adc[k], valid[k], bands[k]) for k in range(sm.BANDS)]
+    cos, sin, trace = sm.closed_loop(fronts, stitcher_config)
+    for k, (c, s) in enumerate(sm.static_phasors(stitcher_config)):
+        assert np.all(cos[k] == c) and np.all(sin[k] == s), k
+    assert trace.held.all() and np.all(trace.phase == np.array(stitcher_config.phase)[:, None])
+    assert np.all(trace.integ == 0)
+
+
+def test_closed_loop_timing():
+    adc, valid, writes = crossover_stimulus(3000)
+    writes += [(0x530, 0x400000), (0x534, 0x900000), (0x538, 0xE00000), (0x500, 1)]
+    results, stitched, trace = sm.receiver(adc, valid, writes, trace=True)
+    start = [0x400000, 0x900000, 0xE00000]
+
+    # band k+1's sample m meets the phasor of the last pair n <= 2m - 34 of crossover k
+    for k in range(sm.CROSSOVERS):
+        for m in range(len(results[0].band_i)):
+            f = (2 * m - sm.PHASOR_LOOKBACK - sm.PHASOR_STEP - (k + 1)) // 4
+            value = trace.phase[k, f] if f >= 0 else start[k]
+            expected = sm.rotate(results[k + 1].stages["e_i"][m], results[k + 1].stages["e_q"][m],
+                                 *sm.phasor(value))
+            assert results[k + 1].band_i[m] == expected[0] and results[k + 1].band_q[m] == expected[1], (k, m)
+
+    # the pairs of the finished output, replayed through fresh loops, retrace the stepped loops
+    for k in range(sm.CROSSOVERS):
+        (a_i, a_q), (b_i, b_q) = sm.overlap_pairs(stitched, k)
+        loop = sm.CrossoverLoop(phase=start[k])
+        for f in range(trace.integ.shape[1]):
+            loop.update((int(a_i[f]), int(a_q[f])), (int(b_i[f]), int(b_q[f])))
+            assert loop.integ == trace.integ[k, f] and loop.phase == trace.phase[k, f], (k, f)
+    assert sm.PHASOR_LOOKBACK == 18 and sm.ADDER_CYCLE == 46
+
+
+def test_closed_loop_locks():
+    # each crossover's pair turns to a small angle once the loops have settled
+    adc, valid, writes = crossover_stimulus(12000)
+    writes += [(0x530, 0x300000), (0x534, 0xA00000), (0x538, 0x5C0000), (0x500, 1)]
+    _, stitched, trace = sm.receiver(adc, valid, writes, trace=True)
+    for k in range(sm.CROSSOVERS):
+        (a_i, a_q), (b_i, b_q) = sm.overlap_pairs(stitched, k)
+        p = ((a_i + 1j * a_q) * np.conj(b_i + 1j * b_q))[-300:]
+        assert abs(np.degrees(np.angle(np.sum(p)))) < 2.0, (k, np.degrees(np.angle(np.sum(p))))
+        assert not trace.held[k, -300:].any()
+
+
+def test_loop_model_timing():
+    # the loop model steps the same loop delay as the bit-exact model
+    import loop_model as lm
+    assert lm.TRANSPORT + lm.ROTATOR_DELAY + lm.FORWARD == sm.PHASOR_LOOKBACK
+    assert lm.PHASOR_DELAY == sm.PHASOR_STEP and lm.PHASE_DELAY == sm.PHASE_STEP
+    assert lm.INTEG_DELAY == sm.INTEG_STEP
+    assert [lm.latency(k) for k in range(sm.CROSSOVERS)] == [19, 18, 19]
+
+
+def test_coherence_limits():
+    # averages above 2^32 - 1 are limited in the check, so here the crossover does not hold
+    loop = sm.CrossoverLoop(coh_thresh=129, avg_re=(1 << 32) - 1, avg_im=0, avg_mag=1 << 33)
+    assert not loop.low_coherence()
+    assert sm.magnitude(loop.avg_re, 0) * 256 <= loop.coh_thresh * loop.avg_mag
+    loop.avg_re = -(1 << 34)
+    loop.coh_thresh = 255
+    assert not loop.low_coherence()
+    loop.avg_re = (1 << 31) - 1
+    assert loop.low_coherence()
+
+    # the limit bit follows the clamp, not the value
+    loop = sm.CrossoverLoop(coh_thresh=0, integ=sm.INTEG_LIMIT)
+    loop.update((0, 3000), (3000, 0))
+    loop.update((0, -3000), (3000, 0))
+    assert loop.integ < sm.INTEG_LIMIT and not loop.limit_seen
+
+
+# WRITES IN TRAFFIC
+def test_deskew_in_traffic():
+    y = np.arange(1, 401, dtype=np.int64)
+    z = sm.deskew_restarts(y, 3, [(100, 5), (200, 0)])
+    assert np.array_equal(z[:100], sm.delay(y, 3)[:100])
+    assert np.all(z[100:105] == 0) and np.array_equal(z[105:200], y[100:195])
+    assert np.array_equal(z[200:], y[200:])
+
+    # a write lands in the frame of four cycles that holds c + 1 and acts from the next frame
+    n = np.arange(1600)
+    adc = np.round(3000 * np.cos(2 * np.pi * 0.0371 * n)).astype(np.int64)
+    valid = np.ones(len(n), dtype=bool)
+    config = sm.BandConfig(deskew=4, eq_bypass=True)
+    for c in range(601, 609):
+        front = sm.band_front(adc, valid, config, events=[(c, 0x18, 7)])
+        y_i = front.stages["y_i"]
+        z_i = front.stages["z_i"]
+        first = 2 * (c // 4) - 6
+        assert np.array_equal(z_i[:first], sm.delay(y_i, 4)[:first]), c
+        assert np.all(z_i[first:first + 7] == 0) and np.array_equal(z_i[first + 7:], y_i[first:-7]), c
+
+
+def test_calibration_restart():
+    config = sm.BandConfig(cal_en=True, train_delay=5, train_amplitude=0x1000)
+    events = [(400, 0x00, 0), (430, 0x30, (0x2000 << 16) | 9), (500, 0x00, 1)]
+    calibrating, ref_i, ref_q = sm.calibration_schedule(600, config, events)
+
+    # sample m calibrates while cal_en is set in cycle 2m + 28, and cal_en follows from c + 2
+    assert calibrating[:187].all() and not calibrating[187:237].any() and calibrating[237:].all()
+    first_i, first_q = sm.training_reference(187, 5, 0x1000)
+    assert np.array_equal(ref_i[:187], first_i) and np.array_equal(ref_q[:187], first_q)
+
+    # the restart reseeds the PRBS and counts the new delay again
+    again_i, again_q = sm.training_reference(600 - 237, 9, 0x2000)
+    assert np.array_equal(ref_i[237:], again_i) and np.array_equal(ref_q[237:], again_q)
+    assert np.all(ref_i[237:246] == 0) and abs(ref_i[246]) == 0x2000
+
+
 TESTS = [test_trim_dc, test_nco_frequency, test_sine_table, test_halfband_complementary,
          test_decimator_phase, test_interpolator_and_rotation, test_crossover_sum, test_prbs_and_lms,
          test_lms_update_delay, test_phase_error, test_loop_update, test_coherence_hold,
-         test_overlap_pairs, test_full_averages]
+         test_overlap_pairs, test_full_averages, test_closed_loop_holding, test_closed_loop_timing,
+         test_closed_loop_locks, test_loop_model_timing, test_coherence_limits, test_deskew_in_traffic, test_calibration_restart]
 
 if __name__ == "__main__":
     for test in TESTS:

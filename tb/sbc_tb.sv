@@ -232,10 +232,14 @@ module sbc_tb;
     return code[13:0];
   endfunction
 
+  longint      stream_origin;   // sample_count during the cycle of converter sample 0
+
   always @(negedge clk_sample) begin
     int  line;
     real value;
     line = stream_running ? stream_line : -1;
+    if (line == 0)
+      stream_origin = sample_count;
     if (stream_running)
       stream_line++;
     for (int b = 0; b < 4; b++) begin
@@ -317,6 +321,47 @@ module sbc_tb;
     repeat (count) @(posedge clk_fabric);
   endtask
 
+  // WRITES IN TRAFFIC
+  // NAME.timed lists register writes made while the stream runs, each in its slot s of five
+  // clk_sample cycles. Every write starts on the clk_fabric falling edge 2s edges after the one
+  // that the stream start is aligned to, so all of them meet the 5 ns clock pattern alike and
+  // reach the partitions in cycle 5s + k for one k that the crossing sets. NAME.alt.hex holds the
+  // model's output for every k in a range, as streams that differ from NAME.wb.hex in the words it
+  // lists, and the run must match one stream in every output sample.
+  localparam integer TIMED_MAX   = 64;
+  localparam integer STREAMS_MAX = 32;
+  localparam integer ALT_MAX     = 65536;
+
+  logic [31:0] timed_mem [0:3*TIMED_MAX-1];
+  int          timed_count;
+  logic [63:0] alt_mem [0:ALT_MAX-1];
+  int          alt_first;                     // first latency of the range
+  int          alt_latencies;
+  int          alt_streams;
+  int          alt_stream_of [0:STREAMS_MAX-1];
+  bit          alt_converged [0:STREAMS_MAX-1];
+  int          alt_next [0:STREAMS_MAX-1];   // next alt_mem entry of each stream
+  int          alt_misses [0:STREAMS_MAX-1];
+  int          alt_first_miss [0:STREAMS_MAX-1];
+  longint      timed_origin;                 // fabric_count at the aligning edge
+
+  function automatic void timed_compare(input logic [31:0] observed);
+    logic [31:0] expected;
+    for (int s = 0; s < alt_streams; s++) begin
+      expected = wb_mem[wb_index][31:0];
+      if (s > 0 && alt_next[s] < ALT_MAX && alt_mem[alt_next[s]][63:56] == 8'(s) &&
+          alt_mem[alt_next[s]][55:32] == 24'(wb_index)) begin
+        expected = alt_mem[alt_next[s]][31:0];
+        alt_next[s]++;
+      end
+      if (expected !== observed) begin
+        if (alt_misses[s] == 0)
+          alt_first_miss[s] = wb_index;
+        alt_misses[s]++;
+      end
+    end
+  endfunction
+
   // OUTPUT MONITOR
   // Once wb_valid has risen after a release it must stay high every cycle until the next sample reset.
   bit          wb_armed;
@@ -347,7 +392,11 @@ module sbc_tb;
         history_count++;
         if (wb_i == 16'h7FFF || wb_i == 16'h8000 || wb_q == 16'h7FFF || wb_q == 16'h8000)
           wb_saturated++;
-        if (wb_compare) begin
+        if (wb_compare && timed_count > 0) begin
+          if (wb_index < wb_lines)
+            timed_compare({wb_q, wb_i});
+          wb_index++;
+        end else if (wb_compare) begin
           if (wb_index < wb_lines) begin
             if (wb_mem[wb_index][31:0] !== {wb_q, wb_i}) begin
               wb_mismatches++;
@@ -1149,6 +1198,35 @@ module sbc_tb;
     reg_check(st_reg(ST_CAP_HI), 32'hFFFF_FFFF, 32'h0, what);
   endtask
 
+  // CAPTURE ANSWER TIME
+  // A frozen capture read answers in c + 6 or c + 7, once its buffer word has been read, and a
+  // TAP_DATA read in c + 6. A capture read that starts on the same clk_fabric edge of the 5 ns
+  // clock pattern as the TAP_DATA read must therefore take at least as many wait states.
+  int tap_read_waits [0:1];
+
+  task automatic reference_waits();
+    for (int parity = 0; parity < 2; parity++) begin
+      fabric_align(parity[0]);
+      ahb_single(1'b0, band_reg(0, BAND_TAP_DATA), 32'd0, HSIZE_WORD, 1'b1);
+      if (last_resp != RESP_OKAY)
+        fail($sformatf("TAP_DATA read for the reference wait ended %s", resp_name(last_resp)));
+      tap_read_waits[parity] = last_waits;
+    end
+    $display("TAP_DATA read takes %0d and %0d wait states on the two clk_fabric edges", tap_read_waits[0],
+             tap_read_waits[1]);
+  endtask
+
+  task automatic capture_read(input [7:0] offset, input bit parity, output logic [31:0] data, input string what);
+    fabric_align(parity);
+    ahb_single(1'b0, st_reg(offset), 32'd0, HSIZE_WORD, 1'b1);
+    data = last_rdata;
+    if (last_resp != RESP_OKAY)
+      fail($sformatf("%s: capture read %h ended %s", what, offset, resp_name(last_resp)));
+    else if (last_waits < tap_read_waits[parity])
+      fail($sformatf("%s: capture read %h took %0d wait states, a TAP_DATA read from the same edge %0d", what,
+                     offset, last_waits, tap_read_waits[parity]));
+  endtask
+
   // With one band alone carrying a signal the output equals that band's term at the summing adder,
   // so the frozen words of the two buffers of its crossovers must be frame sums of the output, one
   // frame apart, and every other half word reads 0.
@@ -1179,8 +1257,8 @@ module sbc_tb;
       for (int w = 0; w < CAPTURE_WORDS; w++) begin
         word = capture_word(w);
         reg_write(st_reg(ST_CAP_ADDR), {22'd0, 2'(buffer), 8'(word)});
-        reg_read(st_reg(ST_CAP_LO), low);
-        reg_read(st_reg(ST_CAP_HI), high);
+        capture_read(ST_CAP_LO, w[0], low, what);
+        capture_read(ST_CAP_HI, ~w[0], high, what);
         if (buffer != band && low !== 32'h0)
           fail($sformatf("%s word %0d: band %0d term %h, expected 0", what, word, buffer, low));
         if (buffer + 1 != band && high !== 32'h0)
@@ -1210,6 +1288,7 @@ module sbc_tb;
   endtask
 
   task automatic capture_check();
+    reference_waits();
     capture_pass(1);
     capture_pass(2);
   endtask
@@ -2242,6 +2321,9 @@ module sbc_tb;
     int          held_phase;
     int          held_integ;
 
+    // closed loops against the model, bit for bit
+    run_tracking("tracking");
+
     setup_tone_run(kp, ki);
 
     // lock from random phases, one crossover at a time
@@ -2420,7 +2502,7 @@ module sbc_tb;
   localparam integer EXPECT_WORDS = 21;
 
   logic [31:0] cfg_mem [0:CFG_WORDS_MAX-1];
-  logic [31:0] expect_mem [0:EXPECT_WORDS];
+  logic [31:0] expect_mem [0:EXPECT_WORDS*STREAMS_MAX];
 
   // Word 5b + j of NAME.expect.hex is band b's STATUS, MISS_COUNT or working tap 0 to 2, and the last
   // word the stitcher STATUS. No register reads all ones, so that value marks a missing word.
@@ -2438,35 +2520,41 @@ module sbc_tb;
     return $sformatf("band %0d %s", index / 5, NAMES[index % 5]);
   endfunction
 
-  task automatic check_expected_registers(input string name);
+  // A run with writes in traffic holds one block of words for each of its model streams.
+  task automatic check_expected_registers(input string name, input int block, input int blocks);
     int          words;
     logic [31:0] data;
-    for (int k = 0; k <= EXPECT_WORDS; k++)
+    logic [31:0] expected;
+    for (int k = 0; k <= EXPECT_WORDS * STREAMS_MAX; k++)
       expect_mem[k] = 32'hFFFF_FFFF;
     $readmemh({vector_dir, "/", name, ".expect.hex"}, expect_mem);
     words = 0;
-    while (words <= EXPECT_WORDS && expect_mem[words] != 32'hFFFF_FFFF)
+    while (words <= EXPECT_WORDS * STREAMS_MAX && expect_mem[words] != 32'hFFFF_FFFF)
       words++;
     if (words == 0) begin
       fail($sformatf("%s.expect.hex missing or empty in %s", name, vector_dir));
       return;
     end
-    if (words != EXPECT_WORDS) begin
-      fail($sformatf("%s.expect.hex holds %0d words, expected %0d", name, words, EXPECT_WORDS));
+    if (words != EXPECT_WORDS * blocks) begin
+      fail($sformatf("%s.expect.hex holds %0d words, expected %0d", name, words, EXPECT_WORDS * blocks));
       return;
     end
     for (int k = 0; k < EXPECT_WORDS; k++) begin
+      expected = expect_mem[EXPECT_WORDS * block + k];
       reg_read(expected_register(k), data);
-      if (last_resp == RESP_OKAY && data !== expect_mem[k])
+      if (last_resp == RESP_OKAY && data !== expected)
         fail($sformatf("%s: %s (%h) reads %h, expected %h", name, expected_name(k), expected_register(k), data,
-                       expect_mem[k]));
+                       expected));
     end
     $display("%s: %0d end-of-run registers compared", name, EXPECT_WORDS);
   endtask
 
-  task automatic run_vectors(input string name);
-    int     cfg_words;
-    int     limit;
+  bit vectors_done;
+  int cfg_count;
+
+  task automatic vector_load(input string name, output bit loaded);
+    int cfg_words;
+    loaded = 1'b0;
     for (int k = 0; k < CFG_WORDS_MAX; k++)
       cfg_mem[k] = 32'hFFFF_FFFF;
     for (int k = 0; k < ADC_LINES_MAX; k++)
@@ -2495,20 +2583,129 @@ module sbc_tb;
       fail($sformatf("%s.cfg holds an address without data", name));
     if (adc_mem[0][59:56] !== 4'hF)
       fail($sformatf("%s.adc.hex: line 0 is not valid on every band, so the bands would start apart", name));
+    cfg_count = cfg_words;
+    loaded = 1'b1;
+  endtask
 
+  // Power-up, the configuration, then the converter lines from STREAM_GAP cycles later.
+  task automatic vector_start();
     adc_mode = 1;
     wb_compare = 1'b0;
+    vectors_done = 1'b0;
     power_up();
     wb_index = 0;
     wb_mismatches = 0;
     wb_compare = 1'b1;
-    for (int k = 0; k + 1 < cfg_words; k += 2)
+    for (int k = 0; k + 1 < cfg_count; k += 2)
       reg_write(cfg_mem[k][11:0], cfg_mem[k + 1]);
     sample_cycles(STREAM_GAP);
+    @(negedge clk_fabric);
+    while (fabric_count % 2 != 0)
+      @(negedge clk_fabric);
+    timed_origin = fabric_count;
     @(posedge clk_sample);
     stream_line = 0;
     stream_running = 1'b1;
+    wait (stream_line != 0);
+  endtask
 
+  task automatic timed_writes(input string name);
+    longint edge_count;
+    for (int w = 0; w < timed_count; w++) begin
+      edge_count = timed_origin + 2 * longint'(timed_mem[3 * w]);
+      @(negedge clk_fabric);
+      if (fabric_count > edge_count) begin
+        fail($sformatf("%s: timed write %0d found the bus busy past its slot %0d", name, w, timed_mem[3 * w]));
+        return;
+      end
+      while (fabric_count < edge_count)
+        @(negedge clk_fabric);
+      ahb_single(1'b1, timed_mem[3 * w + 1][11:0], timed_mem[3 * w + 2], HSIZE_WORD, 1'b1);
+      if (last_resp != RESP_OKAY)
+        fail($sformatf("%s: timed write %h = %h ended %s", name, timed_mem[3 * w + 1][11:0], timed_mem[3 * w + 2],
+                       resp_name(last_resp)));
+    end
+  endtask
+
+  task automatic timed_load(input string name, output bit loaded);
+    int words;
+    int entries;
+    loaded = 1'b0;
+    for (int k = 0; k < 3 * TIMED_MAX; k++)
+      timed_mem[k] = 32'hFFFF_FFFF;
+    for (int k = 0; k < ALT_MAX; k++)
+      alt_mem[k] = {64{1'b1}};
+    $readmemh({vector_dir, "/", name, ".timed"}, timed_mem);
+    $readmemh({vector_dir, "/", name, ".alt.hex"}, alt_mem);
+    words = 0;
+    while (words < 3 * TIMED_MAX && timed_mem[words] != 32'hFFFF_FFFF)
+      words++;
+    alt_first = int'(alt_mem[0][47:32]);
+    alt_latencies = int'(alt_mem[0][31:16]);
+    alt_streams = int'(alt_mem[0][15:0]);
+    if (words == 0 || words % 3 != 0 || alt_mem[0] === {64{1'b1}} || alt_latencies < 1 ||
+        alt_latencies > STREAMS_MAX || alt_streams < 1 || alt_streams > alt_latencies) begin
+      fail($sformatf("%s.timed or %s.alt.hex missing or malformed in %s", name, name, vector_dir));
+      return;
+    end
+    timed_count = words / 3;
+    for (int s = 0; s < STREAMS_MAX; s++) begin
+      alt_next[s] = ALT_MAX;
+      alt_misses[s] = 0;
+      alt_first_miss[s] = -1;
+    end
+    for (int k = 0; k < alt_latencies; k++) begin
+      alt_stream_of[k] = int'(alt_mem[1 + k][15:0]);
+      alt_converged[k] = alt_mem[1 + k][16];
+    end
+    entries = 0;
+    for (int k = 1 + alt_latencies; k < ALT_MAX && alt_mem[k] !== {64{1'b1}}; k++) begin
+      if (alt_mem[k][63:56] == 8'd0 || alt_mem[k][63:56] >= 8'(alt_streams)) begin
+        fail($sformatf("%s.alt.hex: word %0d names stream %0d of %0d", name, k, alt_mem[k][63:56], alt_streams));
+        return;
+      end
+      if (alt_next[alt_mem[k][63:56]] == ALT_MAX)
+        alt_next[alt_mem[k][63:56]] = k;
+      entries++;
+    end
+    $display("%s: %0d writes in traffic, %0d model streams over latencies %0d to %0d, %0d differing words", name,
+             timed_count, alt_streams, alt_first, alt_first + alt_latencies - 1, entries);
+    loaded = 1'b1;
+  endtask
+
+  // The stream that matched, or -1 after a failure; every latency of the range that gives it is listed.
+  int timed_match;
+
+  task automatic timed_verdict(input string name);
+    int    best;
+    string latencies;
+    timed_match = -1;
+    best = 0;
+    for (int s = 0; s < alt_streams; s++) begin
+      if (alt_misses[s] < alt_misses[best])
+        best = s;
+      if (alt_misses[s] == 0 && timed_match < 0)
+        timed_match = s;
+    end
+    if (timed_match < 0) begin
+      fail($sformatf("%s: no model stream matches, the nearest (%0d) differs in %0d samples from sample %0d", name,
+                     best, alt_misses[best], alt_first_miss[best]));
+      return;
+    end
+    latencies = "";
+    for (int k = 0; k < alt_latencies; k++)
+      if (alt_stream_of[k] == timed_match) begin
+        latencies = {latencies, $sformatf(" %0d", alt_first + k)};
+        if (!alt_converged[k])
+          fail($sformatf("%s: the stream of latency %0d matches, but its calibration does not converge there", name,
+                         alt_first + k));
+      end
+    $display("%s: all %0d output samples match model stream %0d, writes reach the partitions at latency%s", name,
+             wb_lines, timed_match, latencies);
+  endtask
+
+  task automatic vector_finish(input string name);
+    int limit;
     limit = wb_lines + FILL_LIMIT + adc_lines;
     while (wb_index < wb_lines && limit > 0) begin
       @(posedge clk_sample);
@@ -2516,9 +2713,181 @@ module sbc_tb;
     end
     if (wb_index < wb_lines)
       fail($sformatf("%s: only %0d of %0d output samples arrived", name, wb_index, wb_lines));
-    $display("%s: %0d of %0d output samples differ", name, wb_mismatches, wb_lines);
+    if (timed_count == 0)
+      $display("%s: %0d of %0d output samples differ", name, wb_mismatches, wb_lines);
     wb_compare = 1'b0;
-    check_expected_registers(name);
+    vectors_done = 1'b1;
+  endtask
+
+  task automatic run_vectors(input string name);
+    bit loaded;
+    vector_load(name, loaded);
+    if (!loaded)
+      return;
+    vector_start();
+    vector_finish(name);
+    check_expected_registers(name, 0, 1);
+  endtask
+
+  task automatic run_timed(input string name);
+    bit loaded;
+    vector_load(name, loaded);
+    if (!loaded)
+      return;
+    timed_load(name, loaded);
+    if (!loaded)
+      return;
+    vector_start();
+    fork
+      vector_finish(name);
+      timed_writes(name);
+    join
+    timed_count = 0;
+    timed_verdict(name);
+    if (timed_match >= 0)
+      check_expected_registers(name, timed_match, alt_streams);
+  endtask
+
+  // CLOSED-LOOP TRACKING
+  // NAME.loop.hex holds the model's INTEG and PHASE of every crossover, before frame 0 and after
+  // each frame's pair, and in word 0 the cycles from converter sample 0 in which crossover 0 shows
+  // its step of frame 0. The bench reads the six registers in turn while the loops run, each read
+  // after the previous handshake has closed and on alternate clk_fabric edges. A read must equal
+  // the model in some cycle between its address phase and its response, and one fixed delay from
+  // the address phase must fit every read that starts on the same edge of the 5 ns clock pattern.
+  localparam integer TRACE_MAX = 16384;
+
+  logic [143:0] trace_mem [0:TRACE_MAX-1];
+  int           trace_frames;
+  int           trace_first [0:1];       // INTEG, PHASE
+  int           trace_reads;
+  int           trace_misses;
+  logic [63:0]  trace_delays [0:1];      // delays that fit every read so far, by clk_fabric phase
+  int           trace_phase_reads [0:1];
+
+  task automatic trace_load(input string name, output bit loaded);
+    loaded = 1'b0;
+    for (int k = 0; k < TRACE_MAX; k++)
+      trace_mem[k] = {144{1'b1}};
+    $readmemh({vector_dir, "/", name, ".loop.hex"}, trace_mem);
+    trace_frames = 0;
+    while (trace_frames + 1 < TRACE_MAX && trace_mem[trace_frames + 1] !== {144{1'b1}})
+      trace_frames++;
+    if (trace_frames < 2 || trace_mem[0][143:32] !== 112'd0) begin
+      fail($sformatf("%s.loop.hex missing, empty or without its cycle word in %s", name, vector_dir));
+      return;
+    end
+    trace_first[0] = int'(trace_mem[0][31:16]);
+    trace_first[1] = int'(trace_mem[0][15:0]);
+    loaded = 1'b1;
+  endtask
+
+  // Register r: INTEG 0 to 2, then PHASE 0 to 2, as read over the bus in cycle c of the stream.
+  function automatic logic [31:0] trace_value(input int r, input longint c);
+    int          k;
+    int          kind;
+    longint      entry;
+    logic [23:0] value;
+    kind = r / 3;
+    k = r % 3;
+    entry = (c - trace_first[kind] - k >= 0) ? (c - trace_first[kind] - k) / 4 + 1 : 0;
+    if (entry > trace_frames - 1)
+      entry = trace_frames - 1;
+    value = trace_mem[entry + 1][24 * (kind == 0 ? 3 + k : k) +: 24];
+    return (kind == 0) ? {{8{value[23]}}, value} : {8'd0, value};
+  endfunction
+
+  function automatic string trace_name(input int r);
+    return $sformatf("%s %0d", r < 3 ? "INTEG" : "PHASE", r % 3);
+  endfunction
+
+  task automatic trace_check(input int r);
+    logic [31:0] data;
+    logic [63:0] fits;
+    longint      first;
+    longint      last;
+    int          phase;
+    string       seen;
+    fabric_align(r[0]);
+    phase = int'(fabric_count % 2);
+    first = sample_count - stream_origin;
+    ahb_single(1'b0, st_reg(r < 3 ? ST_INTEG0 + 8'(4 * r) : ST_PHASE0 + 8'(4 * (r - 3))), 32'd0, HSIZE_WORD, 1'b1);
+    last = sample_count - stream_origin;
+    if (last_resp != RESP_OKAY) begin
+      fail($sformatf("%s read ended %s", trace_name(r), resp_name(last_resp)));
+      return;
+    end
+    data = last_rdata;
+    if (last >= longint'(trace_first[0]) + 4 * (trace_frames - 1)) begin
+      fail($sformatf("%s read in cycle %0d, past the model's trace", trace_name(r), last));
+      return;
+    end
+    trace_reads++;
+    fits = 64'd0;
+    for (longint c = first; c <= last && c - first < 64; c++)
+      if (trace_value(r, c) === data)
+        fits[c - first] = 1'b1;
+    if (fits == 64'd0) begin
+      trace_misses++;
+      seen = "";
+      for (longint c = first; c <= last; c++)
+        if (c == first || trace_value(r, c) !== trace_value(r, c - 1))
+          seen = {seen, $sformatf(" %h", trace_value(r, c))};
+      if (trace_misses <= 10)
+        fail($sformatf("%s reads %h in cycles %0d to %0d, the model holds%s", trace_name(r), data, first, last, seen));
+    end else begin
+      trace_delays[phase] &= fits;
+      trace_phase_reads[phase]++;
+    end
+  endtask
+
+  task automatic trace_reads_while_running();
+    trace_reads = 0;
+    trace_misses = 0;
+    for (int p = 0; p < 2; p++) begin
+      trace_delays[p] = {64{1'b1}};
+      trace_phase_reads[p] = 0;
+    end
+    while (!vectors_done)
+      for (int r = 0; r < 6 && !vectors_done; r++)
+        trace_check(r);
+  endtask
+
+  function automatic string delay_list(input logic [63:0] delays);
+    string text;
+    text = "";
+    for (int d = 0; d < 64; d++)
+      if (delays[d])
+        text = {text, $sformatf(" %0d", d)};
+    return text;
+  endfunction
+
+  task automatic run_tracking(input string name);
+    bit loaded;
+    vector_load(name, loaded);
+    if (!loaded)
+      return;
+    trace_load(name, loaded);
+    if (!loaded)
+      return;
+    vector_start();
+    fork
+      vector_finish(name);
+      trace_reads_while_running();
+    join
+    $display("%s: %0d loop register reads, %0d differ from the model", name, trace_reads, trace_misses);
+    if (trace_reads < 6 * 100)
+      fail($sformatf("%s: only %0d loop register reads while the loops ran", name, trace_reads));
+    for (int p = 0; p < 2; p++)
+      if (trace_phase_reads[p] > 0) begin
+        if (trace_delays[p] == 64'd0)
+          fail($sformatf("%s: no single delay from the address phase fits the %0d reads in clk_fabric phase %0d",
+                         name, trace_phase_reads[p], p));
+        else
+          $display("%s: %0d reads in clk_fabric phase %0d fit the model at a delay of%s cycles", name,
+                   trace_phase_reads[p], p, delay_list(trace_delays[p]));
+      end
+    check_expected_registers(name, 0, 1);
   endtask
 
 
@@ -2550,6 +2919,8 @@ module sbc_tb;
     adc_lines = 0;
     stream_running = 1'b0;
     stream_line = 0;
+    stream_origin = 0;
+    timed_count = 0;
     wb_armed = 1'b0;
     wb_started = 1'b0;
     wb_count = 0;
@@ -2616,11 +2987,19 @@ module sbc_tb;
         run_vectors("datapath");
         run_vectors("rails");
       end
-      "gaps",
+      // DESKEW writes in traffic share the gaps run.
+      "gaps": begin
+        run_vectors("gaps");
+        run_timed("traffic");
+      end
+      // A calibration restarted in traffic follows the calibration run.
+      "calibration": begin
+        run_vectors("calibration");
+        run_timed("training");
+      end
       "saturation",
       "taps",
-      "taps2",
-      "calibration": run_vectors(test_name);
+      "taps2": run_vectors(test_name);
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

@@ -74,6 +74,7 @@ module band_lms #(
         silent <= waiting;
         if (waiting) begin
           train_count <= count_now + 8'd1;
+          prbs <= state_now;
         end else begin
           train_count <= count_now;
           symbol_i <= bit_first;
