@@ -6,8 +6,9 @@ The review was made on the plan and the requirements before design work began. I
 readings, one for ordinary operation, one for limits, errors and mode changes and one for the
 budgets, and then a second reading that worked further cases through the plan. Every finding
 comes with a failing case worked by hand. Nothing was simulated at review time, so each row
-names the test or run that covers it. Bench runs are named by their plusarg. The plan and the
-interface carry every fix below. Row S6 came later, from the loop model and the workload run.
+names the test or run that covers it. Bench runs are named by their plusarg, and vector sets by
+their name. The plan and the interface carry every fix below. Row S6 came later, from the loop
+model and the workload run, and row S7 from the bench's calibration restart run.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +30,9 @@ interface carry every fix below. Row S6 came later, from the loop model and the 
        model for damping near 0.7.
      - ``test=loop`` with random start phases on bands 1 to 3, a 10 degree step and a slow
        frequency ramp on one band. The error settles and the integrator never reaches its
-       limit.
+       limit. Its tracking set first runs the loops closed from random start phases through a
+       frequency ramp and compares ``wb_i``, ``wb_q`` and every ``INTEG`` and ``PHASE`` read with
+       the model bit for bit.
    * - R2
      - Pairs captured at the band rate before the interpolator. The fixed rotations of
        neighbouring bands differ by a quarter turn a sample, so a common delay D from capture
@@ -40,7 +43,8 @@ interface carry every fix below. Row S6 came later, from the loop model and the 
        the target phase is zero whatever the pipeline.
      - ``test=sweep`` with a tone at each crossover into both neighbouring converters, random
        start phases, swept across the crossover. After lock the output amplitude matches the
-       model's flatness.
+       model's flatness. The tracking set of ``test=loop`` checks the pairs where they are taken,
+       through the bit-exact output and accumulators with the loops closed.
    * - R3
      - With an end-of-block sum, pair 0 of a capture reaches the rotator 255 + 19 = 274 cycles
        later. A rotator behind the alternating clock gate takes two cycles a stage, 22 to 25
@@ -49,7 +53,9 @@ interface carry every fix below. Row S6 came later, from the loop model and the 
      - The loop updates on every fresh pair, the phasor register and the rotator run on the
        ungated clock, and the budget counts ``clk_sample`` cycles (18 to 19 measured, limit 24).
      - ``make loop_latency`` measures every pair, for all three crossovers and both phases of
-       the half-rate enable, and fails above 24.
+       the half-rate enable, and fails above 24. The tracking set of ``test=loop`` fixes the
+       whole loop timing to the cycle. In the model a phasor taken one or two cycles early or
+       late changes over 23,800 of the set's 24,000 outputs.
    * - R4
      - The toggle handshake under a reset of one domain. After an odd number of transfers,
        request, acknowledge and received copy stand at 1. A sample reset alone clears the
@@ -168,7 +174,8 @@ interface carry every fix below. Row S6 came later, from the loop model and the 
      - high
      - The overlap buffers run continuously as short circular buffers in 4-cycle frames. Each
        update uses one fresh pair per crossover, written in the frame before.
-     - ``test=loop`` lock, step and ramp cases, and ``scripts/loop_latency``.
+     - ``test=loop`` lock, step and ramp cases, its tracking set, which checks the ``INTEG``
+       and ``PHASE`` steps of every frame against the model, and ``scripts/loop_latency``.
    * - S4
      - With no common signal at a crossover the phase error averages to zero, but the
        integrator keeps its last value and the accumulator adds it at every update. The whole
@@ -179,8 +186,11 @@ interface carry every fix below. Row S6 came later, from the loop model and the 
        and a held step while ``loop_en`` is 1 sets a sticky status bit. Because equality holds,
        a crossover whose band is exactly zero holds as well.
      - ``test=loop`` with an idle crossover, whose two tones are pulled 24 MHz apart. Its phase
-       and integrator stay still and its ``STATUS`` coherence bit is set. The exactly-zero case
-       follows from the rule and is not run on the bench.
+       and integrator stay still and its ``STATUS`` coherence bit is set. In the tracking set
+       band 3's tone is off for 5,000 converter samples, and crossover 2 holds for about 900
+       frames and crossover 1 for most of the run. Every ``INTEG`` and ``PHASE`` read and the
+       coherence bits must match the model. The exactly-zero case follows from the rule and is
+       not run on the bench.
    * - S5
      - ``rst_sample_n`` asserted asynchronously into logic with synchronous resets. The tap
        store's address bits clear one edge before its write enable, so a write in flight lands
@@ -205,6 +215,24 @@ interface carry every fix below. Row S6 came later, from the loop model and the 
        model every crossover then locked on 20 of 20 random workload starts. With the common
        tone at amplitude 1,000 and the free tones (each in one band only) at 3,000, crossover 2
        still failed on 4 of 8 seeds, because band 3's free tone 162 MHz from crossover 2 loses
-       only 6.8 dB in the sum. This case stays open.
+       only 6.8 dB in the sum. This case stays open. These model runs used a stitcher forward
+       latency of 7 cycles, two short of the built loop, and were not repeated with the
+       9 cycles, which cost 0.5 degree of phase margin.
      - ``test=workload``, the capture check of ``test=registers`` and the loop report of the
        loop model.
+   * - S7
+     - A calibration cleared and started again while the stream runs, with ``TRAIN.delay``
+       above 0. ``band_lms`` loaded the 0x7FFF seed only into the next-state term of the start
+       cycle, and with a reference delay that cycle is a waiting cycle, so the PRBS kept the
+       state of the previous run. The new run trained against the wrong symbols and did not
+       converge. In the calibration restart run the output left the model at sample 1,657 and
+       differed in 2,038 samples. A calibration after a reset hid the fault, because the reset
+       loads the seed.
+     - high
+     - The waiting cycles of a calibration start load the seed as well, so every rise of
+       ``cal_en`` reseeds the PRBS. The plan states the reseed for every calibration run and
+       gives the cycles of a restart.
+     - ``test=calibration`` with the training set. Every band calibrates from sample 0, then
+       clears ``cal_en``, writes a longer ``TRAIN.delay`` and sets ``cal_en`` again while the
+       stream runs. The output, the status and the settled taps must match the model bit for
+       bit, and the restarted calibration converges only when the reseed is right.

@@ -402,10 +402,25 @@ c + 2 on. Odd and even cycles count from the band channel's sample 0, and ``N`` 
      - e0 + 2N + 3 = e0 + 9, with e0 the first odd cycle at or after c + 3
    * - ``PROFILE`` write before the stream start
      - c + 10
-   * - ``CAP_LO``, ``CAP_HI`` read with ``freeze`` set and buffer 0 to 2
-     - c + 6 or c + 7
+   * - ``CAP_LO``, ``CAP_HI`` read with ``freeze`` set and buffer ``b`` = ``CAP_ADDR[9:8]``
+       of 0 to 2, stream running
+     - c + 5 + ((b - c) mod 4), which is c + 5 to c + 8
    * - ``CAP_LO``, ``CAP_HI`` read otherwise (reads 0)
      - c + 2
+
+A frozen capture read fetches its word in the first cycle at or after c + 2 that is in slot
+``b`` of a frame that follows a frame without overlap-buffer writes, and ``reg_ready`` comes 3
+cycles after that fetch. While the stream runs, cycle ``T`` is in slot (T + 2) mod 4
+(Hamster-SBC plan, section Frames and slots), which gives the rule in the table once ``freeze``
+has been set by a ``CTRL`` write whose ``reg_valid`` rose in c - 6 or earlier. The exceptions
+are:
+
+- A read whose ``reg_valid`` rises 4 or 5 cycles after that of the freezing ``CTRL`` write
+  waits for the first frame without writes and answers by c + 10.
+- A read that is waiting when the stitcher takes its first ``band_valid`` answers by c + 11,
+  because the first band sample reloads the slot counter.
+- Before the stream start the slots count from the sample reset. The answer still comes in
+  c + 5 to c + 8, but its place in that range does not follow from c.
 
 Registers
 =========
@@ -544,16 +559,16 @@ Band channel registers
      - [27:0] working tap k, ``{tap_q, tap_i}``, for k < ``EQ_TAPS``
 
 - ``CTRL.cal_en`` runs the LMS updates and the PRBS reference while set. The PRBS restarts from
-  its seed 0x7FFF at the first calibration sample after ``cal_en`` rises, and a write that
-  leaves it set does not restart it. LMS updates are suspended while ``eq_bypass`` is set. The
+  its seed 0x7FFF at the first calibration sample after every rise of ``cal_en``, also when
+  ``cal_en`` has been cleared and set again while the stream runs. A write that leaves it set
+  does not restart it. LMS updates are suspended while ``eq_bypass`` is set. The
   first calibration sample, the reference delay and the update delay of 6 band samples are
   given in the Hamster-SBC plan, section Band channel.
 - ``TRAIN`` is written only while ``cal_en`` is clear.
 - ``eq_bypass`` makes the equalizer output equal its input at the same latency.
 - A ``STATUS`` bit is set in every cycle in which its clamp acts or a sample is missing. For the
   I and Q paths one bit serves both.
-- A ``DESKEW`` write restarts the fill. The output is 0 until ``D`` new samples have entered,
-  even when the value is unchanged.
+- A ``DESKEW`` write restarts the fill, even when the value is unchanged.
 - A ``PROFILE`` write loads slots 0 to ``EQ_TAPS`` - 1 of that profile from the tap store into
   the working taps. Reset sets the working taps to identity (tap 0 = 4096 + j0) and loads
   nothing.
@@ -761,8 +776,15 @@ Requests that meet
    * - AHB access while the previous handshake is still closing
      - The access waits with ``ahb_hreadyout`` low until ``busy`` and ``ack`` read 0.
    * - ``DESKEW`` write in traffic
-     - The output is 0 from the first sample after the write until ``D`` new samples have
-       entered, then the delayed stream resumes.
+     - Band samples before the restart sample keep the old delay. From the restart sample the
+       deskew output is 0 for ``D`` samples, and then the stream resumes at the new delay. The
+       restart sample and the cycle in which it reaches ``band_i`` are given in the
+       Hamster-SBC plan, section Band channel.
+   * - ``CTRL.cal_en`` cleared and set again in traffic
+     - Every rise begins a new calibration run. Its reference counts ``TRAIN.delay`` again and
+       its PRBS starts from 0x7FFF, with ``TRAIN`` as written while ``cal_en`` was clear. The
+       taps continue from where the last run left them, and the last run's final updates still
+       land. The cycles are in the Hamster-SBC plan, section Band channel.
    * - ``NCO_PHASE`` write in traffic
      - The accumulator takes the value in the cycle after the write and increments from there.
        A read returns the accumulator in the cycle of the read.

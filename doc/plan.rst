@@ -291,8 +291,9 @@ All arithmetic is two's complement and bit exact. ``floor`` is an arithmetic shi
       acc  = sum(k = 0..22) h[k] * v[2m + 1 - k]      (v[j] = 0 for j < 0, 32 bits)
       y[m] = sat16(floor(acc / 2^15))
 
-5. Deskew. With ``D`` = ``DESKEW``, ``z[m] = y[m - D]`` once ``D`` samples have entered the
-   buffer since the start or the last ``DESKEW`` write, and 0 before that.
+5. Deskew. With ``D`` = ``DESKEW`` written before the start, ``z[m] = y[m - D]`` for m >= D
+   and 0 for m < D. A write while the stream runs restarts the fill, as given under Writes in
+   traffic.
 6. Equalizer. ``N`` = ``EQ_TAPS`` = 3 complex taps ``w[k] = wi[k] + j wq[k]`` (14-bit signed,
    12 fraction bits) give::
 
@@ -305,10 +306,9 @@ All arithmetic is two's complement and bit exact. ``floor`` is an arithmetic shi
    [23:10]. A profile load of tap k sets ``W[k] = {tap, 10'b0}``, and an LMS update of that tap
    at the same edge is dropped. Band sample ``m`` is a calibration sample when ``cal_en`` is set
    in cycle 2m + 28, where its reference is formed, and a calibration sample updates the taps
-   unless ``eq_bypass`` is set. A ``CTRL`` write whose ``reg_valid`` rises in cycle ``c`` sets
-   ``cal_en`` from cycle c + 2, so the first calibration sample is the first ``m`` with
-   2m + 28 >= c + 2. With ``j`` counting calibration samples from 0 at the first one,
-   the reference is ``d = 0`` for ``j < TRAIN.delay`` and otherwise
+   unless ``eq_bypass`` is set. Consecutive calibration samples form a run, and every rise of
+   ``cal_en`` begins a new one. With ``j`` counting the samples of a run from 0, the reference
+   is ``d = 0`` for ``j < TRAIN.delay`` and otherwise
    ``d = A * (1 - 2*bI, 1 - 2*bQ)`` with ``A`` = ``TRAIN.amplitude``, from PRBS symbol
    ``j - TRAIN.delay``. With ``err = d - e`` and ``sgn(v)`` = +1 for v >= 0 and -1 otherwise::
 
@@ -319,9 +319,10 @@ All arithmetic is two's complement and bit exact. ``floor`` is an arithmetic shi
    The update uses ``e`` and ``z`` of the same ``m`` and first affects ``e[m + 6]`` (update
    delay U = 6 band samples). ``TRAIN`` is written only while ``cal_en`` is clear.
 8. PRBS. PRBS-15 (x^15 + x^14 + 1) with a 15-bit state, seeded with 0x7FFF at the first
-   calibration sample. Each bit is ``b = s[14] ^ s[13]``, shifted in as the new ``s[0]``.
-   Symbol ``j`` takes bits ``2j`` (``bI``) and ``2j + 1`` (``bQ``) in the order they are
-   generated.
+   sample of every calibration run. A calibration that is stopped and started again therefore
+   starts from the seed, not from the state the last run left. Each bit is
+   ``b = s[14] ^ s[13]``, shifted in as the new ``s[0]``. Symbol ``j`` takes bits ``2j``
+   (``bI``) and ``2j + 1`` (``bQ``) in the order they are generated.
 9. Rotator. With ``(c, s)`` the phasor at the pins in cycle 2m + 30::
 
       band_i = sat16(floor((ei * c - eq * s) / 2^15))
@@ -331,6 +332,33 @@ All arithmetic is two's complement and bit exact. ``floor`` is an arithmetic shi
    phasor reaches the band bus 5 cycles after it is taken, or 6 when it changes in an odd
    cycle.
 
+Writes in traffic
+-----------------
+
+Cycle ``c`` is the cycle in which a write's ``reg_valid`` rises at the band channel's pin, and
+the write lands at the end of c + 1. The reference model applies ``DESKEW``, ``CTRL.cal_en``
+and ``TRAIN`` writes made while the stream runs by the rules below. Other writes in traffic,
+such as a change of ``eq_bypass``, are outside the model.
+
+- ``DESKEW``. The buffer takes the new delay ``D`` in the frame of four cycles after the one in
+  which the write lands, and the fill restarts at band sample::
+
+     m0 = max(0, 2 * floor(c / 4) - 6)
+
+  Band samples before ``m0`` keep the old delay. ``z[m]`` is 0 for m0 <= m < m0 + D, also
+  when ``D`` is unchanged, and ``z[m] = y[m - D]`` from m0 + D on. From c = 12 on, sample
+  ``m0`` is at ``band_i`` in cycle 2 m0 + 35, which is 20 to 23 cycles after c. A write in
+  the first 12 cycles after the start acts like one made before the start. The reference model
+  does not take such a write, and a simulation of the band channel alone with writes in
+  cycles 0 to 19 matched this rule.
+- ``CTRL.cal_en``. A write sets or clears ``cal_en`` from cycle c + 2. A write that sets it
+  begins a run at the first ``m`` with 2m + 28 >= c + 2, and a write that clears it ends the
+  run before that ``m``. The updates of the run's last six samples still land after it ends,
+  and the next run continues from the taps as they stand. A write that leaves ``cal_en`` set
+  does not begin a new run.
+- ``TRAIN``. A write applies from cycle c + 2. A run uses the value in force in cycle
+  2m + 28 of its first sample.
+
 Stitcher
 ========
 
@@ -338,6 +366,10 @@ The stitcher takes band sample ``m`` of all four bands in the cycle in which the
 ``band_valid`` are high. It starts on the first ``band_valid`` after reset and never aligns
 again, so a band that starts late stays out of step and ``STATUS[7]`` records the mismatch.
 Output index ``n`` counts interpolator outputs from 0, which is ``v[0]`` of band sample 0.
+Counted as in the band channel, band sample ``m`` is at the stitcher's band pins in cycle
+2m + 37, after the two transport stages. The stitcher's forward pipeline takes 9 cycles from
+its band pins to the summing adder's inputs, so output ``n`` is at the adder's inputs in cycle
+n + 46.
 
 1. Crossover filter, a 19-tap halfband at 500 MS/s. Its transition is centred 125 MHz from the
    band centre, and neighbouring responses sum to one across each crossover. With ``hx`` =
@@ -413,7 +445,9 @@ Frames and slots
 
 The stitcher works in frames of four ``clk_sample`` cycles, slots 0 to 3. The slot counter is
 aligned on the first band sample, so that output ``n`` is at the summing adder's inputs in slot
-``n mod 4``.
+``n mod 4``. Counted as in the band channel, cycle ``T`` is then in slot (T + 2) mod 4. Before
+the stream start the counter runs from the sample reset, and the first ``band_valid`` reloads
+it.
 
 - Overlap buffer k (crossover k, k = 0 to 2) is a circular buffer of 256 pairs. Frame ``f``
   covers outputs 4f to 4f + 3. A frame writes all three buffers, or none when ``freeze`` is 1
@@ -536,10 +570,46 @@ crossovers and both phases of the half-rate enable, and fails above 24.
 
 The transport has the same number of stages for every band, and so does the forward band bus.
 
-The count starts at the buffer read, so it leaves out the group delay of the crossover filter,
-the interpolator and the frame sum. With them the loop delay from a pair at the summing adder to
-the first output it corrects is 55.5 cycles on the worst crossover as built and 60.5 cycles at
-the 24-cycle budget. The loop model gives these margins and settling:
+The count starts at the buffer read, so it leaves out the forward path back to the adder and
+the group delays of the crossover filter, the interpolator and the frame sum. The loop delay
+runs from a pair at the summing adder's inputs to the first output that the corrected phasor
+reaches. The band channel takes its phasor pins in even cycles only. As built, the phasors of
+crossovers 0 and 2 reach the band pins in odd cycles and wait one cycle more than that of
+crossover 1, and at the budget the parity is the other way round.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - crossovers 0 and 2
+     - crossover 1
+   * - pair at the adder inputs to phasor k+1 at the stitcher pins
+     - 16
+     - 16
+   * - transport to the band pins
+     - 2
+     - 2
+   * - phasor at the band pins to the band sample at ``band_i``
+     - 6
+     - 5
+   * - transport to the stitcher's band pins
+     - 2
+     - 2
+   * - stitcher band pins to the adder inputs
+     - 9
+     - 9
+   * - group delay of crossover filter, interpolator and frame sum
+     - 18 + 3 + 1.5
+     - 18 + 3 + 1.5
+   * - loop delay as built
+     - 57.5
+     - 56.5
+   * - loop delay at the 24-cycle budget (5 cycles added in the stitcher)
+     - 61.5
+     - 62.5
+
+The worst crossover therefore has 57.5 cycles as built and 62.5 at the budget. The loop model
+gives these margins and settling:
 
 .. list-table::
    :header-rows: 1
@@ -548,15 +618,27 @@ the 24-cycle budget. The loop model gives these margins and settling:
      - phase margin
      - gain margin
    * - as built, nominal detector gain
-     - 51.1 degrees
-     - 16.7 dB
+     - 50.6 degrees
+     - 16.4 dB
    * - at the budget, worst over the detector's gain range
-     - 46.8 degrees
-     - 12.9 dB
+     - 46.5 degrees
+     - 12.7 dB
 
-A 10 degree step settles to within 1 degree in about 1,020 cycles. On 20 random starts of the
-workload every crossover locked, at the built latency and at the budget, with a worst residual
-of 0.39 degrees.
+- A 10 degree step on band 2 settles to within 1 degree after 1,028 cycles as built and 1,000
+  at the budget.
+- From a random start phase with a common tone at one crossover, the residual is within
+  1 degree after 1,488 to 1,756 cycles as built and 1,476 to 1,756 at the budget.
+- With common tones at all three crossovers and random start phases, the locked residual has a
+  mean of at most 0.14 degrees and at most 0.25 degrees rms.
+- On 20 random starts of the workload every crossover locked, at the built latency and at the
+  budget, with a worst residual of 0.39 degrees.
+
+The loop delay, the margins, the step and the random-start figures were re-run in the loop model
+with the 9-cycle stitcher forward latency (``python3 model/loop_model.py --report timing
+linear step acquisition``). The margins include the frame sum's 1.5 cycles, which the report's
+linear table leaves out, so that table gives 51.0 degrees and 16.6 dB as built. The workload
+figures were not re-run. They were taken with the earlier forward latency of 7 cycles, two
+short of the built loop, and the loop model holds no workload scenario.
 
 Top
 ===
