@@ -6,14 +6,21 @@ the summing adder's inputs and turns the rotator of band k+1 until the two agree
 in frames of four ``clk_sample`` cycles and updates each crossover once a frame from the pair
 that its overlap buffer took in the previous frame. We chose the gains and the coherence
 threshold on a cycle-stepped model of the signal path with the loop closed through the band
-rotators. ``python3 model/loop_model.py --report`` prints every figure below, and the bit-exact
-loop arithmetic is in the reference model (``CrossoverLoop`` in ``model/sbc_model.py``).
+rotators. ``python3 model/loop_model.py --report`` prints the figures below, and the few that
+it does not print are named where they appear. The bit-exact loop arithmetic is in the
+reference model (``CrossoverLoop`` in ``model/sbc_model.py``), and the loop model takes the
+stitcher's forward latency from there (``STITCHER_FORWARD``).
 
 Loop arithmetic
 ---------------
 
-For the pair (a = band k+1, b = band k), each component clamped to 16 bits when stored, the
-loop computes:
+Each band's sample enters the pair as a frame sum. It is saturated to 16 bits, turned by a
+quarter turn per output so that crossover k sits at zero frequency, and the floored quarter of
+the last four outputs is stored. The sum has nulls 250 and 500 MHz from the crossover, which
+take about 44 dB off a tone at the neighbouring crossover, and it adds 1.5 cycles of group
+delay to the loop.
+
+For the pair (a = band k+1, b = band k) the loop computes:
 
 * Re = a_i b_i + a_q b_q and Im = a_q b_i - a_i b_q, exactly.
 * L is the index of the highest set bit of \|Re\| OR \|Im\| (32-bit magnitudes), and
@@ -25,8 +32,8 @@ loop computes:
   phase[23:14].
 
 With e > 0 band k+1 leads band k, so its phase has to fall. We ran the sign variants from a
-start 178 degrees off. Only the rule above settles (0.05 degree left, 0.18 degree rms).
-Subtracting ki_term leaves 107 degrees rms, and adding the sum to the phase leaves 117.
+start 178.5 degrees off. Only the rule above settles (0.12 degree left, 0.17 degree rms).
+Subtracting ki_term leaves 102 degrees rms, and adding the sum to the phase leaves 154.
 
 Chosen values
 -------------
@@ -61,120 +68,160 @@ pair at the adder inputs to phase k                           13
 pair at the adder inputs to phasor k+1 at the stitcher pins   16
 top transport, each way                                       2
 phasor at the band pins to the band sample that uses it       5 or 6
-band_i at the band pins to the adder inputs                   2 + 7
+band_i at the band pins to the adder inputs                   2 + 9
 ============================================================  ======
 
 The buffer is written in slot k+1 and read in slot k of the next frame, and the read data is
 registered two cycles after the read slot. From the registered read data to the corrected band
-sample this gives 19, 18 and 19 cycles for crossovers 0, 1 and 2. The phase of the band samples
-against the slots is fixed, so crossover 1 always sees the short phase. For the budget case we
-added 5 cycles to the stitcher path, the most that keeps every crossover within 24 (23, 24 and
-23 cycles). Together with the group delays of the crossover filter (18 cycles) and the
-interpolator (3 cycles) the whole loop is 54 cycles as built and 59 at the budget.
+sample this gives 19, 18 and 19 cycles for crossovers 0, 1 and 2. The band channel takes its
+phasor pins in even cycles only. As built, the phasors of crossovers 0 and 2 arrive in odd
+cycles and wait one cycle longer than that of crossover 1. For the budget case we added 5
+cycles to the stitcher path, the most that keeps every crossover within 24 (23, 24 and 23
+cycles), and the odd count turns the parity round.
+
+The loop delay runs from a pair at the adder inputs to the first output that the corrected
+phasor reaches, plus the group delays of the crossover filter (18 cycles), the interpolator
+(3 cycles) and the frame sum (1.5 cycles):
+
+=========  ===========  ===========  ===========
+timing     crossover 0  crossover 1  crossover 2
+=========  ===========  ===========  ===========
+as built   57.5         56.5         57.5
+budget     61.5         62.5         61.5
+=========  ===========  ===========  ===========
+
+The worst crossover therefore has 57.5 cycles as built and 62.5 at the budget.
 
 Margins
 -------
 
-The linear loop with this delay (worst crossover) gives:
+The linear loop with the worst crossover's delay gives:
 
 ======  ====  =======  ====================  ========  =======  ===========  =========
 timing  Kd    damping  unity gain (rad/fr.)  PM (deg)  GM (dB)  1 deg after  overshoot
 ======  ====  =======  ====================  ========  =======  ===========  =========
-real    2048  0.59     0.0126                48.0      20.0     1636         32%
-real    2896  0.70     0.0167                51.5      17.0     1292         28%
-real    4095  0.83     0.0226                52.7      14.0     992          25%
-budget  2048  0.59     0.0126                47.1      19.2     1632         32%
-budget  2896  0.70     0.0167                50.3      16.2     1288         29%
-budget  4095  0.83     0.0226                51.1      13.2     984          26%
+real    2048  0.59     0.0126                47.4      19.4     1632         32.4%
+real    2896  0.70     0.0167                50.6      16.4     1288         28.5%
+real    4095  0.83     0.0226                51.6      13.4     984          25.6%
+budget  2048  0.59     0.0126                46.5      18.7     1624         33.0%
+budget  2896  0.70     0.0167                49.4      15.7     1280         29.2%
+budget  4095  0.83     0.0226                50.0      12.7     976          26.6%
 ======  ====  =======  ====================  ========  =======  ===========  =========
 
 Settling is in ``clk_sample`` cycles after a 10 degree step. A loop with a zero overshoots by
-close to 30% at a damping of 0.7. The budget costs about one degree of phase margin and one dB
-of gain margin.
+close to 30% at a damping of 0.7. The budget costs 0.9 to 1.6 degrees of phase margin and
+0.7 dB of gain margin.
+
+Note that the linear report (``--report linear``) leaves the frame sum's 1.5 cycles out and
+works with 56 and 61 cycles, which gives 51.0 degrees and 16.6 dB at the nominal gain as
+built. The table above uses the same functions of the loop model (``margins`` and
+``linear_step``) at 57.5 and 62.5 cycles.
 
 Measured settling
 -----------------
 
-The cycle-stepped model carries the integer loop arithmetic, the phasor table, the rotator, the
-crossover filter, the interpolator and the fixed rotations. The band signals come from one
-wideband signal split through the decimating halfband, each converter path adds its own phase
-and a little independent noise, and the residual is the phase between the two bands' parts of
-the common signal at the adder. With a common tone at one crossover we measured:
+The cycle-stepped model carries the integer loop arithmetic, the frame sum, the phasor table,
+the rotator, the crossover filter, the interpolator and the fixed rotations. The band signals
+come from one wideband signal split through the decimating halfband, each converter path adds
+its own phase and a little independent noise, and the residual is the phase between the two
+bands' parts of the common signal at the adder. With a common tone at one crossover we
+measured:
 
 * From random start phases, with the loop enabled from reset, the residual is within 1 degree
-  after 1,404 to 1,632 cycles and ends at 0.07 to 0.09 degree, with at most 0.15 degree rms
-  from the dither of the 10-bit table.
+  after 1,488 to 1,756 cycles as built (1,476 to 1,756 at the budget). It ends at 0.07 to 0.15
+  degree, with at most 0.15 degree rms from the dither of the 10-bit table.
 * With a tone at the crossover (6000 at the band), the loop enabled after 1000 cycles and nine
-  random starts up to 167 degrees, the residual is within 1 degree after at most 3,304 cycles
-  (real) and 3,272 cycles (budget). Every accumulator then moves less than 0.5 degree between
-  reads 256 cycles apart, three reads in a row, after at most 4,352 cycles, and by at most 0.33
-  degree per read once locked.
-* A 10 degree step on band 2 settles within 1 degree after 1,152 cycles (real) and 1,248
-  cycles (budget).
-* A ramp on band 1 from 0 to 200 kHz over 28 us leaves at most 0.79 degree, and the integrator
-  ends at 13,155 of its 8,388,607 limit.
+  random starts up to 168 degrees, the residual is within 1 degree after at most 2,692 cycles
+  as built and 2,684 at the budget. Every accumulator then moves less than 0.5 degree between
+  reads 256 cycles apart, three reads in a row, after at most 3,584 cycles, and by at most
+  0.21 degree per read once locked.
+* A 10 degree step on band 2 settles within 1 degree after 1,028 cycles as built and 1,000 at
+  the budget.
+* A ramp on band 1 from 0 to 200 kHz over 28 us leaves at most 0.82 degree (0.83 at the
+  budget), and the integrator ends at 13,132 of its 8,388,607 limit.
 
-The bench's loop run should use one crossover tone at a time and check that the residual (or
-the accumulator, read every 256 cycles) is within 1 degree of its final value 6,000 cycles
-after ``loop_en`` rises. That is the worst measured 3,304 cycles plus 80% margin.
+The bench's loop run locks one crossover at a time with a tone at the crossover and checks that
+the accumulator, read every 256 cycles, stays within 1 degree of its reading 6,000 cycles after
+``loop_en`` rises. That is more than twice the worst measured 2,692 cycles.
 
 Interaction between crossovers
 ------------------------------
 
 The pair holds the whole band, so band k+1 also carries crossover k+1 and band k carries
-crossover k-1. These products lie 250 MHz from the wanted one, and the loop samples each
-crossover at 250 MHz, so they arrive as beats at the difference of the tones' offsets. With
-tones at all three crossovers the residual stays a few degrees off:
+crossover k-1. These products lie 250 MHz from the wanted one and fall into a null of the frame
+sum. With tones at all three crossovers and random start phases the residual stays within a
+few tenths of a degree:
 
-======  ====================  ===========  ===========  =============
-timing  tone offsets (MHz)    mean (deg)   rms (deg)    flatness (dB)
-======  ====================  ===========  ===========  =============
-real    -8.3, 1.1, 9.7        0.39 to 4.2  2.9 to 5.4   -0.016 worst
-real    3.3, -5.1, 7.7        -4.0 to 2.8  3.2 to 7.2   -0.020 worst
-budget  3.3, -5.1, 7.7        -4.5 to 2.2  3.1 to 6.9   -0.017 worst
-======  ====================  ===========  ===========  =============
+======  ====================  ============  ============  =============
+timing  tone offsets (MHz)    mean (deg)    rms (deg)     flatness (dB)
+======  ====================  ============  ============  =============
+real    -8.3, 1.1, 9.7        0.07 to 0.14  0.15 to 0.25  0.0000 worst
+real    3.3, -5.1, 7.7        0.05 to 0.13  0.11 to 0.23  0.0000 worst
+budget  -8.3, 1.1, 9.7        0.08 to 0.13  0.15 to 0.23  0.0000 worst
+budget  3.3, -5.1, 7.7        0.05 to 0.12  0.11 to 0.23  0.0000 worst
+======  ====================  ============  ============  =============
 
-The loss stays within 0.02 dB, because x degrees cost only 1 - cos(x/2) of amplitude. With
-40 MHz of band-limited common noise at every crossover the residual over 256 frames is 6 to 22
-degrees rms, the weakest case we found.
+The loss is below 0.0001 dB, because x degrees cost only 1 - cos(x/2) of amplitude. The
+integrators stay below 32,000. With 40 MHz of band-limited common noise at every crossover the
+residual over 256 frames is 1.4 to 3.0 degrees rms with a mean within 0.25 degree, the weakest
+case we found.
 
-The bench's present loop run puts tones at all three crossovers, 25 MHz below, at and 25 MHz
-above them. There one band of each pair sees the wanted tone 18 dB down while the
-neighbouring crossover's tone passes at half level, so the beat dominates the detector. We ran that
-stimulus through the model. The accumulators then move by up to 3 degrees (crossover 0 and 1)
-and 13 degrees (crossover 2) between reads 256 cycles apart and never meet a 0.5 degree
-settling rule. Crossover 2 sits 6 degrees off with 8 degrees rms, and its rate during the
-500 kHz ramp reads 4.7% high over 2048 cycles. A settling bound for this stimulus would have to
-allow several degrees.
+We also ran tones at all three crossovers, 25 MHz below, at and 25 MHz above them (5000 at the
+band), with the loop enabled after 1000 cycles, a 10 degree step on band 2 and a ramp on band 3
+to 500 kHz over 4000 cycles (``--report bench``). One band of each pair then sees the wanted
+tone 18 dB down while the neighbouring crossover's tone passes at half level. Every accumulator
+moves less than 0.5 degree between reads 4,864 cycles after ``loop_en`` rises and by at most
+0.15 degree per read once locked, at both timings. The locked residual is 0.09 to 0.60 degree
+with up to 0.45 degree rms. During the ramp the residual of crossover 2 peaks at 9.9 degrees,
+and its accumulator rate reads within 0.1% of the drift. The residual of crossover 2 is slow
+in this stimulus, though, and comes within 1 degree of its final value only after 12,736
+cycles as built (4,220 at the budget), against about 1,540 and 2,230 cycles for crossovers 0
+and 1.
 
 Coherence hold
 --------------
 
 The hold compares mag(avg_p) * 256 with COH_THRESH * avg_m, using the averages as they stood
-before the current pair. The averages then take the pair, and they also run while ``loop_en``
-is 0. Equality holds, so a crossover whose bands are both silent holds. The test had common
-tones at crossovers 0 and 2 and only independent 40 MHz noise at crossover 1:
+before the current pair. Each average is the floored output of a leaky accumulator that keeps
+the bits the floor drops, so a small input cannot leave it stuck. The accumulators then take
+the pair, and they also run while ``loop_en`` is 0. Equality holds, so a crossover whose bands
+are both silent holds. The test had common tones at crossovers 0 and 2 and only independent
+40 MHz noise at crossover 1:
 
-==========  =====  =============  =================  =================
-COH_THRESH  shift  held frames    coherence (/256)   phase wander of
-                   (xover 0/1/2)  (xover 0/1/2)      crossover 1 (deg)
-==========  =====  =============  =================  =================
-48          10     0, 100, 0 %    212, 11, 179       0
-32          6      0, 24.5, 0 %   232, 27, 175       8221
-0           10     0, 0, 0 %      212, 8, 175        436
-==========  =====  =============  =================  =================
+==========  =====  ===============  =================  =================
+COH_THRESH  shift  held frames      coherence (/256)   phase wander of
+                   (xover 0/1/2)    (xover 0/1/2)      crossover 1 (deg)
+==========  =====  ===============  =================  =================
+48          10     0, 100, 0 %      253, 17, 252       0
+32          6      0, 21.7, 0 %     254, 83, 255       3744
+0           10     0, 0, 0 %        253, 16, 244       2750
+==========  =====  ===============  =================  =================
 
-Common noise at a crossover gave a ratio of 86 to 144, so a threshold of 48 tracks it. Without
-the hold an idle crossover also drags the band above it, and a tone at crossover 2 alone then
-wanders by up to 16 degrees. The average shift of 10 is slow, with a time constant of 1024 frames.
-When crossover 1's two tones were pulled 24 MHz apart, the hold took 9,736 cycles (real) and
-10,064 cycles (budget) to engage, and the loop kept updating until then. A check of the hold
-must wait at least 12,000 cycles after the common signal goes.
+Common noise at a crossover gave a ratio of 186 to 199, so a threshold of 48 tracks it.
+Without the hold an idle crossover also drags the band above it. In the earlier model (7-cycle
+forward latency, pairs without the frame sum) a tone at crossover 2 alone then wandered by up
+to 16 degrees, and that case was not run again. The average shift of 10 is slow, with a time
+constant of 1024 frames. When crossover 1's two tones were pulled 24 MHz apart in the
+three-tone run above, the hold took 10,288 cycles as built and 11,088 at the budget to engage,
+and the loop kept updating until then. A check of the hold must wait at least 12,000 cycles
+after the common signal goes.
+
+Source of the figures
+---------------------
+
+Every figure above was re-run with the current loop model, which has the 9-cycle forward
+latency and the frame-summed pairs (``--report timing linear step acquisition single ramp
+noise coherence bench sign``). The margins table was computed from the same model
+functions with the frame sum's delay added, as described under Margins. The only figure not
+re-run is the 16 degree wander of a lone tone at crossover 2 without the hold, which is marked
+as from the earlier model where it appears.
 
 Not covered
 -----------
 
-* The model is not bit-exact against the RTL loop. Its timing comes from the figures above, and
-  the bit-exact vectors run with ``CTRL.loop_en`` = 0.
+* The loop model is not compared with the RTL, and its delays are the figures above. The RTL
+  loop is checked against the reference model instead. The bench's loop run closes the loops on
+  the vector set tracking, compares the wideband output with the model bit for bit and checks
+  875 ``INTEG`` and ``PHASE`` reads taken while the loops run.
 * Converter noise shaping, gain mismatch between bands and the deskew and equalizer delays
   (equal for every band) are not modelled.
