@@ -197,6 +197,7 @@ $(eval $(call scan_shift_rules,sbc_top,sbc_top.final,21))
 # each level. The top's views of its partitions are found when make reads its rules, so the
 # top is built in a second make once the partitions' views exist.
 SIGNOFF_THREADS ?= 8
+SIGNOFF_RECORD ?= --record
 OWN_CHECKS := model_test loop_latency loop_latency_bad reset_sim reset_sim_bad \
               band_channel.check_floorplan stitcher.check_floorplan sbc_top.check_layout \
               sbc_top.check_floorplan_bad \
@@ -218,7 +219,7 @@ signoff_checks: $(OWN_CHECKS)
 signoff_runs:
 	@mkdir -p $(BUILD)/signoff; status=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/$$level \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$$level \
 	    > $(BUILD)/signoff/$$level.log 2>&1 || status=1; \
 	  tail -n 1 $(BUILD)/signoff/$$level.log; \
 	done; \
