@@ -23,8 +23,9 @@ view = pya.LayoutView()
 view.load_layout(gds, False)
 view.load_layer_props(lyp)
 # Only the top cell's own shapes are drawn, so the partitions' wiring does not hide the top's.
+# Level 0 would draw the top cell's frame alone.
 view.min_hier_levels = 0
-view.max_hier_levels = 0
+view.max_hier_levels = 1
 view.set_config("background-color", "#000000")
 view.set_config("grid-visible", "false")
 

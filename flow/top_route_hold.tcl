@@ -26,22 +26,29 @@ set platform $::env(PLATFORM_DIR)
 set reports $::env(TOP_DIR)/reports
 set block [ord::get_db_block]
 
-# HOLD REPAIR ON EXTRACTED WIRES
+# REPAIR ON EXTRACTED WIRES
 # Extracted wires differ from the global-route estimate by a few picoseconds at the boundary
-# registers, so hold is repaired again with the same margin. Only the nets of new or moved
-# cells lose their wires and are routed again.
-set locations {}
+# registers, so the functional pass repairs setup on them first, for the register-bus read
+# paths that cross the die, and then hold with the same margin. Only the nets of new, moved or
+# resized cells lose their wires and are routed again.
+set placed {}
 foreach inst [$block getInsts] {
-  dict set locations [$inst getName] [$inst getLocation]
+  dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 global_route -start_incremental
+# The buffer-removal move crashed the resizer on the routed top (signal 11 in its slew
+# estimate after removal), so it is left out here.
+if {$::env(HOLD_MODE) eq "func"} {
+  repair_timing -setup -repair_tns 100 -skip_buffer_removal -verbose
+}
 repair_timing -hold -hold_margin 5 -verbose
 detailed_placement -max_displacement 40
 
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $locations $name] && [dict get $locations $name] eq [$inst getLocation]} continue
+  if {[dict exists $placed $name] && \
+      [dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} continue

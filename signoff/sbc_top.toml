@@ -87,3 +87,41 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the top's own chains stitched after synthesis; the RTL ties scan_out[21:20] low"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "HTRANS[0] only tells SEQ from NONSEQ and BUSY from IDLE; the slave takes every burst beat as a single transfer and BUSY as IDLE, so HTRANS[1] alone decides whether a transfer starts"
+
+# CLOCK CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.u_ack_sync.d[0]", "u_ahb.u_busy_sync.d[0]", "u_reg_master.u_req_sync.d[0]", "u_band*.alarm", "u_stitcher.alarm"]
+reason = "the request, busy and acknowledge levels of the four-phase handshake and the partitions' alarm levels, each one bit through sbc_sync2"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_sample_n"]
+to = ["u_reset_sync.stage1", "u_reset_sync.stage2", "u_ahb.u_ready_sync.stage1"]
+reason = "rst_sample_n is asserted asynchronously into the reset synchronizer's two asynchronous stages, and through them as the not-ready level into the fabric side's ready synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_sync.stage2"]
+reason = "the reset synchronizer's asynchronous output reaches the fabric side only as the not-ready level, through the ready synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["req_addr", "req_wdata", "req_write", "req_select"]
+reason = "the fabric side holds address, data, direction and partition select stable from before it raises the request level until the acknowledge returns; the sample side loads them only after the request has passed u_reg_master.u_req_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["sample_rdata"]
+reason = "the sample side holds the read data from before it raises the acknowledge level until the next request; the fabric side loads it only after the acknowledge has passed u_ahb.u_ack_sync"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "the tester holds the scan inputs in functional mode and drives them only in shift mode"
