@@ -78,10 +78,11 @@ Pins and supplies
 
 - Converter ports are on the south edge in band order, west to east, each group under its own
   band channel. ``clk_sample`` and ``rst_sample_n`` sit at the east end of the south edge.
-- The wideband output is on the north edge, over the stitcher. The ``wb_*`` nets run from
-  the stitcher's pins to these ports without port buffers.
-- The scan and test pins are at the north end of the west edge, with AHB-Lite, ``irq``,
-  ``clk_fabric`` and ``rst_fabric_n`` below them.
+- The wideband output is on the north edge, over the stitcher, with a port buffer for each
+  port in the rows above the stitcher.
+- The scan and test pins are at the north end of the west edge. AHB-Lite, ``irq``,
+  ``clk_fabric`` and ``rst_fabric_n`` are packed into its south end, below the stitcher's south
+  edge.
 - Pin layers and order are given in the Hamster-SBC plan, section Pin plans.
 - ``VDD`` and ``VSS`` are M7 straps over the whole block. The partitions' supply pins are
   their M5 straps, which the top joins from M6.

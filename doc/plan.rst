@@ -807,9 +807,10 @@ derives the die from the partition outlines by these rules:
 - The band row starts 7 um from the west edge, with 10 um channels between band channels and a
   12 um channel between band 3 and the stitcher. Partition origins are snapped down to the
   0.048 um M5 track pitch, so no channel is wider than its nominal width.
-- The stitcher sits 12 um above the 40 um keep-out. The east column (keep-out, channel,
-  stitcher and one row) is taller than the band column, so it sets the height. The band row
-  keeps its 11.88 um north channel, and the extra height goes to the south gap.
+- The east column (40 um keep-out, 12 um channel, stitcher and one row) is taller than the
+  band column, so it sets the height. The stitcher then moves six rows (1.62 um) down from
+  there, so that rows above it, beyond the 1 um row halo, hold the wideband port buffers. The
+  band row keeps its 11.88 um north channel, and the extra height goes to the south gap.
 - The die is rounded up to the site and row grid.
 
 .. list-table::
@@ -819,27 +820,27 @@ derives the die from the partition outlines by these rules:
      - origin (x, y)
      - size
    * - ``u_band0`` to ``u_band3``
-     - (6.96, 11.88), (87.984, 11.88), (169.008, 11.88), (249.984, 11.88)
-     - 71.01 x 142.02
+     - (6.96, 11.34), (88.272, 11.34), (169.536, 11.34), (250.8, 11.34)
+     - 71.28 x 142.56
    * - ``u_stitcher``
-     - (332.976, 51.84)
+     - (334.08, 50.256)
      - 170.1 x 113.4
    * - PLL keep-out
-     - (463.334, 0)
+     - (464.414, 0)
      - 40 x 40
    * - die
      - (0, 0)
-     - 503.334 x 165.78
+     - 504.414 x 165.78
 
-The channels between band channels are 10.014, 10.014 and 9.966 um, and the channel beside
-band 3 is 11.982 um, the widest. The stitcher is 11.84 um above the keep-out and 0.54 um below
+The channels between band channels are 10.032, 9.984 and 9.984 um, and the channel beside
+band 3 is 12.0 um, the widest. The stitcher is 10.256 um above the keep-out and 2.124 um below
 the north edge. Every channel is at most 12 um, and partition rows line up with the top's.
 
 The keep-out has a hard placement blockage and routing blockages on M1 to M5, and no rail or
 strap below M6. The top's sample-domain logic (crossing, register-bus fan-out, reset
-synchronizer) fills the region under the stitcher and west of the keep-out, about 130.4 x 51.8
-um, next to the ``clk_sample`` pin. The fabric-domain logic sits at the west end of the north
-channel, next to the AHB pins, so only held buses and synchronized levels cross the die.
+synchronizer) fills the region under the stitcher and west of the keep-out, about 130.3 x 50.3
+um, next to the ``clk_sample`` pin. The fabric-domain logic shares that region, so the AHB-Lite
+nets cross the die from the south end of the west edge, under the stitcher's south edge.
 Transport registers and repeaters sit in the north channel and in the channel beside band 3.
 The band buses and the phasor buses run east on M6 and M7 over the band channels to the
 stitcher's west edge.
@@ -891,8 +892,8 @@ Top pins are on M5 on the south and north edges and on M4 on the west edge.
 Each converter port is placed on the track under its band channel's input pin, across the
 11.88 um south gap, and each wideband port over the stitcher's own pin. The scan ports are at
 the north end of the west edge because the band channels' scan pins are on their north edges.
-No row fits in the 0.54 um gap above the stitcher, so the ``wb_*`` nets run from the stitcher's
-pins to the north ports without port buffers. AHB-Lite, ``irq``, ``clk_fabric`` and
+The ``wb_*`` port buffers sit in the rows between the stitcher and the north edge, under their
+ports. AHB-Lite, ``irq``, ``clk_fabric`` and
 ``rst_fabric_n`` are packed into the south end of the west edge, below the stitcher's south
 edge, so that their nets run over the band channels straight into the logic region. Spread over
 the whole edge they came down the channel beside band 3 together with the register bus, and

@@ -176,9 +176,13 @@ set track_offset 0.012
 set pin_length 0.192
 set pin_width 0.024
 set clearance 0.1
+# The grid's offset places the centre of a pair's first strap, so the pair starts half a strap
+# width before it. Counted from the centre, pins landed 36 to 60 nm from a strap, which the
+# top's router flagged as M5 spacing once its wires reached them.
 set strap_columns {}
 for {set x [expr {$core_lx + $strap_offset}]} {$x < $core_ux} {set x [expr {$x + $strap_pitch}]} {
-  lappend strap_columns [list [expr {$x - $clearance}] [expr {$x + 2 * $strap_width + $strap_spacing + $clearance}]]
+  set first [expr {$x - $strap_width / 2.0}]
+  lappend strap_columns [list [expr {$first - $clearance}] [expr {$first + 2 * $strap_width + $strap_spacing + $clearance}]]
 }
 
 set pin_report [open $out/reports/pins.rpt w]

@@ -179,10 +179,14 @@ proc clock_sink_groups {clock} {
   return $groups
 }
 
-# Parasitics for the balancing rounds, from placement or from the global routes. On global
-# routes every change is legalized and its nets routed again before the next measurement.
+# Parasitics for the balancing rounds, from placement, from the global routes or from the
+# extracted routed wires (spef). On global routes every change is legalized and its nets routed
+# again before the next measurement. On extracted wires the caller routes the changes, so only
+# one round is meaningful.
 proc clock_round_start {parasitics} {
-  estimate_parasitics -$parasitics
+  if {$parasitics ne "spef"} {
+    estimate_parasitics -$parasitics
+  }
   sta::worst_slack_cmd max
   if {$parasitics eq "global_routing"} {
     global_route -start_incremental

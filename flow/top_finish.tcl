@@ -10,7 +10,10 @@ set out $::env(TOP_DIR)
 set block [ord::get_db_block]
 
 # FILL
+# The clock padding buffers are dont_touch, which global_connect skips, so their supply pins
+# are joined here with the flag cleared.
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+unset_dont_touch [get_cells clkpad_*]
 global_connect
 
 # CHECKS

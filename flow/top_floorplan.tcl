@@ -93,7 +93,11 @@ set band_y [expr {[snap [expr {$die_height - $channel - $band_height - $core_y}]
 foreach name $bands x $band_x {
   place_macro -macro_name $name -location [list $x $band_y] -orientation R0
 }
-set stitcher_y [expr {[snap [expr {$keepout + $channel - $core_y}] $row_height] + $core_y}]
+# The stitcher stands six rows below its nominal place, so that rows above it hold the
+# wideband port buffers beyond the 1 um row halo around it. Its channel to the keep-out
+# shrinks by the same amount and the die keeps its height.
+set wideband_rows 6
+set stitcher_y [expr {[snap [expr {$keepout + $channel - $wideband_rows * $row_height - $core_y}] $row_height] + $core_y}]
 place_macro -macro_name u_stitcher -location [list $stitcher_x $stitcher_y] -orientation R0
 
 foreach name [concat $bands u_stitcher] {

@@ -100,9 +100,6 @@ proc fence {name box members} {
 # sign-off hold them by case analysis in each mode.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
-# The wideband output leaves the stitcher straight through the 0.54 um gap above it, where no
-# row is left for a port buffer, so its nets are kept as they are.
-set_dont_touch [get_nets wb_*]
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 
 # Cells on a port net: the port buffers, and the buffers that synthesis put on outputs tied
@@ -137,12 +134,17 @@ lappend held {*}[hold_at_pins u_stitcher {band* phasor*} [dbu -4.0] 0]
 set held [lsort -unique $held]
 puts "transport registers and gates held at their pins: [llength $held]"
 
-# Port buffers wait at their pins as well.
+# Port buffers wait at their pins as well. Those of the wideband ports, over the stitcher, wait
+# in the rows between the stitcher and the north edge.
 foreach inst [dict keys $port_buffers] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![llength [$net getBTerms]]} continue
-    $inst setLocation {*}[inside_core [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]]
+    set spot [inside_core [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]]
+    if {[lindex $spot 1] > $stitcher_y2} {
+      lset spot 1 [expr {[$core yMax] - [dbu 0.5]}]
+    }
+    $inst setLocation {*}$spot
     $inst setPlacementStatus FIRM
     lappend held $inst
     break
