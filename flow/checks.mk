@@ -1,0 +1,78 @@
+# TIMING AND CELL-MIX CHECKS
+# They read the routed databases as they stand and never start a flow stage. A missing input
+# fails the check.
+
+CHECKS_DIR ?= $(BUILD)/checks
+CHECKS_OPENROAD := openroad -no_init -no_splash -exit -threads 4
+CELL_LEVELS := band_channel stitcher sbc_top
+
+FLAT_TOP_NETLIST ?= $(BUILD)/sbc_top/final.v
+FLAT_TOP_SPEF ?= $(BUILD)/sbc_top/final.spef
+FLAT_INPUTS = --top-netlist $(FLAT_TOP_NETLIST) --top-spef $(FLAT_TOP_SPEF) \
+  --band-netlist $(BUILD)/band_channel/final.v --band-spef $(BUILD)/band_channel/final.spef \
+  --stitcher-netlist $(BUILD)/stitcher/final.v --stitcher-spef $(BUILD)/stitcher/final.spef
+
+.PHONY: flat_timing flat_timing_bad b0_preview b0_preview_bad check_cells check_cells_bad
+
+flat_timing:
+	python3 scripts/flat_timing $(FLAT_INPUTS) --build $(CHECKS_DIR)/flat_timing
+
+# Band channel 3 with its clock buffers derated to 1.7 must fail the flat skew.
+flat_timing_bad:
+	@mkdir -p $(CHECKS_DIR)
+	@python3 scripts/flat_timing $(FLAT_INPUTS) --corners slow --modes func \
+	  --extra-sdc tests/cases/flat_timing_skew.sdc --build $(CHECKS_DIR)/flat_timing_bad \
+	  > $(CHECKS_DIR)/flat_timing_bad.log 2>&1; \
+	status=$$?; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL  func SS flat skew clk_sample' $(CHECKS_DIR)/flat_timing_bad.log && \
+	   grep -q '^FLAT TIMING FAIL' $(CHECKS_DIR)/flat_timing_bad.log; then \
+	  echo "flat_timing failed on the slowed band channel clock, as it must"; \
+	else \
+	  tail -n 30 $(CHECKS_DIR)/flat_timing_bad.log; \
+	  echo "flat_timing did not fail on the slowed band channel clock"; exit 1; \
+	fi
+
+b0_preview:
+	python3 scripts/b0_preview --build-root $(BUILD) --build $(CHECKS_DIR)/b0_preview
+
+# Parasitics for a single net of the band channel must stop the measurement.
+b0_preview_bad:
+	@mkdir -p $(CHECKS_DIR)
+	@python3 scripts/b0_preview --build-root $(BUILD) --levels band_channel --corners fast --modes func \
+	  --spef band_channel=tests/cases/b0_preview_one_net.spef --build $(CHECKS_DIR)/b0_preview_bad \
+	  > $(CHECKS_DIR)/b0_preview_bad.log 2>&1; \
+	status=$$?; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL  band_channel func fast: .* have no parasitics' $(CHECKS_DIR)/b0_preview_bad.log && \
+	   grep -q '^B0 PREVIEW INCOMPLETE' $(CHECKS_DIR)/b0_preview_bad.log; then \
+	  echo "b0_preview stopped on parasitics for one net, as it must"; \
+	else \
+	  tail -n 30 $(CHECKS_DIR)/b0_preview_bad.log; \
+	  echo "b0_preview did not stop on parasitics for one net"; exit 1; \
+	fi
+
+check_cells:
+	@mkdir -p $(CHECKS_DIR)/check_cells
+	@failed=""; \
+	for level in $(CELL_LEVELS); do \
+	  CHECK_ODB=$(BUILD)/$$level/final.odb $(CHECKS_OPENROAD) scripts/check_cells.tcl \
+	    > $(CHECKS_DIR)/check_cells/$$level.txt 2>&1 || failed="$$failed $$level"; \
+	  grep -v '^\[INFO' $(CHECKS_DIR)/check_cells/$$level.txt; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check_cells failed for$$failed"; exit 1; fi
+
+# A band channel with SLVT swapped in for 35% of its cells must fail.
+check_cells_bad:
+	@mkdir -p $(CHECKS_DIR)/check_cells
+	CHECK_ODB=$(BUILD)/band_channel/final.odb DAMAGED_ODB=$(CHECKS_DIR)/check_cells/band_channel_slvt.odb \
+	  $(CHECKS_OPENROAD) tests/cases/check_cells_slvt.tcl > $(CHECKS_DIR)/check_cells/damage.log 2>&1
+	@if CHECK_ODB=$(CHECKS_DIR)/check_cells/band_channel_slvt.odb $(CHECKS_OPENROAD) scripts/check_cells.tcl \
+	    > $(CHECKS_DIR)/check_cells/band_channel_slvt.txt 2>&1; then \
+	  cat $(CHECKS_DIR)/check_cells/band_channel_slvt.txt; \
+	  echo "check_cells passed a band channel with SLVT swapped in"; exit 1; \
+	elif grep -q '^FAIL  SLVT' $(CHECKS_DIR)/check_cells/band_channel_slvt.txt; then \
+	  grep FAIL $(CHECKS_DIR)/check_cells/band_channel_slvt.txt; \
+	  echo "check_cells failed on the band channel with SLVT swapped in, as it must"; \
+	else \
+	  tail -n 20 $(CHECKS_DIR)/check_cells/band_channel_slvt.txt; \
+	  echo "check_cells failed on the band channel with SLVT swapped in, but not on SLVT"; exit 1; \
+	fi
