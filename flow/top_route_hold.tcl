@@ -37,18 +37,12 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# The routed clock nets came out up to 40 ps faster than their global-route estimate at the
-# top's register groups and barely faster on the long branch to band 0, so the boundary
-# registers spread over 52 ps at SS after routing against 18 ps before. The functional pass
-# pads the early groups once more on the extracted wires, and routes the padding with the
-# repairs. Long routed nets also came out over the slew limit at their repeaters' inputs.
-# The buffer-removal move crashed the resizer on the routed top (signal 11 in its slew
-# estimate after removal), so it is left out of the setup repair.
+# Long routed nets came out over the slew limit at their repeaters' inputs, so the functional
+# pass repairs slew before setup. Padding the early boundary groups here on the extracted
+# wires was tried and left the spread at 65 ps while the band-bus hop from band 0 lost 71 ps,
+# so the clock is left as routed. The buffer-removal move crashed the resizer on the routed top
+# (signal 11 in its slew estimate after removal), so it is left out of the setup repair.
 if {$::env(HOLD_MODE) eq "func"} {
-  unset_dont_touch [get_cells clkpad_*]
-  balance_clock_sinks clk_sample 1 5.0 1.6 spef
-  set_dont_touch [get_cells clkpad_*]
-  report_boundary_arrivals $reports/route_boundary_padded.rpt
   repair_design -slew_margin 20 -cap_margin 20
   repair_timing -setup -repair_tns 100 -skip_buffer_removal -verbose
 }

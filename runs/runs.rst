@@ -146,3 +146,23 @@ Every run that decided something, in order. Setup is the worst slack at SS and h
      -
      - 1,128
      - :doc:`r09_top_clock_tree`
+   * - r10
+     - top
+     - GDS, whole sign-off run (SIGNOFF FAIL)
+     - -2.6
+     - -7.6
+     - +5.0
+     - 0
+     - 4
+     - 1,416
+     - :doc:`r10_top_route`
+   * - r11
+     - band channel
+     - GDS, views, SIGNOFF PASS (frozen RTL)
+     - +50.3
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 4,701
+     - :doc:`r11_rtl_freeze`

@@ -1,29 +1,29 @@
 name,figure,value
 band_channel,bench_cycles,12589
 band_channel,bench_wb_samples_per_cycle,1
-band_channel,cell_area_um2,4688.14
-band_channel,core_area_um2,9629.36
-band_channel,die_area_um2,10084.8
+band_channel,cell_area_um2,4710.61
+band_channel,core_area_um2,9704.45
+band_channel,die_area_um2,10161.7
 band_channel,excepted_endpoints,0
 band_channel,exceptions,2
-band_channel,hold_slack_ns,0.005098
+band_channel,hold_slack_ns,0.005032
 band_channel,period_ns,1
-band_channel,power_mw,23.5432
-band_channel,setup_slack_ns,0.057765
-band_channel,synth_cells,34802
+band_channel,power_mw,23.5398
+band_channel,setup_slack_ns,0.042609
+band_channel,synth_cells,35104
 band_channel,timed_endpoints,14564
-band_channel,wire_length_um,130419
+band_channel,wire_length_um,129671
 stitcher,bench_cycles,12589
 stitcher,bench_wb_samples_per_cycle,1
-stitcher,cell_area_um2,7493.35
+stitcher,cell_area_um2,7485.39
 stitcher,core_area_um2,18681.6
 stitcher,die_area_um2,19289.3
 stitcher,excepted_endpoints,0
 stitcher,exceptions,2
-stitcher,hold_slack_ns,0.005144
+stitcher,hold_slack_ns,0.003951
 stitcher,period_ns,1
-stitcher,power_mw,55.2818
-stitcher,setup_slack_ns,0.008914
+stitcher,power_mw,55.3054
+stitcher,setup_slack_ns,0.014147
 stitcher,synth_cells,53158
 stitcher,timed_endpoints,29644
-stitcher,wire_length_um,255066
+stitcher,wire_length_um,255550
