@@ -79,3 +79,42 @@ capacity counts (38.5 M tracks), so that part is left to detailed routing.
      - 281
      - 49 buffers
      - 1.5 min
+
+Route and the first whole sign-off run
+--------------------------------------
+
+Detailed routing took 16 minutes on 8 threads and left 4 M5 spacing markers, one at each band
+channel's ``adc_data`` pin 60 nm from a VSS strap. The post-route setup repair crashed the
+resizer in its buffer-removal move (signal 11); without that move it took setup from -58 to
+-2.6 ps. The top reached GDS at -2.6 ps setup (4 endpoints, -7.6 ps in all) and +5.0 ps hold.
+
+The top's first whole sign-off run (48 minutes, DRC 45 of them) gave SIGNOFF FAIL with 21
+checks passed. Each failure and what followed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - finding
+     - fix
+   * - structure
+     - ``ahb_htrans[0]`` unread
+     - listed, with the reason (bursts are taken as singles)
+   * - crossings
+     - 110 held-data crossings unlisted
+     - listed as qualified by the handshake synchronizers
+   * - routing
+     - the 4 M5 spacing markers
+     - partition pins kept clear of the straps (r12)
+   * - grid, ir
+     - 392 supply pins of the clock padding buffers on no net
+     - global_connect after clearing their dont_touch (r12)
+   * - electrical
+     - 33 wideband ports without a port buffer; 33 pins over 150 ps of slew
+     - port buffers above the stitcher; post-route slew repair (r12)
+   * - slack
+     - -2.6 ps setup at SS
+     - open
+   * - levels, record
+     - the partitions' runs were in another folder; no recorded top run
+     - runs kept side by side under ``build/signoff``, the top recorded

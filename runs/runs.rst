@@ -166,3 +166,23 @@ Every run that decided something, in order. Setup is the worst slack at SS and h
      - 0
      - 4,701
      - :doc:`r11_rtl_freeze`
+   * - r12
+     - band channel, stitcher
+     - GDS, views, SIGNOFF PASS
+     - +42.6, +14.1
+     - 0
+     - +5.0, +4.0
+     - 0
+     - 0
+     - 4,701, 7,485
+     - :doc:`r12_top_on_frozen_partitions`
+   * - r12
+     - top
+     - GDS, whole sign-off run
+     - -71.1
+     - -491
+     - +4.6
+     - 0
+     - 0
+     - 1,435
+     - :doc:`r12_top_on_frozen_partitions`
