@@ -56,3 +56,39 @@ matches extraction or a post-route balance that routes and re-extracts between r
 The scan shift through all 22 chains of the top's final netlist (r10's top with the first
 rebuilt partitions) passed, with chain lengths 885 and 886 in the band channels, 1,799 and
 1,800 in the stitcher, 111 in chain 20 and 604 in chain 21; Icarus took 66 minutes.
+
+The top's whole sign-off run on this database gave SIGNOFF FAIL: structure, crossings, grid,
+routing, LVS, bench, mutants and the rest pass, and slack (-71.1 ps), electrical (87 pins over
+150 ps at SS), clocks (clock-pin slew 70.4 ps at TT) and IR drop fail. The drop, 14% on each
+rail, sits at the wideband port buffers in the new rows above the stitcher, which the top grid
+does not reach. Each stands in ``signoff/pending``.
+
+Project checks on the same databases:
+
+- ``make flat_timing``: FAIL, setup -71.1 ps at SS, hold -1.6 ps at FF on 6 endpoints, flat
+  skew 49.7 ps at FF for ``clk_sample`` (limit 100 ps), boundary registers within 65.3 ps at SS
+  and 49.1 ps at FF against the 25 ps window.
+- ``make check_cells``: pass at every level (hold buffers 1.27%, 0.69% and 2.39%; SLVT 0.09%,
+  0.34% and 0%).
+- ``make b0_preview`` (hold uncertainty 10 ps, maximum data transition 100 ps), counts of
+  failing hold endpoints and of nets over the limit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - hold at FF, B0
+     - nets over 100 ps at SS
+     - nets over 100 ps at FF
+   * - band channel
+     - 0 (worst +0.03 ps)
+     - 383
+     - 0
+   * - stitcher
+     - 3 (worst -1.05 ps)
+     - 1,459
+     - 13
+   * - top
+     - 3 (worst -0.37 ps)
+     - 427
+     - 151
