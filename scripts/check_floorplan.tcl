@@ -73,9 +73,13 @@ foreach place $macro_places {
     lappend macro_boxes $box
     set name [$inst getName]
     verdict [expr {[$inst getOrient] eq $orientation}] "$name orientation [$inst getOrient] (wanted $orientation)"
-    set flush [dict create west [expr {[$box xMin] == [$core xMin]}] east [expr {[$box xMax] == [$core xMax]}] \
-      south [expr {[$box yMin] == [$core yMin]}] north [expr {[$box yMax] == [$core yMax]}]]
-    verdict [dict get $flush $edge] "$name flush with the $edge core edge"
+    # Macros on the south and north edges stand on the 48 nm M4 track pitch, so that their pins
+    # land on the tracks; flush there means within one such step of the core edge, inward.
+    set gap [dict get [dict create west [expr {[$box xMin] - [$core xMin]}] east [expr {[$core xMax] - [$box xMax]}] \
+      south [expr {[$box yMin] - [$core yMin]}] north [expr {[$core yMax] - [$box yMax]}]] $edge]
+    set step [expr {$edge in {south north} ? round(0.048 * $dbu) : 0}]
+    verdict [expr {$gap >= 0 && $gap < max(1, $step)}] \
+      [format "%s flush with the %s core edge (%.3f um in)" $name $edge [um $gap]]
     set face [pin_face [$inst getOrient]]
     verdict [expr {$face ne $edge}] "$name pins face $face, away from the $edge edge"
     verdict [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] "$name fixed ([$inst getPlacementStatus])"

@@ -441,13 +441,20 @@ proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# The clock port that reaches a clock pin through buffers, inverters and clock gates. On the
+# finished layout the path runs through the clock tree's buffers up to the port's own net.
 proc clock_port {iterm} {
   set net [$iterm getNet]
-  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 128 && $net ne "NULL"} {incr depth} {
     if {[llength [$net getBTerms]]} {
       return [[lindex [$net getBTerms] 0] getName]
     }
-    set driver [buffered_driver $net]
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
     if {$driver eq ""} {
       return ""
     }
@@ -455,7 +462,7 @@ proc clock_port {iterm} {
     set master [[$inst getMaster] getName]
     if {[string match ICG* $master]} {
       set net [[$inst findITerm CLK] getNet]
-    } elseif {[regexp {^(CKINV|INV|HB)} $master]} {
+    } elseif {[regexp {^(BUF|CKINV|INV|HB)} $master]} {
       set net [[$inst findITerm A] getNet]
     } else {
       return ""
