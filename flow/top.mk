@@ -90,7 +90,7 @@ TOP_COMMON := flow/top_setup.tcl flow/top_report.tcl constraints/sbc_top.func.sd
 top_reports = $(foreach mode,func shift,&& $(TOP_ENV) REPORT_STAGE=$(1) REPORT_MODE=$(mode) \
               REPORT_SDC=constraints/sbc_top.$(mode).sdc $(TOP_OPENROAD) flow/top_report.tcl)
 
-.PHONY: sbc_top.floorplan sbc_top.pdn sbc_top.place sbc_top.cts sbc_top.grt sbc_top.route sbc_top.final
+.PHONY: sbc_top.floorplan sbc_top.pdn sbc_top.place sbc_top.cts sbc_top.grt sbc_top.route sbc_top.eco sbc_top.final
 
 sbc_top.floorplan: $(TOP_DIR)/synth.v $(TOP_VIEWS)
 	$(call run_stage,sbc_top,floorplan,$(TOP_DIR)/synth.v flow/top_floorplan.tcl flow/top_scan.tcl flow/scan_stitch.tcl $(TOP_COMMON),\
@@ -114,23 +114,30 @@ sbc_top.cts: sbc_top.place
 	  $(TOP_ENV) HOLD_ODB=$(TOP_DIR)/cts.odb $(TOP_OPENROAD) flow/top_shift_hold.tcl $(call top_reports,cts))
 
 sbc_top.grt: sbc_top.cts
-	$(call run_stage,sbc_top,grt,$(TOP_DIR)/cts.odb flow/top_grt.tcl flow/top_routing.tcl flow/top_clock.tcl $(TOP_COMMON),\
+	$(call run_stage,sbc_top,grt,$(TOP_DIR)/cts.odb flow/top_grt.tcl flow/top_slew.tcl flow/top_routing.tcl flow/top_clock.tcl $(TOP_COMMON),\
 	  $(TOP_DIR)/grt.odb,\
 	  rm -f $(TOP_DIR)/grt.odb && $(TOP_ENV) $(TOP_OPENROAD) flow/top_grt.tcl $(call top_reports,grt))
 
 # Detailed routing, then hold repair on the extracted wires in two sessions of their own,
 # first with the functional constraints and then with the shift constraints.
 sbc_top.route: sbc_top.grt
-	$(call run_stage,sbc_top,route,$(TOP_DIR)/grt.odb flow/top_drt.tcl flow/top_route_hold.tcl flow/top_routing.tcl flow/top_clock.tcl $(TOP_COMMON),\
+	$(call run_stage,sbc_top,route,$(TOP_DIR)/grt.odb flow/top_drt.tcl flow/top_route_hold.tcl flow/top_slew.tcl flow/top_routing.tcl flow/top_clock.tcl $(TOP_COMMON),\
 	  $(TOP_DIR)/route.odb,\
 	  rm -f $(TOP_DIR)/route.odb && $(TOP_ENV) $(TOP_OPENROAD_DRT) flow/top_drt.tcl && \
 	  $(TOP_ENV) HOLD_MODE=func $(TOP_OPENROAD_DRT) flow/top_route_hold.tcl && \
 	  $(TOP_ENV) HOLD_MODE=shift $(TOP_OPENROAD_DRT) flow/top_route_hold.tcl $(call top_reports,route))
 
+# Routed ECO: nets still over the slew limit on the extracted wires, and nets that the router
+# left with a marker, are mended and routed again alone (flow/top_route_eco.tcl).
+sbc_top.eco: sbc_top.route
+	$(call run_stage,sbc_top,eco,$(TOP_DIR)/route.odb $(TOP_DIR)/route.spef flow/top_route_eco.tcl flow/top_slew.tcl flow/top_routing.tcl flow/top_clock.tcl $(TOP_COMMON),\
+	  $(TOP_DIR)/eco.odb,\
+	  rm -f $(TOP_DIR)/eco.odb && $(TOP_ENV) $(TOP_OPENROAD_DRT) flow/top_route_eco.tcl)
+
 # The partitions' GDS files are merged in where they exist.
 TOP_PARTITION_GDS = $(wildcard $(foreach p,$(TOP_PARTITIONS),$(BUILD)/$(p)/final.gds))
-sbc_top.final: sbc_top.route
-	$(call run_stage,sbc_top,final,$(TOP_DIR)/route.odb flow/top_finish.tcl flow/top_clock.tcl flow/top_image.py $(TOP_COMMON) $(TOP_PARTITION_GDS),\
+sbc_top.final: sbc_top.eco
+	$(call run_stage,sbc_top,final,$(TOP_DIR)/eco.odb flow/top_finish.tcl flow/top_clock.tcl flow/top_image.py $(TOP_COMMON) $(TOP_PARTITION_GDS),\
 	  $(TOP_DIR)/final.gds,\
 	  rm -f $(TOP_DIR)/final.gds && $(TOP_ENV) PARTITION_GDS="$(TOP_PARTITION_GDS)" $(TOP_OPENROAD) flow/top_finish.tcl $(call top_reports,final))
 

@@ -334,3 +334,187 @@ proc trim_clock_sinks {clock rounds tolerance ratio {parasitics placement}} {
     if {!$changed} break
   }
 }
+
+# TREE BUFFER PLACEMENT
+# The tree builder puts each branch buffer at the centre of its subtree, which often lies over a
+# partition; legalized into the nearest channel, a buffer could end up across band 3 from all
+# its loads, and the leaf buffers' inputs there came out at 220 to 230 ps after routing. Each
+# branch buffer is moved here, children first, to the median of its driver and loads, x and y
+# taken apart. A median inside a partition (with its 1 um halo) or a placement blockage moves
+# to the outside point, beside one of the box's four edges, with the least wire to the same
+# pins. Leaf buffers stay at their clusters, and the tree builder's dummy loads follow their
+# driver. Returns the number of buffers moved.
+proc clock_pin_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+
+proc clock_median {values} {
+  set sorted [lsort -integer $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+proc place_tree_buffers {{passes 2}} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set halo [ord::microns_to_dbu 1.0]
+  set margin [ord::microns_to_dbu 0.6]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+
+  # Branch buffers with their output nets, deepest first: a buffer's depth is one more than the
+  # deepest tree buffer it drives.
+  set branches {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match clkbuf_* $name] || [string match clkbuf_leaf_* $name]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        dict set branches $name [list $inst [$iterm getNet]]
+      }
+    }
+  }
+  set depth {}
+  clock_tree_depth $branches depth
+  set order [lsort -command [list clock_depth_compare $depth] [dict keys $branches]]
+
+  set moved 0
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    foreach name $order {
+      lassign [dict get $branches $name] inst net
+      set xs {}
+      set ys {}
+      set pins {}
+      set dummies {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        if {[string match clkload* [[$iterm getInst] getName]]} {
+          lappend dummies [$iterm getInst]
+          continue
+        }
+        lappend pins [clock_pin_xy $iterm]
+      }
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach driver [[$iterm getNet] getITerms] {
+          if {[$driver isOutputSignal]} {
+            lappend pins [clock_pin_xy $driver]
+          }
+        }
+        foreach bterm [[$iterm getNet] getBTerms] {
+          set box [[lindex [$bterm getBPins] 0] getBBox]
+          lappend pins [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+      }
+      if {[llength $pins] < 2} continue
+      set x [clock_median [lmap pin $pins {lindex $pin 0}]]
+      set y [clock_median [lmap pin $pins {lindex $pin 1}]]
+      lassign [clock_outside_point $x $y $boxes $pins $core $margin] x y
+      set master [$inst getMaster]
+      set new_x [expr {$x - [$master getWidth] / 2}]
+      set new_y [expr {$y - [$master getHeight] / 2}]
+      lassign [$inst getLocation] old_x old_y
+      if {abs($new_x - $old_x) + abs($new_y - $old_y) < [ord::microns_to_dbu 2.0]} continue
+      $inst setLocation $new_x $new_y
+      $inst setPlacementStatus PLACED
+      # The tree builder's dummy loads go with their driver.
+      foreach dummy $dummies {
+        $dummy setLocation $new_x $new_y
+        $dummy setPlacementStatus PLACED
+      }
+      if {$pass == 0} {
+        incr moved
+      }
+    }
+  }
+  return $moved
+}
+
+proc clock_tree_depth {branches depth_var} {
+  upvar $depth_var depth
+  set changed 1
+  dict for {name entry} $branches {
+    dict set depth $name 0
+  }
+  while {$changed} {
+    set changed 0
+    dict for {name entry} $branches {
+      lassign $entry inst net
+      foreach iterm [$net getITerms] {
+        set load [[$iterm getInst] getName]
+        if {$load ne $name && [dict exists $branches $load] && [dict get $depth $load] + 1 > [dict get $depth $name]} {
+          dict set depth $name [expr {[dict get $depth $load] + 1}]
+          set changed 1
+        }
+      }
+    }
+  }
+}
+
+proc clock_depth_compare {depth a b} {
+  return [expr {[dict get $depth $a] - [dict get $depth $b]}]
+}
+
+# Sum of Manhattan distances from a point to a list of pins.
+proc clock_wire {x y pins} {
+  set total 0
+  foreach pin $pins {
+    lassign $pin px py
+    incr total [expr {abs($px - $x) + abs($py - $y)}]
+  }
+  return $total
+}
+
+proc clock_outside_point {x y boxes pins core margin} {
+  set inside {}
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+      set inside $box
+      break
+    }
+  }
+  if {![llength $inside]} {
+    return [list $x $y]
+  }
+  lassign $inside x1 y1 x2 y2
+  set best {}
+  set best_wire {}
+  foreach candidate [list [list [expr {$x1 - $margin}] $y] [list [expr {$x2 + $margin}] $y] \
+                          [list $x [expr {$y1 - $margin}]] [list $x [expr {$y2 + $margin}]]] {
+    lassign $candidate cx cy
+    if {$cx < [$core xMin] || $cx > [$core xMax] || $cy < [$core yMin] || $cy > [$core yMax]} continue
+    set blocked 0
+    foreach box $boxes {
+      lassign $box bx1 by1 bx2 by2
+      if {$cx > $bx1 && $cx < $bx2 && $cy > $by1 && $cy < $by2} {
+        set blocked 1
+        break
+      }
+    }
+    if {$blocked} continue
+    set wire [clock_wire $cx $cy $pins]
+    if {![llength $best] || $wire < $best_wire} {
+      set best $candidate
+      set best_wire $wire
+    }
+  }
+  if {![llength $best]} {
+    return [list $x $y]
+  }
+  return $best
+}

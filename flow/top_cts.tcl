@@ -18,6 +18,7 @@ repair_clock_inverters
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable -sink_clustering_size 20 \
   -sink_clustering_max_diameter 50 -repair_clock_nets -apply_ndr none
+puts "tree buffers moved toward their loads: [place_tree_buffers]"
 detailed_placement -max_displacement 40
 
 # BOUNDARY BALANCING

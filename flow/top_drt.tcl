@@ -15,6 +15,23 @@ if {![grt::have_routes]} {
   error "grt.odb holds no global routes"
 }
 
+# HOLD REPAIR ON GLOBAL ROUTES
+# Hold is repaired once on the global routes, after the balancing of the grt stage and in a
+# session of its own (the resizer stopped with EST-0104 when it ran after the balancing in the
+# same session). The passes on the extracted wires then add few buffers, and route again few
+# nets: with all hold repair there, about a thousand nets went back to the router and some came
+# back on long detours over the slew limit.
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(FLOW_DIR)/top_routing.tcl
+set_top_global_routing
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin 5 -verbose
+global_route -start_incremental
+detailed_placement -max_displacement 40
+global_route -end_incremental
+check_placement -verbose
+global_connect
+
 # DETAILED ROUTE
 # The keep-out's obstructions keep M1 to M5 out of it, and the router stays within M2 to M7.
 set_routing_layers -signal M2-M7 -clock M4-M7

@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/top_setup.tcl
 source $::env(FLOW_DIR)/top_clock.tcl
 source $::env(FLOW_DIR)/top_routing.tcl
+source $::env(FLOW_DIR)/top_slew.tcl
 read_db $::env(TOP_DIR)/cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
@@ -36,6 +37,13 @@ global_route -end_incremental
 # boundary skew that the balancing is there to remove.
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -verbose
+
+# The hops over the band channels take no repeater, and repair_design left their drivers as
+# small as BUFx2 with 120 to 150 ps estimated at the far end, which extraction then read 35 to
+# 45% higher (up to 216 ps). Their drivers are resized here, four steps up the ladder, where
+# the global-route estimate is over 100 ps, so that the extracted slew stays under the 150 ps
+# limit. A second estimate in this session stopped the resizer with EST-0104, so it is one pass.
+puts "drivers resized where the estimate is over 100 ps: [upsize_slew_drivers 100.0 4]"
 global_route -start_incremental
 detailed_placement -max_displacement 40
 utl::teeFileBegin $reports/grt_congestion_final.rpt

@@ -15,7 +15,31 @@ define_pdn_grid -name top -voltage_domains CORE -pins M7
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+# The M6 pairs are set so that one pair runs over the wideband port rows between the
+# stitcher's row halo and the core's north edge. Those rows have no other way up: their M5
+# strap segments end at the halo, and with the pairs at an offset of 0.513 um the nearest ones
+# lay over the stitcher, so the rails there were fed only from the channel west of it (14% drop
+# at the port buffers). The pair's centre line is put on the rows' centre, on the 5.4 um pitch.
+set m6_pitch 5.4
+set m6_width 0.288
+set m6_spacing 0.096
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set stitcher_box [[$block findInst u_stitcher] getBBox]
+set rows_bottom [expr {[ord::dbu_to_microns [$stitcher_box yMax]] + 1.0}]
+set rows_top [ord::dbu_to_microns [$core yMax]]
+set pair_height [expr {2 * $m6_width + $m6_spacing}]
+if {$rows_top - $rows_bottom < $pair_height + 0.1} {
+  error "the rows above the stitcher are too low for an M6 pair"
+}
+# The offset counts from the core's south edge to the centre of the first (VSS) strap.
+set vss_center [expr {($rows_bottom + $rows_top) / 2.0 - ($m6_spacing + $m6_width) / 2.0}]
+set m6_offset [expr {fmod($vss_center - [ord::dbu_to_microns [$core yMin]], $m6_pitch)}]
+set m6_offset [expr {round($m6_offset * 1000) / 1000.0}]
+puts [format "M6 pairs at an offset of %.3f um, one over the rows from %.3f to %.3f um" \
+  $m6_offset $rows_bottom $rows_top]
+add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch \
+  -offset $m6_offset
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}

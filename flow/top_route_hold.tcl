@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/top_setup.tcl
 source $::env(FLOW_DIR)/top_clock.tcl
 source $::env(FLOW_DIR)/top_routing.tcl
+source $::env(FLOW_DIR)/top_slew.tcl
 # The first pass reads the detailed route and repairs with the functional constraints and
 # scan_en free. The second reads its result and repairs with the shift constraints, where
 # rst_sample_n meets the reset synchronizer's removal checks.
@@ -38,16 +39,33 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # Long routed nets came out over the slew limit at their repeaters' inputs, so the functional
-# pass repairs slew before setup. Padding the early boundary groups here on the extracted
-# wires was tried and left the spread at 65 ps while the band-bus hop from band 0 lost 71 ps,
-# so the clock is left as routed. The buffer-removal move crashed the resizer on the routed top
-# (signal 11 in its slew estimate after removal), so it is left out of the setup repair.
+# pass resizes their drivers before setup repair (flow/top_slew.tcl gives the reason for not
+# using repair_design here). Padding the early boundary groups here on the extracted wires was
+# tried and left the spread at 65 ps while the band-bus hop from band 0 lost 71 ps, so the clock
+# is left as routed. The buffer-removal move crashed the resizer on the routed top (signal 11 in
+# its slew estimate after removal), so it is left out of the setup repair.
 if {$::env(HOLD_MODE) eq "func"} {
-  repair_design -slew_margin 20 -cap_margin 20
+  set resized [upsize_slew_drivers 130.0]
+  puts "slew drivers resized: $resized"
   repair_timing -setup -repair_tns 100 -skip_buffer_removal -verbose
 }
 repair_timing -hold -hold_margin 5 -verbose
+
+# Only new and resized cells are legalized: the others are locked around the placement, since
+# each one it moves sends its nets back to the router, and the incremental global route gave
+# some of those long hops detours of twice their length.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $placed $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+  if {[dict get $placed $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
 detailed_placement -max_displacement 40
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 set touched {}
 foreach inst [$block getInsts] {

@@ -1,0 +1,160 @@
+source $::env(FLOW_DIR)/top_setup.tcl
+source $::env(FLOW_DIR)/top_clock.tcl
+source $::env(FLOW_DIR)/top_routing.tcl
+source $::env(FLOW_DIR)/top_slew.tcl
+read_db $::env(TOP_DIR)/route.odb
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_top_wire_rc
+set_propagated_clock [all_clocks]
+foreach corner {ss ff} {
+  read_spef -corner $corner $::env(TOP_DIR)/route.spef
+}
+set_dont_use $::env(DONT_USE_CELLS)
+set_top_global_routing
+
+set platform $::env(PLATFORM_DIR)
+set reports $::env(TOP_DIR)/reports
+set block [ord::get_db_block]
+
+# ROUTED ECO
+# The last misses of the routed top are mended here on its extracted wires: nets over the
+# slew limit, whose drivers are resized where the ladder allows, and nets that the router left
+# with a marker in the hold passes. Each such net loses its wires and is routed again alone on
+# its guides, with everything else in place; a net whose driver changed gets a new guide.
+set limit_ps 150.0
+set marked {}
+foreach pin [slew_violating_pins $limit_ps] {
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  dict set marked [$net getName] $net
+}
+set slew_nets [dict size $marked]
+
+# A marker between a net and a partition's edge (the abstract obstructs the whole layer there)
+# also gets a temporary obstruction on the marker's layer, a 0.2 um strip along that edge 2 um
+# past the marker each way, so that the net is routed again clear of the edge. The strips are
+# removed before the database is written.
+set strips {}
+foreach report [glob -nocomplain $reports/route_hold_*_drc.rpt] {
+  set channel [open $report]
+  set partition ""
+  foreach line [split [read $channel] \n] {
+    if {[regexp {srcs:} $line]} {
+      set partition ""
+      foreach {all name} [regexp -all -inline {inst:(\S+)} $line] {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+          set partition $inst
+        }
+      }
+    }
+    foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set marked $name $net
+      }
+    }
+    if {$partition ne "" && [regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
+        $line -> x1 y1 x2 y2 layer]} {
+      set box [$partition getBBox]
+      set x1 [ord::microns_to_dbu $x1]
+      set y1 [ord::microns_to_dbu $y1]
+      set x2 [ord::microns_to_dbu $x2]
+      set y2 [ord::microns_to_dbu $y2]
+      set reach [ord::microns_to_dbu 2.0]
+      set width [ord::microns_to_dbu 0.2]
+      if {abs($x2 - [$box xMin]) < $width} {
+        set strip [list [expr {[$box xMin] - $width}] [expr {$y1 - $reach}] [$box xMin] [expr {$y2 + $reach}]]
+      } elseif {abs($x1 - [$box xMax]) < $width} {
+        set strip [list [$box xMax] [expr {$y1 - $reach}] [expr {[$box xMax] + $width}] [expr {$y2 + $reach}]]
+      } elseif {abs($y2 - [$box yMin]) < $width} {
+        set strip [list [expr {$x1 - $reach}] [expr {[$box yMin] - $width}] [expr {$x2 + $reach}] [$box yMin]]
+      } elseif {abs($y1 - [$box yMax]) < $width} {
+        set strip [list [expr {$x1 - $reach}] [$box yMax] [expr {$x2 + $reach}] [expr {[$box yMax] + $width}]]
+      } else {
+        continue
+      }
+      lappend strips [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$strip]
+    }
+  }
+  close $channel
+}
+puts "eco: [llength $strips] strips along partition edges"
+
+puts "eco: [dict size $marked] nets, $slew_nets of them over $limit_ps ps"
+
+set placed {}
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+global_route -start_incremental
+set resized [upsize_slew_drivers $limit_ps 2]
+puts "eco: drivers resized $resized"
+
+# Only the resized cells are legalized; every other cell is locked around the placement.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $placed $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+  if {[dict get $placed $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement -max_displacement 10
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed $name] && \
+      [dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set marked [$net getName] $net
+  }
+}
+dict for {name net} $marked {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+check_placement -verbose
+global_connect
+
+set channel [open $reports/route_eco.rpt w]
+puts $channel "nets routed again [dict size $marked] ($slew_nets over $limit_ps ps, drivers resized $resized)"
+if {[dict size $marked]} {
+  detailed_route -output_drc $reports/route_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  set violations 0
+  set drc [open $reports/route_eco_drc.rpt]
+  foreach line [split [read $drc] \n] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr violations
+    }
+  }
+  close $drc
+  puts $channel "router violations $violations"
+}
+close $channel
+foreach strip $strips {
+  odb::dbObstruction_destroy $strip
+}
+if {![design_is_routed -verbose]} {
+  error "unrouted nets remain"
+}
+write_db $::env(TOP_DIR)/eco.odb
+
+# EXTRACTION
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(TOP_DIR)/eco.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $::env(TOP_DIR)/eco.spef
+}
+report_boundary_arrivals $reports/route_boundary_eco.rpt
+set channel [open $reports/route_eco.rpt a]
+puts $channel "pins over $limit_ps ps after the eco: [llength [slew_violating_pins $limit_ps]]"
+close $channel
