@@ -907,7 +907,10 @@ the width of the die, and its route to the stitcher is short.
 
 - Each partition builds its own tree on M4 and M5, balanced over all its sinks. Its insertion
   delay from clock pin to registers is read from its abstract.
-- The top tree on M6 and M7 treats each partition clock pin as a sink. After the tree is
+- The top tree on M6 and M7 treats each partition clock pin as a sink. No buffer can stand
+  over a partition, so each branch buffer of the tree stands at the median of its driver and
+  loads, outside the partitions on the side with the least wire; a buffer legalized across a
+  band channel from its loads leaves its loads' inputs over the slew limit. After the tree is
   built, the top's register groups and the partition pins are padded to one latency, each
   partition pin counted as its arrival plus the latency from its view (in the table below).
 - Partition port registers, top transport registers, register-bus registers and the registers
@@ -933,9 +936,13 @@ the width of the die, and its route to the stitcher is short.
      - 212.4 ps
      - 133.6 ps
 
-At the clock-tree stage the 611 balanced sinks fell within 23.3 ps at SS and 11.2 ps at FF.
-Global routing moved the balance by about 70 ps, so the tree must be balanced again after
-routing, and that step is still open. The top is not yet routed.
+At the clock-tree stage the 611 balanced sinks fell within 25.7 ps at SS and 17.5 ps at FF
+(run r14), and within 31.8 ps at SS after the balancing on global routes. Extraction after
+detailed routing reads the top's register groups up to about 50 ps earlier than the
+global-route estimate, and the routed top spreads over 68 ps at SS. A balance on the routed
+wires, with routing and extraction between its rounds, is still open; padding the early groups
+once on the extracted wires (run r12) left the spread at 65 ps and cost the band-bus hop 71 ps
+of setup.
 
 The flat-timing script reports the arrival at every boundary register and the top's hold-buffer
 area at SS and FF on the routed top with all partition netlists.
@@ -949,7 +956,10 @@ Power grid and IR
   drop to its M4 stripes through a macro grid. The supply pins are the M5 straps.
 - The top uses the same rails and M5 straps in its own regions, adds M6 and M7 straps over the
   whole die, joins each partition at its M5 straps and takes its supply from M7. Over the
-  keep-out only M6 and M7 are used.
+  keep-out only M6 and M7 are used. The M6 pairs (5.4 um pitch) are set so that one pair runs
+  over the wideband port rows between the stitcher's halo and the core's north edge, the only
+  way up for those rows' rails. In run r14 that brought VSS there within its share; the VDD
+  rail at the rows' lower edge is still not reached by the M5 stubs and drops 13.9%.
 - Static drop is shared out because the drops of the levels add.
 
 .. list-table::

@@ -186,3 +186,33 @@ Every run that decided something, in order. Setup is the worst slack at SS and h
      - 0
      - 1,435
      - :doc:`r12_top_on_frozen_partitions`
+   * - r13
+     - band channel, stitcher
+     - clean checkout, make signoff, SIGNOFF PASS
+     - +42.6, +14.1
+     - 0
+     - +5.0, +4.0
+     - 0
+     - 0
+     - 4,701, 7,485
+     - :doc:`r13_clean_make_signoff`
+   * - r13
+     - top
+     - clean checkout, make signoff, SIGNOFF FAIL
+     - -97.2
+     - -602
+     - +5.1
+     - 0
+     - 0
+     - 1,429
+     - :doc:`r13_clean_make_signoff`
+   * - r14
+     - top
+     - GDS, routed ECO, whole sign-off run (SIGNOFF OPEN)
+     - +4.3
+     - 0
+     - -0.08
+     - 0
+     - 1
+     - 1,436
+     - :doc:`r14_top_tree_and_slew`
