@@ -26,3 +26,10 @@ uncertainty_ns = [0.005, 0.030]
 
 [power]
 macro_mw = { fakeram7_128x64 = 3.0, fakeram7_64x28 = 1.5 }
+
+# Outline: twice as tall as wide at 54% utilization; the bounds keep utilization within about
+# one point of it on the frozen cell area.
+[[goal]]
+figure = "die_area_um2"
+min = 9900.0
+max = 10250.0

@@ -54,3 +54,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_wb_samples_per_cycle"   # FIGURE wb_samples_per_cycle from the workload run
 min = 1.0
+
+# Outline: the partitions, channels of at most 12 um and the keep-out.
+[[goal]]
+figure = "die_area_um2"
+max = 84000.0

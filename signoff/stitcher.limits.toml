@@ -26,3 +26,10 @@ uncertainty_ns = [0.005, 0.030]
 
 [power]
 macro_mw = { fakeram_256x64 = 4.0 }
+
+# Outline: 3:2 wide at 52% utilization; the bounds keep utilization within about one point of
+# it on the frozen cell area.
+[[goal]]
+figure = "die_area_um2"
+min = 18850.0
+max = 19550.0
