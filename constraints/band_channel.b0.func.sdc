@@ -1,0 +1,65 @@
+set_units -time ps -capacitance fF
+
+# CLOCK
+create_clock -name clk_sample -period 1000 [get_ports clk_sample]
+set_clock_uncertainty -setup 30 [get_clocks clk_sample]
+set_clock_uncertainty -hold 10 [get_clocks clk_sample]
+
+# MODE
+# Functional mode holds the scan enable low, so scan muxes and clock-gate test enables stay out of the paths.
+set_case_analysis 0 [get_ports scan_en]
+
+# ELECTRICAL
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+# B0 data limit. OpenSTA takes a -clock_path limit on ideal clock pins only and checks a propagated
+# tree against the data figure, so the tree is held to 100 ps here as well.
+set_max_transition 100 [current_design]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM macros have a typical view only, so they carry twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_128x64]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x28]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x28]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk_sample]
+set half_period 500
+
+# converter
+set converter [get_ports {adc_data[*] adc_valid}]
+set_input_delay {*}$outside -max $half_period $converter
+set_input_delay {*}$outside -min 0 $converter
+
+# phasor
+set phasor [get_ports {phasor_cos[*] phasor_sin[*]}]
+set_input_delay {*}$outside -max $half_period $phasor
+set_input_delay {*}$outside -min 0 $phasor
+
+# band bus
+set band_bus [get_ports {band_i[*] band_q[*] band_valid}]
+set_output_delay {*}$outside -max $half_period $band_bus
+set_output_delay {*}$outside -min 0 $band_bus
+
+# register bus
+set register_in [get_ports {reg_valid reg_write reg_addr[*] reg_wdata[*]}]
+set_input_delay {*}$outside -max $half_period $register_in
+set_input_delay {*}$outside -min 0 $register_in
+set register_out [get_ports {reg_ready reg_rdata[*] alarm}]
+set_output_delay {*}$outside -max $half_period $register_out
+set_output_delay {*}$outside -min 0 $register_out
+
+# reset and test
+set control [get_ports {rst_n scan_en scan_in[*]}]
+set_input_delay {*}$outside -max $half_period $control
+set_input_delay {*}$outside -min 0 $control
+set scan_outputs [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max $half_period $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs
