@@ -2,8 +2,9 @@
 Hamster-SBC integration notes
 ===============================
 
-Hamster-SBC is delivered as one hard block, ``sbc_top``, 503.334 x 165.78 um in ASAP7, with
-the four band channels and the stitcher placed inside it. It takes four converter streams at
+Hamster-SBC is delivered as one hard block, ``sbc_top``, in ASAP7, with the four band channels
+and the stitcher placed inside it. The die is 504.414 x 165.78 um and the core 503.982 x 165.24
+um (run r18). It takes four converter streams at
 1.0 GS/s on its south edge, gives one complex 16-bit stream on its north edge and is programmed
 over AHB-Lite on its west edge. The ports and registers are specified in the Hamster-SBC
 interface document, and the floorplan, pin plans and clocking in the Hamster-SBC plan.
@@ -69,7 +70,7 @@ PLL keep-out
 ============
 
 The south-east corner of the block is a 40 x 40 um keep-out for the sample-clock PLL, from
-(463.334, 0) to (503.334, 40) um in block coordinates. The block has no cells, rails or routing
+(464.414, 0) to (504.414, 40) um in block coordinates (run r18). The block has no cells, rails or routing
 below M6 there, and its M6 and M7 straps may cross it. The PLL is placed into this corner at chip
 level, and its output reaches ``clk_sample`` over a few microns.
 

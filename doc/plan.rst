@@ -21,29 +21,49 @@ so it takes no instance parameter and every difference between bands is a regist
      - instances
      - cells (estimate)
      - cells after synthesis
+     - cells, routed
      - outline
      - routing
    * - band channel
      - ``band_channel``
      - ``u_band0`` to ``u_band3``
      - 25,000
-     - 34,804
-     - 71.01 x 142.02 um, height twice the width, 54% utilization
+     - 35,104
+     - 36,504
+     - 71.28 x 142.56 um, height twice the width, 53.6% utilization
      - M1 to M5
    * - stitcher
      - ``stitcher``
      - ``u_stitcher``
      - 19,000
-     - 53,161
-     - 170.1 x 113.4 um, width 1.5 times the height, 52% utilization
+     - 53,158
+     - 56,100
+     - 170.1 x 113.4 um, width 1.5 times the height, 51.8% utilization
      - M1 to M5
    * - top
      - ``sbc_top``
      -
      - 9,000 of its own
-     -
-     - 503.334 x 165.78 um, channels of at most 12 um
+     - 2,044 of its own
+     - 10,349 of its own
+     - 504.414 x 165.78 um, channels of at most 12 um
      - M1 to M7
+
+Cell counts are standard cells without taps, fill, decap and macros. The partitions' figures are
+measured on the final databases of run r13 and the top's on that of run r18. No logic was
+padded or cut to move a count toward its estimate.
+
+- The band channel's trial synthesis gave 27,436 cells (run r01). The flow maps for delay, which
+  gave 34,804 at the first placement, and the RTL changes up to the freeze added 300 more.
+- The stitcher's estimate left out most of its crossover filters and its correlator with the
+  coherence averages, about 12,000 and 12,800 cells in the trial synthesis (run r01). Delay
+  mapping, the pipelining for 1.0 GHz and the frame-summed pairs brought it to 53,158.
+- The top synthesizes to far fewer cells than its estimate, 2,044 with 717 registers, because
+  the registers live in the partitions. The routed top has
+  10,349 cells. Of these 7,638 are buffers, mostly repeaters and drivers of the long nets over
+  the partitions, 340 are clock-tree cells and 388 are hold buffers.
+- Routing adds the clock trees, repair buffers and hold buffers to the partitions, 1,400 cells
+  in the band channel (820 hold buffers) and 2,942 in the stitcher (719 hold buffers).
 
 ``band_channel`` has one parameter, ``EQ_TAPS``, the number of complex equalizer taps. It is 3
 and is never overridden at the instance. We chose it by trial synthesis of the band channel,
@@ -63,8 +83,9 @@ taking the count nearest the 25,000-cell estimate.
      - 35,628
      - 39,695
 
-The flow's own synthesis, which maps for delay, gives 34,804 cells at three taps. Ports,
-registers and their behaviour are specified in the Hamster-SBC interface document.
+The flow's own synthesis maps for delay and gave 34,804 cells at three taps at the first
+placement. Ports, registers and their behaviour are specified in the Hamster-SBC interface
+document.
 
 Clocks and modes
 ================
@@ -747,41 +768,45 @@ core stands 1.08 um (four rows) inside it on every side so that no rail reaches 
      - band channel
      - stitcher
    * - cells after scan
-     - 34,802
+     - 35,104
      - 53,158
    * - post-scan cell area
-     - 4,500.2 um2
+     - 4,535.9 um2
      - 7,152.1 um2
    * - growth
-     - x 1.05 = 4,725.2 um2
+     - x 1.05 = 4,762.7 um2
      - x 1.06 = 7,581.2 um2
    * - macros
      - 361.2 + 87.8 = 448.9 um2
      - 3 x 702.2 = 2,106.7 um2
    * - placed area
-     - 5,174.1 um2
+     - 5,211.6 um2
      - 9,687.9 um2
    * - utilization target
      - 54%
      - 52%
    * - core area needed
-     - 9,581.7 um2
+     - 9,651.1 um2
      - 18,630.6 um2
    * - die
-     - 71.01 x 142.02 um (h = 2w, 1,315 sites, 526 rows)
+     - 71.28 x 142.56 um (h = 2w, 1,320 sites, 528 rows)
      - 170.1 x 113.4 um (w = 1.5h, 3,150 sites, 420 rows)
    * - core
-     - 68.85 x 139.86 um, 9,629.4 um2
+     - 69.12 x 140.40 um, 9,704.4 um2
      - 167.94 x 111.24 um, 18,681.6 um2
    * - utilization as sized
      - 53.7%
      - 51.9%
+   * - standard-cell area, routed
+     - 4,710.6 um2 (x 1.039)
+     - 7,485.4 um2 (x 1.047)
    * - utilization routed
-     - 53.8%
+     - 53.6%
      - 51.8%
 
-The stitcher figures include the frame-summed pairs, which raised its synthesis to 53,161
-cells and its placed cells with it.
+Every figure of the table comes from run r13 on the frozen RTL, and the stitcher's include the
+frame-summed pairs. Tree, repair and hold cells grew the standard-cell area by less than the
+growth that the cores were sized for.
 
 Band channel
 ------------
@@ -858,8 +883,10 @@ Transport registers and repeaters sit in the north channel and in the channel be
 The band buses and the phasor buses run east on M6 and M7 over the band channels to the
 stitcher's west edge.
 
-The top's own cells need about 9,000 x 0.13 x 1.15 = 1,346 um2, against about 6,760 um2 under
-the stitcher and 3,960 um2 in the north channel. The top is limited by routing, not area.
+The top's own cells were planned at about 9,000 x 0.13 x 1.15 = 1,346 um2, against about
+6,550 um2 under the stitcher (130.3 x 50.3 um) and 3,970 um2 in the north channel (334.1 x 11.88
+um). The routed top of run r18 has 1,445.7 um2 of its own standard cells. The top is limited by
+routing, not area.
 
 Pin plans
 =========
@@ -936,6 +963,9 @@ the width of the die, and its route to the stitcher is short.
   clock pins, so each needs hold delay close to its tree latency. We count those buffers in the
   top's hold-buffer share at first route.
 
+The views of run r13 give these latencies, each the mean of the minimum and maximum clock-tree
+path of the view.
+
 .. list-table::
    :header-rows: 1
 
@@ -943,11 +973,11 @@ the width of the die, and its route to the stitcher is short.
      - view latency at SS
      - view latency at FF
    * - band channel
-     - 214.4 ps
-     - 133.2 ps
+     - 208.7 ps
+     - 128.2 ps
    * - stitcher
-     - 212.4 ps
-     - 133.6 ps
+     - 217.9 ps
+     - 137.7 ps
 
 At the clock-tree stage the 611 balanced sinks fall within 26 ps at SS and 18 ps at FF, but
 detailed routing spreads them over 55 to 66 ps at SS (runs r14 to r16). Some branches are
@@ -982,8 +1012,9 @@ Power grid and IR
 
 - Partitions have M1 and M2 rails on every row boundary (0.54 um pitch per net) and M5 straps
   0.12 um wide with 0.072 um spacing at a 2.7 um pitch. At 5.4 um the band channel's tap store
-  dropped 1.026% against its 1% share, and at 2.7 um it drops 0.61%. The same M5 straps continue over each SRAM and
-  drop to its M4 stripes through a macro grid. The supply pins are the M5 straps.
+  dropped 1.026% against its 1% share, and at 2.7 um it drops 0.58% (run r13). The same M5
+  straps continue over each SRAM and drop to its M4 stripes through a macro grid. The supply
+  pins are the M5 straps.
 - The top uses the same rails and M5 straps in its own regions, adds M6 and M7 straps over the
   whole die, joins each partition at its M5 straps and takes its supply from M7. Over the
   keep-out only M6 and M7 are used. The M6 pairs (5.4 um pitch) are set so that one pair runs
@@ -1027,8 +1058,28 @@ room for B0:
 
 Without these margins B0 would need 600 to 1,000 edits in a band channel, where an x1 driver
 reaches 100 ps at about 8 fF and multiplier operand bits carry 9 to 11 fF. The 3% moved-cell
-limit allows about 1,040 cells in a band channel and 1,430 in the stitcher at their synthesized
-counts, and about 270 in the top at its estimate.
+limit of B0 is taken from each level's standard cells in its final A0 database, without taps,
+fill, decap and macros:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - standard cells, final A0
+     - run
+     - moved cells allowed in B0
+   * - band channel
+     - 36,504
+     - r13
+     - 1,095
+   * - stitcher
+     - 56,100
+     - r13
+     - 1,683
+   * - top
+     - 10,349
+     - r18
+     - 310
 
 The scan ports carry data only in mode ``shift``, at the 10 ns clock. In mode ``func`` the top
 keeps their half-period delays for hold and for the port budgets but does not check their setup,
