@@ -107,6 +107,7 @@ $(foreach partition,$(PARTITIONS),$(eval $(call partition_rules,$(partition))))
 -include flow/top.mk
 -include flow/backend.mk
 -include flow/checks.mk
+-include flow/handoff.mk
 
 # CHECKS
 .PHONY: loop_latency loop_latency_bad reset_sim reset_sim_bad
