@@ -4,37 +4,138 @@ Hamster-SBC integration notes
 
 Hamster-SBC is delivered as one hard block, ``sbc_top``, in ASAP7, with the four band channels
 and the stitcher placed inside it. The die is 504.414 x 165.78 um and the core 503.982 x 165.24
-um (run r18). It takes four converter streams at
-1.0 GS/s on its south edge, gives one complex 16-bit stream on its north edge and is programmed
-over AHB-Lite on its west edge. The ports and registers are specified in the Hamster-SBC
+um (run r18). It takes four converter streams at 1.0 GS/s on its south edge, gives one complex
+16-bit stream on its north edge and is programmed over AHB-Lite on its west edge. The ports and registers are specified in the Hamster-SBC
 interface document, and the floorplan, pin plans and clocking in the Hamster-SBC plan.
 
 Hand-off views
 ==============
 
-Every level is delivered for A0 and for B0. The Makefile builds the views from a clean
-checkout.
+Every level is handed off for A0 and for B0. ``make handoff`` puts the views of each level into
+``build/handoff/LEVEL/REV`` (``a0``, ``b0``), and ``make handoff.LEVEL.REV`` does one of them.
+The rules read finished files only and never start a flow stage. A missing input, a partition
+view older than its database or a top database older than the partition views it was built on
+stops the hand-off with the file's name and the make target that writes it, and
+``make handoff_bad`` shows that an empty build folder is refused.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files
+     - source
+   * - layout
+     - ``LEVEL.gds``
+     - the level's final GDS, with the partitions' GDS merged into the top's
+   * - abstract
+     - ``LEVEL.lef``
+     - the partition's views stage, or for the top its final database (see below)
+   * - timing
+     - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - one session a corner on the routed database with its parasitics, mode ``func``
+   * - netlist
+     - ``LEVEL.v``
+     - the final netlist, without taps and fill
+   * - parasitics
+     - ``LEVEL_ss.spef``, ``LEVEL_tt.spef``, ``LEVEL_ff.spef``
+     - the final extraction, copied once for each corner
+   * - constraints
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - the level's mode constraints, those of B0 for B0
+
+Each folder also holds ``manifest.txt``, which lists every file with its SHA-256 digest and its
+source and says whether the level's last sign-off run read the same GDS.
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - views
-     - use
-   * - ``sbc_top``
-     - GDS, LEF abstract, Liberty timing model, Verilog netlist, SPEF, SDC for ``func`` and
-       ``shift``
-     - chip integration
+     - revision
+     - layout, netlist, parasitics
+     - abstract and timing views
+     - state
    * - ``band_channel``
-     - the same
-     - reuse of the partition, flat timing
+     - A0
+     - run r13
+     - run r13 (views stage)
+     - handed off, and the sign-off run read the same GDS
    * - ``stitcher``
-     - the same
-     - reuse of the partition, flat timing
+     - A0
+     - run r13
+     - run r13 (views stage)
+     - handed off, and the sign-off run read the same GDS
+   * - ``sbc_top``
+     - A0
+     - run r18
+     - written by ``make handoff`` on the database of run r18
+     - written once from the saved database of run r18, and the hand-off from the build folder
+       waits for the top's rebuild
+   * - every level
+     - B0
+     -
+     -
+     - not built, so the hand-off stops on the missing B0 databases
 
-The register map is the interface document, and the measured loop latency stands in the run
-records. The SRAM macros have typical timing views only, so every timing figure that rests on
-them is an estimate.
+Notes on the views:
+
+- The flow extracts every level with one rules file for all corners, so the three SPEF files of
+  a level are the same extraction under three names. Corner differences come from the cell
+  views only.
+- The top's abstract and timing model are written from its final database with the partitions'
+  views of the same corner, so timing inside a partition is that of its own model. The model
+  is written from the functional constraints without the port driver, with ``scan_en`` left
+  free. Mode ``shift`` has no model, and because setup on the scan ports is not checked in mode
+  ``func`` (Hamster-SBC plan, section Timing closure), ``scan_in`` carries hold arcs only.
+- The top's abstract is a rectangle of the full die, with M7 supply pins. Its obstructions leave
+  the PLL keep-out free on M1 to M5 and on the implant layers, and cover it on M6 and M7, where
+  the block's straps cross. The ASAP7 technology LEF has no overlap layer, so the chip floorplan
+  must let the PLL overlap the block's outline in that corner.
+- The SDC files are the project's own. Their port delays refer to the clock arrival at a
+  register that ``at_mean_arrival`` picks, a procedure of the sign-off command's SDC library,
+  which a tool must source to read them. A resolved SDC is not written.
+
+Figures
+=======
+
+The die and core sizes are measured on the final databases. Every timing, power and drop
+figure below rests in part on the SRAMs, whose timing views are typical only and whose power
+is the plan's figure, so each is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``band_channel``
+     - ``stitcher``
+     - ``sbc_top``
+   * - die
+     - 71.28 x 142.56 um
+     - 170.1 x 113.4 um
+     - 504.414 x 165.78 um
+   * - core
+     - 69.12 x 140.40 um
+     - 167.94 x 111.24 um
+     - 503.982 x 165.24 um
+   * - setup slack at SS (estimate)
+     - +42.6 ps
+     - +14.1 ps
+     - +2.9 ps
+   * - hold slack at FF (estimate)
+     - +5.0 ps
+     - +4.0 ps
+     - +5.3 ps
+   * - power in the workload run (estimate)
+     - 23.5 mW
+     - 55.3 mW
+     - 154.1 mW
+   * - static drop, worst rail (estimate)
+     - 0.58%
+     - 0.26%
+     - 1.03% (VDD)
+   * - run
+     - r13
+     - r13
+     - r18
 
 Clocks
 ======
@@ -103,6 +204,29 @@ Resets
   Accesses to them end with ERROR until then.
 - In mode ``shift`` ``test_mode`` bypasses the reset synchronizer. Both test pins must be 0 in
   function.
+
+Register map and loop latency
+=============================
+
+The register map is in the Hamster-SBC interface document, with the address ranges in section
+AHB-Lite slave and every register in section Registers.
+
+The phase-matching loop closes in at most 19 ``clk_sample`` cycles against its budget of 24,
+counted from the overlap buffer's registered read data to the corrected band sample at
+``band_i``, ``band_q``. Crossovers 0, 1 and 2 take 19, 18 and 19 cycles. ``make loop_latency``
+(``scripts/loop_latency``) measured it in an Icarus Verilog simulation of the frozen RTL of all
+three levels (commit ``4eb1bb5``), over 2,644 pairs at each of two converter start cycles. It
+has not been run on a netlist. The sign-off runs carry the count to the final netlists in two
+ways:
+
+- Each level's final netlist is proved equal to its RTL and to its synthesized netlist, every
+  output and every register's next state, clock and reset, with ``scan_en`` and ``test_mode``
+  at 0 (partitions in run r13, top in run r18). A register-for-register proof keeps every
+  cycle count.
+- The bench, its closed-loop run compared bit for bit with the reference model among them,
+  passes on each level's synthesized and final netlist from three random starts and from all
+  ones, without cell delays. Each run puts one level's netlist among the RTL of the others, and
+  no run simulates the three final netlists together.
 
 Start-up programming
 ====================
