@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+from multiprocessing import Pool
 from dataclasses import dataclass, field
 
 import numpy as np
@@ -14,10 +15,11 @@ READ_LATENCY = 2       # read slot to registered read data
 INTEG_DELAY = 12       # pair at the adder inputs to the integrator register
 PHASE_DELAY = 13       # pair at the adder inputs to the phase accumulator
 PHASOR_DELAY = 16      # pair at the adder inputs to phasor k+1 at the stitcher pins
-TRANSPORT = 2          # top register stages, each way
+TRANSPORT = sm.TRANSPORT   # top register stages, each way
 ROTATOR_DELAY = 5      # phasor at the band pins to the band sample using it, 6 in the other phase
 FORWARD = TRANSPORT + sm.STITCHER_FORWARD   # band_i at the band pins to output 2m at the adder inputs
 BUDGET = 24            # registered read data to band output, worst phase
+BLOCK = 16             # band samples per step of the signal path
 CROSSOVER_MHZ = (-250.0, 0.0, 250.0)
 BAND_CENTRE_MHZ = (-375.0, -125.0, 125.0, 375.0)
 UNITS_PER_DEGREE = sm.PHASE_TURN / 360.0
@@ -94,7 +96,7 @@ def loop_gains(kp, ki, detector_gain):
     return scale * kp / (1 << sm.KP_SHIFT), scale * ki / (1 << sm.KI_SHIFT)
 
 
-def loop_delay_cycles(crossover, extra=0, frame_sum=False):
+def loop_delay_cycles(crossover, extra=0, frame_sum=sm.FRAME_SUM):
     """Pair at the adder to the first adder output it corrects, plus the filters' group delay."""
     pair_n = crossover + 1
     crossover_group = 2 * 9              # 19-tap halfband at the band rate
@@ -104,7 +106,7 @@ def loop_delay_cycles(crossover, extra=0, frame_sum=False):
             + frame_group)
 
 
-def worst_delay(at_budget, frame_sum=False):
+def worst_delay(at_budget, frame_sum=sm.FRAME_SUM):
     return max(loop_delay_cycles(k, budget_extra() if at_budget else 0, frame_sum) for k in range(sm.CROSSOVERS))
 
 
@@ -233,7 +235,8 @@ def run_loop(stimulus, path_phase, settings, band0_phase=0, start_phase=(0, 0, 0
     """Close the loop over the stimulus, stepping cycle t = output index at the adder inputs.
 
     Band sample m reaches the adder as output 2m at t = 2m and was rotated with the phasor
-    that stood at the stitcher pins at t = 2m - 18.
+    that stood at the stitcher pins at t = 2m - 18. The signal path runs in blocks of
+    BLOCK band samples, which need only updates that earlier blocks have made.
     """
     samples = stimulus.bands.shape[1]
     cycles = 2 * samples
@@ -245,81 +248,103 @@ def run_loop(stimulus, path_phase, settings, band0_phase=0, start_phase=(0, 0, 0
     loops = [SignedLoop(settings) for _ in range(sm.CROSSOVERS)]
     for loop, phase in zip(loops, start_phase):
         loop.phase = phase
+    extra = [settings.extra(k) for k in range(sm.CROSSOVERS)]
+    lookback = TRANSPORT + ROTATOR_DELAY + FORWARD
+    assert 2 * (BLOCK - 1) - lookback - PHASOR_DELAY + READ_WAIT < 0
+
     cos = np.zeros((sm.BANDS, samples), dtype=np.int64)
     sin = np.zeros((sm.BANDS, samples), dtype=np.int64)
     pending = [[] for _ in range(sm.BANDS)]     # (cycle at the stitcher pins, phase)
     pins = [band0_phase] + list(start_phase)
-    lookback = TRANSPORT + ROTATOR_DELAY + FORWARD
 
-    b_i = np.zeros((sm.BANDS, samples + 18), dtype=np.int64)
+    history = len(sm.CROSSOVER) - 1
+    b_i = np.zeros((sm.BANDS, samples + history), dtype=np.int64)
     b_q = np.zeros_like(b_i)
     u_i = np.zeros((sm.BANDS, samples + 3), dtype=np.int64)
     u_q = np.zeros_like(u_i)
     w_i = np.zeros((sm.BANDS, cycles), dtype=np.int64)
     w_q = np.zeros_like(w_i)
-    taps = sm.CROSSOVER[::-1]
+    crossover_taps = sm.CROSSOVER[::-1]
+    interpolator_taps = sm.INTERPOLATOR[::-1]
+    window = np.lib.stride_tricks.sliding_window_view
 
     buffer = [None] * sm.CROSSOVERS
-    sums = [[0, 0, 0, 0] for _ in range(sm.CROSSOVERS)]
     error = np.zeros((sm.CROSSOVERS, frames), dtype=np.int64)
     held = np.ones((sm.CROSSOVERS, frames), dtype=bool)
     integ = np.zeros((sm.CROSSOVERS, frames), dtype=np.int64)
     phase = np.zeros((sm.CROSSOVERS, frames), dtype=np.int64)
 
-    for t in range(cycles):
-        if t % 2 == 0:
-            m = t // 2
+    for first in range(0, samples, BLOCK):
+        last = min(first + BLOCK, samples)
 
-            # band rotators
-            for band in range(1, sm.BANDS):
-                queue = pending[band]
-                while queue and queue[0][0] <= t - lookback:
+        # band rotators
+        angles = np.zeros((sm.BANDS, last - first), dtype=np.int64)
+        angles[0] = band0_phase
+        for band in range(1, sm.BANDS):
+            queue = pending[band]
+            for m in range(first, last):
+                while queue and queue[0][0] <= 2 * m - lookback:
                     pins[band] = queue.pop(0)[1]
-            for band in range(sm.BANDS):
-                cos[band, m], sin[band, m] = sm.phasor(pins[band])
-            r_i, r_q, _ = sm.rotate(band_i[:, m], band_q[:, m], cos[:, m], sin[:, m])
-            b_i[:, m + 18] = r_i
-            b_q[:, m + 18] = r_q
+                angles[band, m - first] = pins[band]
+        cos[:, first:last], sin[:, first:last] = sm.phasor(angles)
+        r_i, r_q, _ = sm.rotate(band_i[:, first:last], band_q[:, first:last],
+                                cos[:, first:last], sin[:, first:last])
+        b_i[:, first + history:last + history] = r_i
+        b_q[:, first + history:last + history] = r_q
 
-            # crossover filter, interpolator and fixed rotation
-            u_i[:, m + 3] = np.clip((b_i[:, m:m + 19] @ taps) >> 15, -32768, 32767)
-            u_q[:, m + 3] = np.clip((b_q[:, m:m + 19] @ taps) >> 15, -32768, 32767)
-            window_i = u_i[:, m:m + 4] @ sm.INTERPOLATOR[::-1]
-            window_q = u_q[:, m:m + 4] @ sm.INTERPOLATOR[::-1]
-            v_i = np.stack([np.clip(window_i >> 4, -32768, 32767), u_i[:, m + 2]], axis=1)
-            v_q = np.stack([np.clip(window_q >> 4, -32768, 32767), u_q[:, m + 2]], axis=1)
-            for band in range(sm.BANDS):
-                ri, rq = sm.fixed_rotation(v_i[band], v_q[band], sm.ROTATION_STEPS[band], start=t)
-                w_i[band, t:t + 2] = ri
-                w_q[band, t:t + 2] = rq
+        # crossover filter, interpolator and fixed rotation
+        for b, u in ((b_i, u_i), (b_q, u_q)):
+            u[:, first + 3:last + 3] = np.clip(
+                (window(b[:, first:last + history], history + 1, axis=1) @ crossover_taps) >> 15,
+                -32768, 32767)
+        v_i = np.zeros((sm.BANDS, 2 * (last - first)), dtype=np.int64)
+        v_q = np.zeros_like(v_i)
+        for u, v in ((u_i, v_i), (u_q, v_q)):
+            even = window(u[:, first:last + 3], 4, axis=1) @ interpolator_taps
+            v[:, 0::2] = np.clip(even >> 4, -32768, 32767)
+            v[:, 1::2] = u[:, first + 2:last + 2]
+        for band in range(sm.BANDS):
+            w_i[band, 2 * first:2 * last], w_q[band, 2 * first:2 * last] = sm.fixed_rotation(
+                v_i[band], v_q[band], sm.ROTATION_STEPS[band], start=2 * first)
 
         # overlap buffers and loop updates
-        slot = t % FRAME
-        frame = t // FRAME
-        loop_en = t >= settings.enable_cycle
-        for k in range(sm.CROSSOVERS):
-            pair = [sm.sat16(np.array([w_i[band, t], w_q[band, t]]))[0] for band in (k + 1, k)]
-            if settings.frame_sum:
-                if slot == (k + 2) % FRAME:
-                    sums[k] = [0, 0, 0, 0]
-                turned = [sm.quarter_turns(z[0], z[1], (1 - k) * t) for z in pair]
-                sums[k] = [total + int(v) for total, v in zip(sums[k], [*turned[0], *turned[1]])]
-                pair = [np.clip(np.array(sums[k][0:2]) >> 2, -32768, 32767),
-                        np.clip(np.array(sums[k][2:4]) >> 2, -32768, 32767)]
-            if slot == (k + 1) % FRAME:
-                buffer[k] = (t, tuple(int(v) for v in pair[0]), tuple(int(v) for v in pair[1]))
-            if slot == k and buffer[k] is not None and buffer[k][0] == t - READ_WAIT:
-                pair_n, a, b = buffer[k]
-                err, hold = loops[k].update(a, b, loop_en)
-                error[k, frame] = err
-                held[k, frame] = hold
-                due = pair_n + PHASOR_DELAY + settings.extra(k)
-                pending[k + 1].append((due, loops[k].phase))
-            integ[k, frame] = loops[k].integ
-            phase[k, frame] = loops[k].phase
+        for t in range(2 * first, 2 * last):
+            slot = t % FRAME
+            frame = t // FRAME
+            for k in range(sm.CROSSOVERS):
+                if slot == (k + 1) % FRAME:
+                    buffer[k] = (t, stored_pair(w_i, w_q, k, t, settings.frame_sum, 0),
+                                 stored_pair(w_i, w_q, k, t, settings.frame_sum, 1))
+                if slot == k and buffer[k] is not None and buffer[k][0] == t - READ_WAIT:
+                    pair_n, a, b = buffer[k]
+                    err, hold = loops[k].update(a, b, t >= settings.enable_cycle)
+                    error[k, frame] = err
+                    held[k, frame] = hold
+                    pending[k + 1].append((pair_n + PHASOR_DELAY + extra[k], loops[k].phase))
+            if slot == FRAME - 1:
+                for k in range(sm.CROSSOVERS):
+                    integ[k, frame] = loops[k].integ
+                    phase[k, frame] = loops[k].phase
 
     phasors = (cos + 1j * sin) / 32768.0
     return Trace(path_phase, phasors, error, held, integ, phase, loops)
+
+
+def stored_pair(w_i, w_q, crossover, n, frame_sum, side):
+    """Band k+1 (side 0) or band k (side 1) of the pair of output n, as the buffer stores it."""
+    band = crossover + 1 - side
+    first = max(n - FRAME + 1, 0) if frame_sum else n
+    i = [max(-32768, min(32767, int(v))) for v in w_i[band, first:n + 1]]
+    q = [max(-32768, min(32767, int(v))) for v in w_q[band, first:n + 1]]
+    if not frame_sum:
+        return i[0], q[0]
+    total_i = total_q = 0
+    for index, (x, y) in enumerate(zip(i, q)):
+        turns = ((1 - crossover) * (first + index)) % 4
+        x, y = ((x, y), (-y, x), (-x, -y), (y, -x))[turns]
+        total_i += x
+        total_q += y
+    return max(-32768, min(32767, total_i >> 2)), max(-32768, min(32767, total_q >> 2))
 
 
 def residual_degrees(stimulus, trace, crossover, window=16):
@@ -343,6 +368,20 @@ def residual_degrees(stimulus, trace, crossover, window=16):
     per_frame = product[:len(product) // FRAME * FRAME].reshape(-1, FRAME).sum(axis=1)
     smoothed = np.convolve(per_frame, np.ones(window))[:len(per_frame)]
     return np.degrees(np.angle(smoothed))
+
+
+def pair_level(band, crossover, mhz, cycles=4096):
+    """Amplitude of a unit wideband tone in band's half of crossover k's frame-summed pair."""
+    n = np.arange(cycles)
+    part = to_bands(np.exp(2j * np.pi * mhz / 1000.0 * n))[band]
+    u = np.convolve(part, sm.CROSSOVER / 32768.0)[:len(part)]
+    stuffed = np.zeros(2 * len(u), dtype=complex)
+    stuffed[0::2] = u
+    v = np.convolve(stuffed, np.array([-1, 0, 9, 16, 9, 0, -1]) / 16.0)[:len(stuffed)]
+    w = v * np.exp(2j * np.pi * sm.ROTATION_STEPS[band] / 8 * np.arange(len(v)))
+    turned = w * np.exp(-2j * np.pi * CROSSOVER_MHZ[crossover] / 1000.0 * np.arange(len(w)))
+    summed = np.convolve(turned, np.ones(FRAME) / FRAME)[:len(turned)]
+    return np.sqrt(np.mean(np.abs(summed[len(summed) // 2:]) ** 2))
 
 
 # SCENARIOS
@@ -392,6 +431,80 @@ def scenario_coherence(settings, seed=5, cycles=32000, width_mhz=40.0, rms=4000.
     for band in (1, 2):
         stimulus.bands[band] += to_bands(crossover_noise(1, width_mhz, rms, cycles, rng))[band]
     return stimulus, run_loop(stimulus, path_phases(cycles // 2, random_start(rng)), settings)
+
+
+# FREE TONES
+# Each free tone is in one outer band only. The nominal set is the bench's workload run, 162 MHz
+# from crossovers 0 and 2, and the other sets sit 60 and 200 MHz away.
+FREE_TONES_MHZ = {
+    60: ((0, -310.3), (3, 311.1)),
+    162: ((0, -411.3), (3, 412.1)),
+    200: ((0, -450.7), (3, 449.9)),
+}
+FREE_SEEDS = tuple(range(1, 9))
+FREE_CYCLES = 24000
+FREE_COMMON = 1000.0
+LOCK_FRAMES = 1000          # frames at the end of a run that decide lock
+LOCK_DEGREES = 1.0
+FREE_MARGIN_DB = 6.0        # common over the strongest free tone in the same half of the pair
+FREE_RATIOS_DB = (6.0, 3.0, 1.5, 0.0, -1.5, -3.0, -4.5, -6.0, -7.5, -9.0, -10.5, -12.0)
+FREE_BUDGET_RATIOS_DB = (6.0, 3.0, 1.5)
+WORKERS = 4
+
+
+def scenario_workload(settings, seed=1, cycles=FREE_CYCLES, common=FREE_COMMON, free=3000.0,
+                      free_tones=FREE_TONES_MHZ[162], offsets=SPREAD_OFFSETS):
+    """Common tones at every crossover, free tones in single bands, random phases and accumulators."""
+    rng = np.random.default_rng(seed)
+    n = np.arange(cycles)
+    tones = {k: crossover_tone(k, offsets[k], common, cycles) * np.exp(2j * np.pi * rng.uniform())
+             for k in range(sm.CROSSOVERS)}
+    stimulus = build_stimulus(cycles, tones, 60.0, rng)
+    for band, mhz in free_tones:
+        tone = free * np.exp(2j * np.pi * (mhz / 1000.0 * n + rng.uniform()))
+        stimulus.bands[band] += to_bands(tone)[band]
+    start = [int(value) for value in rng.integers(0, sm.PHASE_TURN, sm.CROSSOVERS)]
+    phases = path_phases(cycles // 2, random_start(rng))
+    return stimulus, run_loop(stimulus, phases, settings, start_phase=start)
+
+
+def free_ratio_db(crossover, common, free, free_tones, offsets=SPREAD_OFFSETS):
+    """Common tone over the strongest free tone in the same band's half of crossover k's pair."""
+    ratios = []
+    for band, mhz in free_tones:
+        if band in (crossover, crossover + 1):
+            wanted = common * pair_level(band, crossover, CROSSOVER_MHZ[crossover] + offsets[crossover])
+            ratios.append(20 * np.log10(wanted / (free * pair_level(band, crossover, mhz))))
+    return min(ratios) if ratios else np.inf
+
+
+def free_amplitude(ratio_db, free_tones, common=FREE_COMMON, crossover=2):
+    """Free tone amplitude that puts crossover k at the given ratio."""
+    return float(np.round(common * 10 ** ((free_ratio_db(crossover, 1.0, 1.0, free_tones) - ratio_db) / 20)))
+
+
+def lock_outcome(stimulus, trace, crossover):
+    """Mean and rms of the residual and the held share over the last LOCK_FRAMES frames."""
+    residual = residual_degrees(stimulus, trace, crossover, window=16)[-LOCK_FRAMES:]
+    held = float(np.mean(trace.held[crossover][-LOCK_FRAMES:]))
+    mean = float(np.mean(residual))
+    return {"mean": mean, "rms": float(np.std(residual)), "held": held,
+            "coherence": coherence_ratio(trace.loops[crossover]),
+            "locked": held == 0 and abs(mean) <= LOCK_DEGREES}
+
+
+def workload_run(job):
+    free, distance, seed, at_budget = job
+    settings = LoopSettings(at_budget=at_budget)
+    stimulus, trace = scenario_workload(settings, seed=seed, free=free, free_tones=FREE_TONES_MHZ[distance])
+    return [lock_outcome(stimulus, trace, k) for k in range(sm.CROSSOVERS)]
+
+
+def workload_runs(jobs, workers=WORKERS):
+    if workers <= 1:
+        return [workload_run(job) for job in jobs]
+    with Pool(min(workers, WORKERS)) as pool:
+        return pool.map(workload_run, jobs)
 
 
 def coherence_ratio(loop):
@@ -544,7 +657,7 @@ def report_linear():
         for detector_gain in (2048, 2896, 4095):
             unity, pm, gm = margins(sm.KP, sm.KI, detector_gain, delay)
             err = linear_step(sm.KP, sm.KI, detector_gain, delay)
-            print(f"{name:6s}  {delay:10d}  {detector_gain:4d}  "
+            print(f"{name:6s}  {delay:10.1f}  {detector_gain:4d}  "
                   f"{damping(sm.KP, sm.KI, detector_gain):4.2f}  {unity:17.4f}  {pm:8.1f}  {gm:7.1f}  "
                   f"{settle_cycles(err, 1.0):11d}  {settle_cycles(err, 0.2):13d}  "
                   f"{-err.min() * 10:8.1f}%")
@@ -673,6 +786,51 @@ def report_sign():
               f"integrator limit {trace.loops[0].limit_seen}")
 
 
+
+def free_summary(outcomes, crossover):
+    runs = [outcome[crossover] for outcome in outcomes]
+    failed = sum(1 for run in runs if not run["locked"])
+    slipped = sum(1 for run in runs if run["held"] > 0 or abs(run["mean"]) > 10.0)
+    return (f"{failed}/{len(runs)} {slipped}/{len(runs)} {max(abs(run['mean']) for run in runs):6.2f} "
+            f"{max(run['rms'] for run in runs):5.2f} {min(run['coherence'] for run in runs):5.1f}")
+
+
+def report_free():
+    tones = FREE_TONES_MHZ[162]
+    print(f"FREE TONES, COMMON {FREE_COMMON:.0f} AND FREE 3000, {len(FREE_SEEDS)} SEEDS, {FREE_CYCLES} CYCLES "
+          f"(lock: no hold and mean residual within {LOCK_DEGREES} deg over the last {LOCK_FRAMES} frames)")
+    print("  ratio at the pair: " + ", ".join(
+        f"crossover {k} {free_ratio_db(k, FREE_COMMON, 3000.0, tones):6.2f} dB" for k in (0, 2)))
+    print("timing  seed  crossover 0 mean/rms/held/coh        crossover 1                          crossover 2")
+    for name, at_budget in TIMINGS:
+        outcomes = workload_runs([(3000.0, 162, seed, at_budget) for seed in FREE_SEEDS])
+        for seed, outcome in zip(FREE_SEEDS, outcomes):
+            print(f"{name:6s}  {seed:4d}  " + "  ".join(
+                f"{run['mean']:7.2f} {run['rms']:5.2f} {run['held']:4.2f} {run['coherence']:5.1f} "
+                f"{'lock' if run['locked'] else 'FAIL'}" for run in outcome))
+    print()
+
+    print("FREE TONE SWEEP, COMMON 1000, FREE TONE SET BY ITS RATIO AT CROSSOVER 2")
+    print("per crossover: failed, held or off by more than 10 deg, worst |mean| (deg), worst rms (deg), "
+          "lowest coherence")
+    print("timing  distance  ratio x2  ratio x0  free    crossover 0                      crossover 1"
+          "                      crossover 2")
+    jobs = [(free_amplitude(ratio, FREE_TONES_MHZ[distance]), distance, seed, at_budget)
+            for name, at_budget in TIMINGS
+            for distance in FREE_TONES_MHZ
+            for ratio in (FREE_BUDGET_RATIOS_DB if at_budget else FREE_RATIOS_DB)
+            for seed in FREE_SEEDS]
+    outcomes = workload_runs(jobs)
+    count = len(FREE_SEEDS)
+    for index in range(0, len(jobs), count):
+        free, distance, _, at_budget = jobs[index]
+        group = outcomes[index:index + count]
+        tones = FREE_TONES_MHZ[distance]
+        print(f"{'budget' if at_budget else 'real':6s}  {distance:8d}  {free_ratio_db(2, FREE_COMMON, free, tones):8.2f}  "
+              f"{free_ratio_db(0, FREE_COMMON, free, tones):8.2f}  {free:6.0f}  "
+              + "  ".join(f"{free_summary(group, k):31s}" for k in range(sm.CROSSOVERS)))
+    print()
+
 REPORTS = {
     "timing": report_timing,
     "linear": report_linear,
@@ -684,6 +842,7 @@ REPORTS = {
     "single": report_single_tone,
     "bench": report_bench,
     "sign": report_sign,
+    "free": report_free,
 }
 
 

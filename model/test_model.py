@@ -1,4 +1,10 @@
 #!/usr/bin/env python3
+import re
+import shutil
+import subprocess
+import tempfile
+from pathlib import Path
+
 import numpy as np
 
 import sbc_model as sm
@@ -475,6 +481,190 @@ def test_loop_model_timing():
     assert [lm.latency(k) for k in range(sm.CROSSOVERS)] == [19, 18, 19]
 
 
+
+# FORWARD LATENCY OF THE BUILT STITCHER
+ROOT = Path(__file__).resolve().parent.parent
+FORWARD_SAMPLE = 20
+
+# Band sample m leaves the band channel in cycle FIRST + 2m. The bench reports the first cycle
+# of each event as seen after that cycle's rising edge.
+FORWARD_BENCH = """`timescale 1ns/1ps
+module forward_tb;
+  localparam FIRST = 10;
+  localparam SAMPLE = %(sample)d;
+
+  reg clk = 1'b0;
+  reg rst_n = 1'b0;
+  always #0.5 clk = ~clk;
+
+  reg  [15:0] source_i [0:3];
+  reg  [15:0] source_q [0:3];
+  reg  [3:0]  source_valid = 4'd0;
+  wire [15:0] pin_i [0:3];
+  wire [15:0] pin_q [0:3];
+  wire [3:0]  pin_valid;
+
+  genvar b;
+  generate
+    for (b = 0; b < 4; b = b + 1) begin : g_transport
+      sbc_band_transport u_transport (
+        .clk(clk), .rst_n(rst_n), .in_i(source_i[b]), .in_q(source_q[b]), .in_valid(source_valid[b]),
+        .out_i(pin_i[b]), .out_q(pin_q[b]), .out_valid(pin_valid[b]));
+    end
+  endgenerate
+
+  wire [3:0]  scan_out;
+  wire [15:0] phasor_cos [0:3];
+  wire [15:0] phasor_sin [0:3];
+  wire [15:0] wb_i;
+  wire [15:0] wb_q;
+  wire        wb_valid;
+  wire        reg_ready;
+  wire [31:0] reg_rdata;
+  wire        alarm;
+
+  stitcher dut (
+    .clk_sample(clk), .rst_n(rst_n), .scan_en(1'b0), .scan_in(4'd0), .scan_out(scan_out),
+    .band0_i(pin_i[0]), .band1_i(pin_i[1]), .band2_i(pin_i[2]), .band3_i(pin_i[3]),
+    .band0_q(pin_q[0]), .band1_q(pin_q[1]), .band2_q(pin_q[2]), .band3_q(pin_q[3]),
+    .band0_valid(pin_valid[0]), .band1_valid(pin_valid[1]), .band2_valid(pin_valid[2]),
+    .band3_valid(pin_valid[3]),
+    .phasor0_cos(phasor_cos[0]), .phasor1_cos(phasor_cos[1]), .phasor2_cos(phasor_cos[2]),
+    .phasor3_cos(phasor_cos[3]), .phasor0_sin(phasor_sin[0]), .phasor1_sin(phasor_sin[1]),
+    .phasor2_sin(phasor_sin[2]), .phasor3_sin(phasor_sin[3]),
+    .wb_i(wb_i), .wb_q(wb_q), .wb_valid(wb_valid),
+    .reg_valid(1'b0), .reg_write(1'b0), .reg_addr(8'd0), .reg_wdata(32'd0),
+    .reg_ready(reg_ready), .reg_rdata(reg_rdata), .alarm(alarm));
+
+  // STIMULUS
+  integer cycle = 0;
+  integer k;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (cycle == 3)
+      rst_n <= 1'b1;
+    for (k = 0; k < 4; k = k + 1) begin
+      source_i[k] <= 16'd0;
+      source_q[k] <= 16'd0;
+    end
+    source_valid <= (cycle >= FIRST - 1 && (cycle - FIRST + 1) %% 2 == 0) ? 4'hF : 4'h0;
+    if (cycle == FIRST - 1 + 2 * SAMPLE)
+      source_i[1] <= 16'd16384;
+  end
+
+  // EVENTS
+  integer valid_source = -1;
+  integer valid_pin = -1;
+  integer sum_valid = -1;
+  integer impulse_source = -1;
+  integer impulse_pin = -1;
+  integer adder = -1;
+  integer unknown = 0;
+
+  always @(negedge clk) begin
+    if (valid_source < 0 && source_valid[0] === 1'b1) valid_source = cycle;
+    if (valid_pin < 0 && pin_valid[0] === 1'b1) valid_pin = cycle;
+    if (sum_valid < 0 && dut.sum_valid === 1'b1) sum_valid = cycle;
+    if (impulse_source < 0 && source_i[1] !== 16'd0) impulse_source = cycle;
+    if (impulse_pin < 0 && pin_i[1] !== 16'd0 && cycle > FIRST) impulse_pin = cycle;
+    if (adder < 0 && impulse_pin >= 0 && {dut.rotated_i[33:17], dut.rotated_q[33:17]} != 34'd0)
+      adder = cycle;
+    if (sum_valid >= 0 && ^{dut.rotated_i, dut.rotated_q} === 1'bx)
+      unknown = unknown + 1;
+    if (cycle == FIRST + 2 * SAMPLE + 100) begin
+      $display("FORWARD valid_source %%0d valid_pin %%0d sum_valid %%0d impulse_source %%0d impulse_pin %%0d adder %%0d unknown %%0d",
+               valid_source, valid_pin, sum_valid, impulse_source, impulse_pin, adder, unknown);
+      $finish;
+    end
+  end
+endmodule
+"""
+
+
+def measure_forward():
+    """Cycles of the built band transport and stitcher, from an impulse and the stream start."""
+    for tool in ("iverilog", "vvp"):
+        assert shutil.which(tool), f"{tool} is missing, the forward latency cannot be measured"
+    sources = [ROOT / "rtl/top/sbc_band_transport.v", ROOT / "tb/cells/ICGx1_ASAP7_75t_L.v"]
+    for folder in ("rtl/common", "rtl/models", "rtl/stitcher"):
+        sources += sorted((ROOT / folder).glob("*.v"))
+    with tempfile.TemporaryDirectory() as folder:
+        bench = Path(folder) / "forward_tb.v"
+        bench.write_text(FORWARD_BENCH % {"sample": FORWARD_SAMPLE})
+        image = Path(folder) / "forward.vvp"
+        build = subprocess.run(["iverilog", "-g2012", "-s", "forward_tb", "-o", str(image), str(bench)]
+                               + [str(path) for path in sources], capture_output=True, text=True)
+        assert build.returncode == 0, build.stdout + build.stderr
+        run = subprocess.run(["vvp", "-n", str(image)], capture_output=True, text=True, timeout=120)
+    found = re.search(r"^FORWARD (.*)$", run.stdout, re.M)
+    assert run.returncode == 0 and found, run.stdout + run.stderr
+    words = found.group(1).split()
+    events = {name: int(value) for name, value in zip(words[0::2], words[1::2])}
+    assert all(value >= 0 for value in events.values()), events
+    return events
+
+
+def forward_mismatches(events, stitcher_forward, transport):
+    problems = []
+    if events["unknown"]:
+        problems.append(f"adder inputs unknown in {events['unknown']} cycles after the stream start")
+    if events["adder"] - events["sum_valid"] != 2 * FORWARD_SAMPLE:
+        problems.append(f"band sample {FORWARD_SAMPLE} reached the adder as output "
+                        f"{events['adder'] - events['sum_valid']}, not {2 * FORWARD_SAMPLE}")
+    for name, first, second, model in (
+            ("stream start, band pins to adder", "valid_pin", "sum_valid", stitcher_forward),
+            ("impulse, band pins to adder", "impulse_pin", "adder", stitcher_forward),
+            ("stream start, transport", "valid_source", "valid_pin", transport),
+            ("impulse, transport", "impulse_source", "impulse_pin", transport)):
+        built = events[second] - events[first]
+        if built != model:
+            problems.append(f"{name}: built {built} cycles, model {model}")
+    return problems
+
+
+def test_forward_latency():
+    # both models step the stitcher's built forward pipeline and band transport
+    import loop_model as lm
+    events = measure_forward()
+    assert not forward_mismatches(events, sm.STITCHER_FORWARD, sm.TRANSPORT), \
+        forward_mismatches(events, sm.STITCHER_FORWARD, sm.TRANSPORT)
+    assert lm.FORWARD == events["adder"] - events["impulse_source"], (lm.FORWARD, events)
+    assert lm.TRANSPORT == events["impulse_pin"] - events["impulse_source"], (lm.TRANSPORT, events)
+    assert sm.ADDER_CYCLE == sm.BAND_OUT + events["adder"] - events["impulse_source"]
+
+    # the forward latency of the earlier loop runs must be refused
+    assert forward_mismatches(events, 7, sm.TRANSPORT)
+
+
+# FREE TONES
+def test_free_tone_lock():
+    # inside the lock condition every crossover locks on every seed, as built and at the budget
+    import loop_model as lm
+    tones = lm.FREE_TONES_MHZ[162]
+    free = lm.free_amplitude(lm.FREE_MARGIN_DB, tones)
+    assert min(lm.free_ratio_db(k, lm.FREE_COMMON, free, tones) for k in range(sm.CROSSOVERS)) \
+        >= lm.FREE_MARGIN_DB - 0.5
+    for at_budget in (False, True):
+        outcomes = lm.workload_runs([(free, 162, seed, at_budget) for seed in lm.FREE_SEEDS])
+        for seed, outcome in zip(lm.FREE_SEEDS, outcomes):
+            for k, run in enumerate(outcome):
+                assert run["locked"], (at_budget, seed, k, run)
+
+
+def test_free_tone_outside():
+    # 4.5 dB outside the condition a seed may fail; the result is printed, not checked
+    import loop_model as lm
+    tones = lm.FREE_TONES_MHZ[162]
+    ratio = lm.FREE_MARGIN_DB - 4.5
+    outcomes = lm.workload_runs([(lm.free_amplitude(ratio, tones), 162, seed, False) for seed in lm.FREE_SEEDS])
+    for k in range(sm.CROSSOVERS):
+        runs = [outcome[k] for outcome in outcomes]
+        print(f"  free tones {ratio:.1f} dB below the common tone at crossover 2: crossover {k} locked on "
+              f"{sum(run['locked'] for run in runs)} of {len(runs)} seeds, worst mean "
+              f"{max(abs(run['mean']) for run in runs):.2f} deg, worst held share "
+              f"{max(run['held'] for run in runs):.2f}")
+
 def test_coherence_limits():
     # averages above 2^32 - 1 are limited in the check, so here the crossover does not hold
     loop = sm.CrossoverLoop(coh_thresh=129, avg_re=(1 << 32) - 1, avg_im=0, avg_mag=1 << 33)
@@ -583,7 +773,8 @@ TESTS = [test_trim_dc, test_nco_frequency, test_sine_table, test_halfband_comple
          test_decimator_phase, test_interpolator_and_rotation, test_crossover_sum, test_prbs_and_lms,
          test_lms_update_delay, test_lms_tap_limits, test_phase_error, test_loop_update, test_coherence_hold,
          test_overlap_pairs, test_full_averages, test_closed_loop_holding, test_closed_loop_timing,
-         test_closed_loop_locks, test_loop_model_timing, test_coherence_limits, test_deskew_in_traffic, test_calibration_restart,
+         test_closed_loop_locks, test_loop_model_timing, test_forward_latency, test_free_tone_lock,
+         test_free_tone_outside, test_coherence_limits, test_deskew_in_traffic, test_calibration_restart,
          test_bypass_in_traffic]
 
 if __name__ == "__main__":
