@@ -211,15 +211,21 @@ model and the workload run, and row S7 from the bench's calibration restart run.
      - Each pair is the sum of four outputs after a quarter turn per output that puts the
        crossover at zero frequency. The sum has nulls 250 and 500 MHz from the crossover, about
        44 dB on the neighbouring crossover's tone, and adds 1.5 cycles of group delay. The
-       coherence averages keep full precision in 48-bit and 47-bit accumulators. In the loop
-       model every crossover then locked on 20 of 20 random workload starts. With the common
-       tone at amplitude 1,000 and the free tones (each in one band only) at 3,000, crossover 2
-       still failed on 4 of 8 seeds, because band 3's free tone 162 MHz from crossover 2 loses
-       only 6.8 dB in the sum. This case stays open. These model runs used a stitcher forward
-       latency of 7 cycles, two short of the built loop, and were not repeated with the
-       9 cycles, which cost 0.5 degree of phase margin.
-     - ``test=workload``, the capture check of ``test=registers`` and the loop report of the
-       loop model.
+       coherence averages keep full precision in 48-bit and 47-bit accumulators. The loop
+       model now steps the built forward latency of 9 cycles, and at the bench's workload
+       levels every crossover locked on 20 of 20 random starts. The plan specifies lock only
+       when, in each half of every pair, the common signal exceeds the strongest free tone
+       (content in one band only) by at least 4.5 dB after the frame sum. A sweep at 60, 162
+       and 200 MHz from the crossover locked every seed from 1.5 dB up, and the condition adds
+       3 dB. Open limit: outside the condition lock is not specified. The earlier case with the
+       common tone at 1,000 and free tones at 3,000 (-7.1 and -6.6 dB at crossovers 0 and 2)
+       was run again at 9 cycles. Crossover 2 locked on 8 of 8 seeds, and crossover 0 settled
+       1.22 and 1.24 degrees off on 2 of 8 (6 of 8 at the 24-cycle budget). From about
+       -7.5 dB crossovers hold or slip. The 4 of 8 failures of crossover 2 reported with the
+       7-cycle model were not reproduced, because that stimulus was not kept.
+     - ``test=workload``, the capture check of ``test=registers``, the loop report of the
+       loop model, and the model self-test, which measures the forward latency on the RTL and
+       requires lock on 8 seeds at 4.5 dB at both timings.
    * - S7
      - A calibration cleared and started again while the stream runs, with ``TRAIN.delay``
        above 0. ``band_lms`` loaded the 0x7FFF seed only into the next-state term of the start

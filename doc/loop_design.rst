@@ -9,7 +9,9 @@ threshold on a cycle-stepped model of the signal path with the loop closed throu
 rotators. ``python3 model/loop_model.py --report`` prints the figures below, and the few that
 it does not print are named where they appear. The bit-exact loop arithmetic is in the
 reference model (``CrossoverLoop`` in ``model/sbc_model.py``), and the loop model takes the
-stitcher's forward latency from there (``STITCHER_FORWARD``).
+stitcher's forward latency and the band transport from there (``STITCHER_FORWARD`` and
+``TRANSPORT``). The model self-test simulates the stitcher RTL behind the band transport and
+fails unless both models step the built 9 and 2 cycles.
 
 Loop arithmetic
 ---------------
@@ -112,10 +114,7 @@ Settling is in ``clk_sample`` cycles after a 10 degree step. A loop with a zero 
 close to 30% at a damping of 0.7. The budget costs 0.9 to 1.6 degrees of phase margin and
 0.7 dB of gain margin.
 
-Note that the linear report (``--report linear``) leaves the frame sum's 1.5 cycles out and
-works with 56 and 61 cycles, which gives 51.0 degrees and 16.6 dB at the nominal gain as
-built. The table above uses the same functions of the loop model (``margins`` and
-``linear_step``) at 57.5 and 62.5 cycles.
+The linear report (``--report linear``) prints this table, frame sum included.
 
 Measured settling
 -----------------
@@ -178,6 +177,71 @@ in this stimulus, though, and comes within 1 degree of its final value only afte
 cycles as built (4,220 at the budget), against about 1,540 and 2,230 cycles for crossovers 0
 and 1.
 
+Free tones
+----------
+
+A free tone is one that only one band of a pair carries, such as a tone that only one
+converter picks up. It does not correlate with the other band, but it adds a beat term to every
+product. The beat lies far outside the loop bandwidth, yet it reaches the loop in two ways. It
+raises avg_mag against mag(avg_p), so the coherence ratio falls roughly as 256 times the
+amplitude ratio of common signal to free tone. The detector also scales each product by its
+leading one, so a strong beat modulates the detector gain, and the products of that modulation
+leave a slow error that a linear detector would not have. The second effect decides lock long
+before the coherence reaches COH_THRESH.
+
+Both effects depend on the two levels in the band's half of the stored pair, after the
+crossover filter, the interpolator and the frame sum (``pair_level`` in the loop model). At the
+crossover each band keeps about half of the common signal, and the frame sum passes it at full
+level. A free tone near the middle of its band passes the crossover filter whole, and the frame
+sum takes 0.8, 6.8 and 12.0 dB off it 60, 162 and 200 MHz from the crossover. The ratio is
+therefore measured at the pair, not at the converters.
+
+We swept that ratio in the loop model (``--report free``). Common tones of 1,000 sat at every
+crossover, offset by -8.3, 1.1 and 9.7 MHz, and free tones sat in bands 0 and 3 at the same
+distance beyond crossovers 0 and 2, with 60 counts rms of independent noise on every band. Each
+run starts from random converter phases and accumulators with ``loop_en`` set, lasts 24,000
+cycles, and counts as locked when the crossover holds in none of the last 1,000 frames and the
+mean residual over them is within 1 degree. The free tones were set so that the worse of
+crossovers 0 and 2 sits at the given ratio. The table gives the seeds out of 8 that failed at
+crossovers 0 and 2, as built:
+
+=============  ==========  ==========  ==========
+ratio (dB)     60 MHz      162 MHz     200 MHz
+=============  ==========  ==========  ==========
+6.0 to 1.5     0, 0        0, 0        0, 0
+0              0, 1        0, 0        0, 1
+-1.5           0, 0        1, 0        0, 0
+-3.0           8, 4        4, 5        5, 6
+-4.5           5, 3        1, 0        1, 4
+-6.0           1, 0        0, 1        0, 0
+-7.5           5, 1        3, 1        0, 5
+-9.0           8, 7        8, 7        8, 8
+-10.5          5, 7        5, 8        3, 8
+-12.0          2, 7        6, 5        3, 5
+=============  ==========  ==========  ==========
+
+Crossover 1, whose bands carry no free tone, locked in every run above -9 dB. Down to -6 dB a
+failing crossover settled 1.0 to 5.1 degrees off, with no hold and no slip, which costs less
+than 0.01 dB at the crossover. From -7.5 dB crossovers held, slipped or settled up to 131
+degrees off. The failures do not grow steadily as the ratio falls, because the slow error comes
+from products of the beat and depends on the levels and frequencies. At the budget every seed
+locked at 4.5, 3.0 and 1.5 dB.
+
+Every seed locked at 1.5 dB and above. The sweep sets the worse crossover to the ratio, so
+crossover 2 was at 1.84 to 1.91 dB there. With the free tones of the 162 MHz set at 1,175,
+which puts crossover 2 at 1.50 dB, seed 7 failed at crossover 2 by 1.02 degrees as built and
+1.09 at the budget. We take 1.5 dB as the edge and add 3 dB, so the plan specifies lock when the
+common signal exceeds the strongest free tone by at least 4.5 dB in each half of every pair.
+The bench's workload run (common tones of 2,000, free tones of 1,500 at 162 MHz) sits at 5.0
+and 5.4 dB at crossovers 0 and 2, and on 20 seeds every crossover locked at both timings with
+at most 0.41 degree.
+
+The case of review row S6 (common 1,000, free 3,000 at 162 MHz) is -7.1 and -6.6 dB at
+crossovers 0 and 2, well outside the condition. With the built 9-cycle forward latency,
+crossover 2 locked on all 8 seeds, with up to 4.6 degrees rms, and crossover 0 settled 1.22 and
+1.24 degrees off on 2 seeds. At the budget crossover 0 settled 1.09 to 1.51 degrees off on 6
+seeds. Nothing held or slipped.
+
 Coherence hold
 --------------
 
@@ -198,9 +262,9 @@ COH_THRESH  shift  held frames      coherence (/256)   phase wander of
 ==========  =====  ===============  =================  =================
 
 Common noise at a crossover gave a ratio of 186 to 199, so a threshold of 48 tracks it.
-Without the hold an idle crossover also drags the band above it. In the earlier model (7-cycle
-forward latency, pairs without the frame sum) a tone at crossover 2 alone then wandered by up
-to 16 degrees, and that case was not run again. The average shift of 10 is slow, with a time
+Without the hold an idle crossover also drags the band above it. With a tone at crossover 2
+alone and COH_THRESH at 0, its residual wandered by up to 12.8 degrees (3.7 degrees rms) on
+three seeds, against at most 0.28 degree with the threshold at 48. The average shift of 10 is slow, with a time
 constant of 1024 frames. When crossover 1's two tones were pulled 24 MHz apart in the
 three-tone run above, the hold took 10,288 cycles as built and 11,088 at the budget to engage,
 and the loop kept updating until then. A check of the hold must wait at least 12,000 cycles
@@ -209,19 +273,22 @@ after the common signal goes.
 Source of the figures
 ---------------------
 
-Every figure above was re-run with the current loop model, which has the 9-cycle forward
-latency and the frame-summed pairs (``--report timing linear step acquisition single ramp
-noise coherence bench sign``). The margins table was computed from the same model
-functions with the frame sum's delay added, as described under Margins. The only figure not
-re-run is the 16 degree wander of a lone tone at crossover 2 without the hold, which is marked
-as from the earlier model where it appears.
+Every figure above comes from the current loop model, with the 9-cycle forward latency and
+the frame-summed pairs (``--report`` with every section, of which ``free`` takes about three
+minutes on four workers). The model steps its signal path in blocks of 16 band samples, which
+gives the same registers, errors and phasors as stepping cycle by cycle.
 
 Not covered
 -----------
 
-* The loop model is not compared with the RTL, and its delays are the figures above. The RTL
-  loop is checked against the reference model instead. The bench's loop run closes the loops on
+* The loop model is not compared with the RTL except for the forward latency and the band
+  transport, which the model self-test measures on the RTL. Its other delays are the figures
+  above. The RTL loop is checked against the reference model instead. The bench's loop run closes the loops on
   the vector set tracking, compares the wideband output with the model bit for bit and checks
   875 ``INTEG`` and ``PHASE`` reads taken while the loops run.
 * Converter noise shaping, gain mismatch between bands and the deskew and equalizer delays
   (equal for every band) are not modelled.
+* The lock condition rests on free tones in the outer bands, 60 to 200 MHz from the crossover,
+  and common tones a few MHz from it. Free tones in bands 1 and 2, free tones closer than
+  60 MHz, several free tones in one band, free noise and common signals other than tones were
+  not run.

@@ -575,6 +575,26 @@ Status. ``STATUS[4+k]`` is set by a loop step of crossover k that is held for co
 ``loop_en`` is 1, and by nothing else. ``STATUS[1+k]`` is set by an update in which the
 integrator clamps.
 
+Lock condition
+--------------
+
+A free tone is content that only one band of a crossover's pair carries, such as a tone that
+only one converter picks up. The loop is specified to lock when, in each band's half of every
+crossover's stored pair, the common signal is at least 4.5 dB stronger than the strongest free
+tone. Both levels are taken where the pair is formed, after the crossover filter, the
+interpolator, the fixed rotation and the frame sum. At the crossover each band keeps about half
+of the common signal. A free tone near the middle of its band passes the crossover filter
+whole, and the frame sum takes 0.8, 6.8 and 12.0 dB off it 60, 162 and 200 MHz from the
+crossover.
+
+Locked means that over the last 4,000 cycles of a 24,000-cycle run, with ``loop_en`` set from
+the start and the accumulators at random values, the crossover holds in no frame and the mean
+phase between the two bands' parts of the common signal is within 1 degree. The condition
+applies as built and at the 24-cycle latency budget. Outside it, lock is not specified. There a
+crossover can settle more than 1 degree off, and from about 7.5 dB below the common signal it
+can hold or slip. The sweep behind the 4.5 dB and its margin is in *Phase-matching loop design*,
+section *Free tones*.
+
 Loop latency
 ------------
 
@@ -664,15 +684,14 @@ gives these margins and settling:
   1 degree after 1,488 to 1,756 cycles as built and 1,476 to 1,756 at the budget.
 - With common tones at all three crossovers and random start phases, the locked residual has a
   mean of at most 0.14 degrees and at most 0.25 degrees rms.
-- On 20 random starts of the workload every crossover locked, at the built latency and at the
-  budget, with a worst residual of 0.39 degrees.
+- At the levels of the bench's workload run (common tones of 2,000 and free tones of 1,500,
+  which give 5.0 and 5.4 dB at crossovers 0 and 2) every crossover locked on 20 random starts,
+  as built and at the budget.
 
-The loop delay, the margins, the step and the random-start figures were re-run in the loop model
-with the 9-cycle stitcher forward latency (``python3 model/loop_model.py --report timing
-linear step acquisition``). The margins include the frame sum's 1.5 cycles, which the report's
-linear table leaves out, so that table gives 51.0 degrees and 16.6 dB as built. The workload
-figures were not re-run. They were taken with the earlier forward latency of 7 cycles, two
-short of the built loop, and the loop model holds no workload scenario.
+Every figure above comes from the loop model with the 9-cycle stitcher forward latency and the
+frame sum's 1.5 cycles (``python3 model/loop_model.py --report timing linear step acquisition
+free``). The model self-test measures the forward latency on the stitcher RTL and fails when the
+models step another figure.
 
 Top
 ===

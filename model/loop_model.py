@@ -446,9 +446,11 @@ FREE_CYCLES = 24000
 FREE_COMMON = 1000.0
 LOCK_FRAMES = 1000          # frames at the end of a run that decide lock
 LOCK_DEGREES = 1.0
-FREE_MARGIN_DB = 6.0        # common over the strongest free tone in the same half of the pair
-FREE_RATIOS_DB = (6.0, 3.0, 1.5, 0.0, -1.5, -3.0, -4.5, -6.0, -7.5, -9.0, -10.5, -12.0)
-FREE_BUDGET_RATIOS_DB = (6.0, 3.0, 1.5)
+FREE_MARGIN_DB = 4.5        # common over the strongest free tone in the same half of the pair
+FREE_RATIOS_DB = (6.0, 4.5, 3.0, 1.5, 0.0, -1.5, -3.0, -4.5, -6.0, -7.5, -9.0, -10.5, -12.0)
+FREE_BUDGET_RATIOS_DB = (4.5, 3.0, 1.5)
+BENCH_WORKLOAD = (2000.0, 1500.0)   # common and free amplitudes of the bench's workload run
+FREE_EDGE = 1175.0          # crossover 2 at 1.5 dB in the 162 MHz set, where one seed failed
 WORKERS = 4
 
 
@@ -478,9 +480,10 @@ def free_ratio_db(crossover, common, free, free_tones, offsets=SPREAD_OFFSETS):
     return min(ratios) if ratios else np.inf
 
 
-def free_amplitude(ratio_db, free_tones, common=FREE_COMMON, crossover=2):
-    """Free tone amplitude that puts crossover k at the given ratio."""
-    return float(np.round(common * 10 ** ((free_ratio_db(crossover, 1.0, 1.0, free_tones) - ratio_db) / 20)))
+def free_amplitude(ratio_db, free_tones, common=FREE_COMMON):
+    """Free tone amplitude that puts the worst crossover at the given ratio, rounded down."""
+    unit = min(free_ratio_db(k, 1.0, 1.0, free_tones) for k in range(sm.CROSSOVERS))
+    return float(np.floor(common * 10 ** ((unit - ratio_db) / 20)))
 
 
 def lock_outcome(stimulus, trace, crossover):
@@ -494,9 +497,10 @@ def lock_outcome(stimulus, trace, crossover):
 
 
 def workload_run(job):
-    free, distance, seed, at_budget = job
+    free, distance, seed, at_budget, *common = job
     settings = LoopSettings(at_budget=at_budget)
-    stimulus, trace = scenario_workload(settings, seed=seed, free=free, free_tones=FREE_TONES_MHZ[distance])
+    stimulus, trace = scenario_workload(settings, seed=seed, free=free, free_tones=FREE_TONES_MHZ[distance],
+                                        common=common[0] if common else FREE_COMMON)
     return [lock_outcome(stimulus, trace, k) for k in range(sm.CROSSOVERS)]
 
 
@@ -739,6 +743,14 @@ def report_coherence():
               + ", ".join(f"{value:5.1f}%" for value in held)
               + "; coherence " + ", ".join(f"{value:5.1f}" for value in ratio)
               + f"; crossover 1 phase wander {np.degrees(np.ptp(turns)):7.1f} deg")
+    print("COMMON TONE AT CROSSOVER 2 ALONE, CROSSOVERS 0 AND 1 IDLE (after 4000 cycles)")
+    for thresh in (sm.COH_THRESH, 0):
+        for seed in (6, 7, 8):
+            stimulus, trace = scenario_single(LoopSettings(coh_thresh=thresh), 2, seed=seed, cycles=32000)
+            residual = residual_degrees(stimulus, trace, 2, window=1)[1000:]
+            print(f"  COH_THRESH {thresh:3d}, seed {seed}: crossover 2 largest residual "
+                  f"{np.max(np.abs(residual)):5.2f} deg, rms {np.std(residual):4.2f} deg, held "
+                  + ", ".join(f"{np.mean(trace.held[k][1000:]) * 100:5.1f}%" for k in range(sm.CROSSOVERS)))
     print()
 
 
@@ -796,6 +808,7 @@ def free_summary(outcomes, crossover):
 
 
 def report_free():
+    print()
     tones = FREE_TONES_MHZ[162]
     print(f"FREE TONES, COMMON {FREE_COMMON:.0f} AND FREE 3000, {len(FREE_SEEDS)} SEEDS, {FREE_CYCLES} CYCLES "
           f"(lock: no hold and mean residual within {LOCK_DEGREES} deg over the last {LOCK_FRAMES} frames)")
@@ -810,7 +823,30 @@ def report_free():
                 f"{'lock' if run['locked'] else 'FAIL'}" for run in outcome))
     print()
 
-    print("FREE TONE SWEEP, COMMON 1000, FREE TONE SET BY ITS RATIO AT CROSSOVER 2")
+    print(f"EDGE, FREE {FREE_EDGE:.0f} IN THE 162 MHZ SET, ratio at the pair "
+          + ", ".join(f"crossover {k} {free_ratio_db(k, FREE_COMMON, FREE_EDGE, tones):5.2f} dB" for k in (0, 2)))
+    for name, at_budget in TIMINGS:
+        outcomes = workload_runs([(FREE_EDGE, 162, seed, at_budget) for seed in FREE_SEEDS])
+        print(f"{name:6s}  " + "  ".join(f"{free_summary(outcomes, k):31s}" for k in range(sm.CROSSOVERS)))
+        for seed, outcome in zip(FREE_SEEDS, outcomes):
+            for k, run in enumerate(outcome):
+                if not run["locked"]:
+                    print(f"        seed {seed} crossover {k}: mean {run['mean']:5.2f} deg, rms {run['rms']:4.2f} deg, "
+                          f"held {run['held']:4.2f}")
+    print()
+
+    common, free = BENCH_WORKLOAD
+    seeds = range(1, 21)
+    print(f"BENCH WORKLOAD LEVELS, COMMON {common:.0f} AND FREE {free:.0f}, {len(seeds)} SEEDS, ratio at the pair "
+          + ", ".join(f"crossover {k} {free_ratio_db(k, common, free, tones):5.2f} dB" for k in (0, 2)))
+    print("per crossover: failed, held or off by more than 10 deg, worst |mean| (deg), worst rms (deg), "
+          "lowest coherence")
+    for name, at_budget in TIMINGS:
+        outcomes = workload_runs([(free, 162, seed, at_budget, common) for seed in seeds])
+        print(f"{name:6s}  " + "  ".join(f"{free_summary(outcomes, k):31s}" for k in range(sm.CROSSOVERS)))
+    print()
+
+    print("FREE TONE SWEEP, COMMON 1000, FREE TONES SET BY THE RATIO AT THE WORSE OF CROSSOVERS 0 AND 2")
     print("per crossover: failed, held or off by more than 10 deg, worst |mean| (deg), worst rms (deg), "
           "lowest coherence")
     print("timing  distance  ratio x2  ratio x0  free    crossover 0                      crossover 1"

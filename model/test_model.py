@@ -643,8 +643,7 @@ def test_free_tone_lock():
     import loop_model as lm
     tones = lm.FREE_TONES_MHZ[162]
     free = lm.free_amplitude(lm.FREE_MARGIN_DB, tones)
-    assert min(lm.free_ratio_db(k, lm.FREE_COMMON, free, tones) for k in range(sm.CROSSOVERS)) \
-        >= lm.FREE_MARGIN_DB - 0.5
+    assert min(lm.free_ratio_db(k, lm.FREE_COMMON, free, tones) for k in range(sm.CROSSOVERS)) >= lm.FREE_MARGIN_DB
     for at_budget in (False, True):
         outcomes = lm.workload_runs([(free, 162, seed, at_budget) for seed in lm.FREE_SEEDS])
         for seed, outcome in zip(lm.FREE_SEEDS, outcomes):
@@ -653,17 +652,19 @@ def test_free_tone_lock():
 
 
 def test_free_tone_outside():
-    # 4.5 dB outside the condition a seed may fail; the result is printed, not checked
+    # 3 dB outside the condition a seed may fail, so the result is printed and not checked
     import loop_model as lm
     tones = lm.FREE_TONES_MHZ[162]
-    ratio = lm.FREE_MARGIN_DB - 4.5
-    outcomes = lm.workload_runs([(lm.free_amplitude(ratio, tones), 162, seed, False) for seed in lm.FREE_SEEDS])
+    outcomes = lm.workload_runs([(lm.FREE_EDGE, 162, seed, False) for seed in lm.FREE_SEEDS])
     for k in range(sm.CROSSOVERS):
         runs = [outcome[k] for outcome in outcomes]
-        print(f"  free tones {ratio:.1f} dB below the common tone at crossover 2: crossover {k} locked on "
+        ratio = lm.free_ratio_db(k, lm.FREE_COMMON, lm.FREE_EDGE, tones)
+        level = "no free tone" if np.isinf(ratio) else f"free tone {ratio:.2f} dB below the common tone"
+        print(f"  {level}: crossover {k} locked on "
               f"{sum(run['locked'] for run in runs)} of {len(runs)} seeds, worst mean "
               f"{max(abs(run['mean']) for run in runs):.2f} deg, worst held share "
               f"{max(run['held'] for run in runs):.2f}")
+
 
 def test_coherence_limits():
     # averages above 2^32 - 1 are limited in the check, so here the crossover does not hold
