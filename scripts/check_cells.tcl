@@ -1,4 +1,13 @@
 set hold_limit_percent 6.0 ;# hold buffer area, share of the standard-cell area, must stay under
+if {[info exists ::env(CHECK_HOLD_LIMIT)]} {
+  # B0 allows 8%.
+  set hold_limit_percent $::env(CHECK_HOLD_LIMIT)
+  if {![string is double -strict $hold_limit_percent] || $hold_limit_percent <= 0} {
+    puts "FAIL  CHECK_HOLD_LIMIT is no positive number: $hold_limit_percent"
+    puts "check_cells: FAIL"
+    exit 1
+  }
+}
 set slvt_limit_percent 28.0 ;# SLVT cells, share of the standard cells, at most
 set odb_file $::env(CHECK_ODB)
 if {![file exists $odb_file]} {
