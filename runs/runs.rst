@@ -256,3 +256,13 @@ Every run that decided something, in order. Setup is the worst slack at SS and h
      - 0
      - 1,446
      - :doc:`r16_top_boundary_balance`
+   * - r21
+     - loop model, stitcher RTL
+     - forward latency on the RTL, free-tone sweep, lock condition
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`r21_loop_lock_free_tones`
