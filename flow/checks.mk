@@ -6,17 +6,30 @@ CHECKS_DIR ?= $(BUILD)/checks
 CHECKS_OPENROAD := openroad -no_init -no_splash -exit -threads 4
 CELL_LEVELS := band_channel stitcher sbc_top
 
+TIMING_THREADS ?= 4
 FLAT_TOP_NETLIST ?= $(BUILD)/sbc_top/final.v
 FLAT_TOP_SPEF ?= $(BUILD)/sbc_top/final.spef
 FLAT_INPUTS = --top-netlist $(FLAT_TOP_NETLIST) --top-spef $(FLAT_TOP_SPEF) \
   --band-netlist $(BUILD)/band_channel/final.v --band-spef $(BUILD)/band_channel/final.spef \
-  --stitcher-netlist $(BUILD)/stitcher/final.v --stitcher-spef $(BUILD)/stitcher/final.spef
+  --stitcher-netlist $(BUILD)/stitcher/final.v --stitcher-spef $(BUILD)/stitcher/final.spef \
+  --threads $(TIMING_THREADS)
+FLAT_B0_INPUTS = --top-netlist $(BUILD)/sbc_top/b0/final.v --top-spef $(BUILD)/sbc_top/b0/final.spef \
+  --band-netlist $(BUILD)/band_channel/b0/final.v --band-spef $(BUILD)/band_channel/b0/final.spef \
+  --stitcher-netlist $(BUILD)/stitcher/b0/final.v --stitcher-spef $(BUILD)/stitcher/b0/final.spef \
+  --threads $(TIMING_THREADS)
+B0_TOP_ODB ?= $(BUILD)/sbc_top/final.odb
+B0_TOP_SPEF ?= $(BUILD)/sbc_top/final.spef
 
-.PHONY: flat_timing flat_timing_bad b0_preview b0_preview_bad check_cells check_cells_bad
+.PHONY: flat_timing flat_timing_bad flat_timing_unclocked_bad flat_timing_b0
+.PHONY: b0_preview b0_preview_bad b0_preview_unclocked_bad check_cells check_cells_bad
 .PHONY: mutant_proofs mutant_proofs_bad
 
 flat_timing:
 	python3 scripts/flat_timing $(FLAT_INPUTS) --build $(CHECKS_DIR)/flat_timing
+
+# The B0 databases of every level with the top's B0 constraints.
+flat_timing_b0:
+	python3 scripts/flat_timing $(FLAT_B0_INPUTS) --sdc-prefix sbc_top.b0 --build $(CHECKS_DIR)/flat_timing_b0
 
 # Band channel 3 with its clock buffers derated to 1.7 must fail the flat skew.
 flat_timing_bad:
@@ -33,14 +46,34 @@ flat_timing_bad:
 	  echo "flat_timing did not fail on the slowed band channel clock"; exit 1; \
 	fi
 
+# With scan_en held at 1 on its port again, every register behind a clock gate loses its clock in
+# shift mode, and its scan input its constraint.
+flat_timing_unclocked_bad:
+	@mkdir -p $(CHECKS_DIR)
+	@python3 scripts/flat_timing $(FLAT_INPUTS) --corners slow --modes shift \
+	  --extra-sdc tests/cases/scan_enable_port_held.sdc --build $(CHECKS_DIR)/flat_timing_unclocked_bad \
+	  > $(CHECKS_DIR)/flat_timing_unclocked_bad.log 2>&1; \
+	status=$$?; log=$(CHECKS_DIR)/flat_timing_unclocked_bad.log; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL  shift SS register clock pins without a clock arrival: .*u_band0 [1-9]' $$log && \
+	   grep -q '^FAIL  shift SS registers with an unconstrained data pin: .*u_band0 [1-9]' $$log && \
+	   grep -q '^FLAT TIMING FAIL' $$log; then \
+	  grep '^FAIL  shift SS registers\? ' $$log; \
+	  echo "flat_timing failed on scan_en held at its port, as it must"; \
+	else \
+	  tail -n 30 $$log; \
+	  echo "flat_timing did not fail on scan_en held at its port"; exit 1; \
+	fi
+
 b0_preview:
-	python3 scripts/b0_preview --build-root $(BUILD) --build $(CHECKS_DIR)/b0_preview
+	python3 scripts/b0_preview --build-root $(BUILD) --odb sbc_top=$(B0_TOP_ODB) --spef sbc_top=$(B0_TOP_SPEF) \
+	  --threads $(TIMING_THREADS) --build $(CHECKS_DIR)/b0_preview
 
 # Parasitics for a single net of the band channel must stop the measurement.
 b0_preview_bad:
 	@mkdir -p $(CHECKS_DIR)
 	@python3 scripts/b0_preview --build-root $(BUILD) --levels band_channel --corners fast --modes func \
-	  --spef band_channel=tests/cases/b0_preview_one_net.spef --build $(CHECKS_DIR)/b0_preview_bad \
+	  --spef band_channel=tests/cases/b0_preview_one_net.spef --threads $(TIMING_THREADS) \
+	  --build $(CHECKS_DIR)/b0_preview_bad \
 	  > $(CHECKS_DIR)/b0_preview_bad.log 2>&1; \
 	status=$$?; \
 	if [ $$status -ne 0 ] && grep -q '^FAIL  band_channel func fast: .* have no parasitics' $(CHECKS_DIR)/b0_preview_bad.log && \
@@ -49,6 +82,24 @@ b0_preview_bad:
 	else \
 	  tail -n 30 $(CHECKS_DIR)/b0_preview_bad.log; \
 	  echo "b0_preview did not stop on parasitics for one net"; exit 1; \
+	fi
+
+# The band channel with scan_en held at 1 on its port again must fail both counts in shift mode.
+b0_preview_unclocked_bad:
+	@mkdir -p $(CHECKS_DIR)
+	@python3 scripts/b0_preview --build-root $(BUILD) --levels band_channel --corners fast --modes shift \
+	  --extra-sdc tests/cases/scan_enable_port_held.sdc --threads $(TIMING_THREADS) \
+	  --build $(CHECKS_DIR)/b0_preview_unclocked_bad > $(CHECKS_DIR)/b0_preview_unclocked_bad.log 2>&1; \
+	status=$$?; log=$(CHECKS_DIR)/b0_preview_unclocked_bad.log; \
+	if [ $$status -ne 0 ] && \
+	   grep -q '^FAIL  band_channel shift FF register clock pins without a clock arrival: [1-9]' $$log && \
+	   grep -q '^FAIL  band_channel shift FF registers with an unconstrained data pin: [1-9]' $$log && \
+	   grep -q '^B0 PREVIEW INCOMPLETE' $$log; then \
+	  grep '^FAIL  band_channel shift FF registers\? ' $$log; \
+	  echo "b0_preview failed on scan_en held at its port, as it must"; \
+	else \
+	  tail -n 30 $$log; \
+	  echo "b0_preview did not fail on scan_en held at its port"; exit 1; \
 	fi
 
 check_cells:

@@ -52,21 +52,43 @@ foreach line [split [read $channel] \n] {
 close $channel
 puts $results "UNANNOTATED $unannotated"
 
+# CONSTRAINTS
 set ::clock_tree_built 1
 read_sdc $::env(B0_SDC)
-set_propagated_clock [all_clocks]
 
-# With scan_en held at 1 on the port, OpenSTA disables the clock arc of every clock gate, and the
-# registers behind the gates lose their clock. In shift mode the constant is moved from the port
-# to the scan flops' SE pins, which are, besides the gates, the only loads of scan_en.
-set scan_flops [get_cells -filter "ref_name =~ SDF*" *]
-if {[llength $scan_flops]} {
-  set scan_enables [get_pins [lmap cell $scan_flops {string cat [get_full_name $cell] /SE}]]
-  if {[sta::pin_sim_logic_value [lindex $scan_enables 0]] eq "1"} {
-    unset_case_analysis [get_ports scan_en]
-    set_case_analysis 1 $scan_enables
+# With scan_en held at 1 on its port, OpenSTA passes no clock through a clock gate, and every
+# register behind one is left unclocked. The constant is moved to the register pins that it
+# reaches, which keeps the scan muxes on their scan inputs and frees the gates' test enables.
+# Leaving scan_en free instead clocks every register too, but it also times the functional inputs
+# at the shift clock, and in the top, where scan_en has no input delay, it leaves every SE pin
+# unconstrained.
+set scan_enable [sta::find_pin scan_en]
+if {[sta::pin_sim_logic_value $scan_enable] eq "1"} {
+  set held {}
+  foreach pin [all_registers -data_pins] {
+    dict set held $pin [sta::pin_sim_logic_value $pin]
+  }
+  unset_case_analysis [get_ports scan_en]
+  set moved {0 {} 1 {}}
+  dict for {pin value} $held {
+    if {$value in {0 1} && [sta::pin_sim_logic_value $pin] ni {0 1}} {
+      dict lappend moved $value $pin
+    }
+  }
+  foreach value {0 1} {
+    if {[llength [dict get $moved $value]]} {
+      set_case_analysis $value [dict get $moved $value]
+    }
   }
 }
+
+if {[info exists ::env(B0_EXTRA_SDC)]} {
+  foreach extra $::env(B0_EXTRA_SDC) {
+    puts "extra constraints $extra"
+    source $extra
+  }
+}
+set_propagated_clock [all_clocks]
 
 # MEASUREMENT
 # Hold and setup endpoints, and the nets with a pin over the transition limit, split into clock
@@ -126,6 +148,84 @@ proc measure {label} {
 }
 
 measure A0
+
+# REGISTERS WITHOUT A CLOCK OR A CONSTRAINT
+# Register clock pins with no clock arrival, and registers with a data pin that the timer lists as
+# an unconstrained endpoint, counted as flat timing counts them for each level. The top's
+# partitions are timing models with a register's checks, so their clock pins are counted apart.
+proc clocked {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      if {[regexp { \^ \(clock (prop|ideal)\)} [[$paths next] tag]]} {
+        $paths finish
+        return 1
+      }
+    }
+    $paths finish
+  }
+  return 0
+}
+
+set models {}
+if {[info exists ::env(B0_MODELS)]} {
+  set models $::env(B0_MODELS)
+}
+set registers 0
+set unclocked {}
+set model_pins 0
+set unclocked_models {}
+foreach pin [sta::all_registers -clock_pins] {
+  if {[get_property [$pin instance] ref_name] in $models} {
+    incr model_pins
+    if {![clocked $pin]} {
+      lappend unclocked_models [get_full_name $pin]
+    }
+    continue
+  }
+  incr registers
+  if {![clocked $pin]} {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+
+set register_cells {}
+foreach cell [sta::all_registers -cells] {
+  if {[get_property $cell ref_name] ni $models} {
+    dict set register_cells [get_full_name $cell] 1
+  }
+}
+check_setup -verbose -unconstrained_endpoints > $prefix.unconstrained.rpt
+set channel [open $prefix.unconstrained.rpt]
+set listed 0
+set announced 0
+set unconstrained {}
+set other {}
+foreach line [split [read $channel] \n] {
+  if {$line eq ""} continue
+  if {[regexp {^Warning: There (?:are|is) ([0-9]+) unconstrained endpoints?\.$} $line -> announced]} continue
+  if {![regexp {^  (\S+)$} $line -> name]} {
+    error "unparsed line in $prefix.unconstrained.rpt: $line"
+  }
+  incr listed
+  set pin [get_pins -quiet $name]
+  set cell [expr {$pin eq "" ? "" : [get_full_name [$pin instance]]}]
+  if {$cell ne "" && [dict exists $register_cells $cell]} {
+    dict set unconstrained $cell 1
+  } else {
+    lappend other $name
+  }
+}
+close $channel
+if {$listed != $announced} {
+  error "$prefix.unconstrained.rpt lists $listed unconstrained endpoints and announces $announced"
+}
+puts $results "UNCLOCKED $level $registers [llength $unclocked] [join [lrange $unclocked 0 2]]"
+set names [dict keys $unconstrained]
+puts $results "UNCONSTRAINED $level $registers [llength $names] [join [lrange $names 0 2]]"
+puts $results "UNCONSTRAINED_OTHER [llength $other] [join [lrange $other 0 2]]"
+puts $results "UNCLOCKED_MODELS $model_pins [llength $unclocked_models] [join [lrange $unclocked_models 0 2]]"
 
 # B0 CONSTRAINTS
 set_clock_uncertainty -hold 10 [all_clocks]

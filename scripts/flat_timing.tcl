@@ -69,6 +69,34 @@ close $channel
 # CONSTRAINTS
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
+
+# With scan_en held at 1 on its port, OpenSTA passes no clock through a clock gate, and every
+# register behind one is left unclocked. The constant is moved to the register pins that it
+# reaches, which keeps the scan muxes on their scan inputs and frees the gates' test enables.
+# Leaving scan_en free instead clocks every register too, but it also times the functional inputs
+# at the shift clock, and in the top, where scan_en has no input delay, it leaves every SE pin
+# unconstrained.
+set scan_enable [sta::find_pin scan_en]
+if {[sta::pin_sim_logic_value $scan_enable] eq "1"} {
+  set held {}
+  foreach pin [all_registers -data_pins] {
+    dict set held $pin [sta::pin_sim_logic_value $pin]
+  }
+  unset_case_analysis [get_ports scan_en]
+  set moved {0 {} 1 {}}
+  dict for {pin value} $held {
+    if {$value in {0 1} && [sta::pin_sim_logic_value $pin] ni {0 1}} {
+      dict lappend moved $value $pin
+    }
+  }
+  foreach value {0 1} {
+    if {[llength [dict get $moved $value]]} {
+      set_case_analysis $value [dict get $moved $value]
+    }
+  }
+  puts $results "SCAN_ENABLE_PINS [expr {[llength [dict get $moved 0]] + [llength [dict get $moved 1]]}]"
+}
+
 if {[info exists ::env(FLAT_EXTRA_SDC)]} {
   foreach extra $::env(FLAT_EXTRA_SDC) {
     puts "extra constraints $extra"
@@ -76,17 +104,6 @@ if {[info exists ::env(FLAT_EXTRA_SDC)]} {
   }
 }
 set_propagated_clock [all_clocks]
-
-# With scan_en held at 1 on the port, OpenSTA disables the clock arc of every clock gate, and the
-# registers behind the gates lose their clock. In shift mode the constant is moved from the port
-# to the scan flops' SE pins, which are, besides the gates, the only loads of scan_en.
-set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDF*" *]
-set scan_enables [get_pins [lmap cell $scan_flops {string cat [get_full_name $cell] /SE}]]
-if {[sta::pin_sim_logic_value [lindex $scan_enables 0]] eq "1"} {
-  unset_case_analysis [get_ports scan_en]
-  set_case_analysis 1 $scan_enables
-  puts $results "SCAN_ENABLE_PINS [llength $scan_enables]"
-}
 
 # SLACK
 foreach {check side} {setup max hold min} {
@@ -135,6 +152,15 @@ proc owner {pin} {
   return [get_full_name [$pin instance]]
 }
 
+proc level_of {name} {
+  global partitions
+  set instance [lindex [split $name /] 0]
+  if {$instance ne $name && [dict exists $partitions $instance]} {
+    return $instance
+  }
+  return sbc_top
+}
+
 # Partition port registers: those that drive a partition output and those that take a partition
 # input, scan and clock ports aside. The band and phasor buses form the transport groups.
 set groups {}
@@ -175,17 +201,19 @@ proc top_group {name} {
 
 sta::worst_slack_cmd max
 set arrivals [open $prefix.arrivals w]
-set unclocked 0
+set registers {}
+set unclocked {}
 set ideal_pins {}
 foreach pin [sta::all_registers -clock_pins] {
+  set name [owner $pin]
+  dict incr registers [level_of $name]
   set found [rise_arrivals $pin]
   if {![dict size $found]} {
     if {![dict exists $ideal_pins [get_full_name $pin]]} {
-      incr unclocked
+      dict lappend unclocked [level_of $name] [get_full_name $pin]
     }
     continue
   }
-  set name [owner $pin]
   set group ""
   if {[string first / $name] < 0} {
     set group [top_group $name]
@@ -206,6 +234,47 @@ foreach pin [sta::all_registers -clock_pins] {
 }
 close $arrivals
 
+# REGISTERS WITHOUT A CLOCK OR A CONSTRAINT
+# Per level: register clock pins with no clock arrival, and registers with a data pin that the
+# timer lists as an unconstrained endpoint. Other unconstrained endpoints are counted apart.
+set register_cells {}
+foreach cell [sta::all_registers -cells] {
+  dict set register_cells [get_full_name $cell] 1
+}
+check_setup -verbose -unconstrained_endpoints > $prefix.unconstrained.rpt
+set channel [open $prefix.unconstrained.rpt]
+set listed 0
+set announced 0
+set unconstrained {}
+set other {}
+foreach line [split [read $channel] \n] {
+  if {$line eq ""} continue
+  if {[regexp {^Warning: There (?:are|is) ([0-9]+) unconstrained endpoints?\.$} $line -> announced]} continue
+  if {![regexp {^  (\S+)$} $line -> name]} {
+    error "unparsed line in $prefix.unconstrained.rpt: $line"
+  }
+  incr listed
+  set pin [get_pins -quiet $name]
+  set cell [expr {$pin eq "" ? "" : [owner $pin]}]
+  if {$cell ne "" && [dict exists $register_cells $cell]} {
+    dict set unconstrained [level_of $cell] $cell 1
+  } else {
+    lappend other $name
+  }
+}
+close $channel
+if {$listed != $announced} {
+  error "$prefix.unconstrained.rpt lists $listed unconstrained endpoints and announces $announced"
+}
+foreach {instance kind} [list sbc_top top {*}$partitions] {
+  set total [expr {[dict exists $registers $instance] ? [dict get $registers $instance] : 0}]
+  set names [expr {[dict exists $unclocked $instance] ? [dict get $unclocked $instance] : {}}]
+  puts $results "UNCLOCKED $instance $total [llength $names] [join [lrange $names 0 2]]"
+  set names [expr {[dict exists $unconstrained $instance] ? [dict keys [dict get $unconstrained $instance]] : {}}]
+  puts $results "UNCONSTRAINED $instance $total [llength $names] [join [lrange $names 0 2]]"
+}
+puts $results "UNCONSTRAINED_OTHER [llength $other] [join [lrange $other 0 2]]"
+
 proc spread_line {label entries} {
   set sorted [lsort -real -index 0 $entries]
   lassign [lindex $sorted 0] low low_pin
@@ -214,7 +283,6 @@ proc spread_line {label entries} {
     $low $high $low_pin $high_pin]
 }
 
-puts $results "UNCLOCKED $unclocked"
 puts $results "IDEAL [dict size $ideal_pins] [lrange [dict keys $ideal_pins] 0 4]"
 foreach clock [all_clocks] {
   set name [get_name $clock]
