@@ -90,7 +90,8 @@ TOP_COMMON := flow/top_setup.tcl flow/top_report.tcl constraints/sbc_top.func.sd
 top_reports = $(foreach mode,func shift,&& $(TOP_ENV) REPORT_STAGE=$(1) REPORT_MODE=$(mode) \
               REPORT_SDC=constraints/sbc_top.$(mode).sdc $(TOP_OPENROAD) flow/top_report.tcl)
 
-.PHONY: sbc_top.floorplan sbc_top.pdn sbc_top.place sbc_top.cts sbc_top.grt sbc_top.route sbc_top.eco sbc_top.final
+.PHONY: sbc_top.floorplan sbc_top.pdn sbc_top.place sbc_top.cts sbc_top.grt sbc_top.route sbc_top.eco sbc_top.flathold \
+        sbc_top.final
 
 sbc_top.floorplan: $(TOP_DIR)/synth.v $(TOP_VIEWS)
 	$(call run_stage,sbc_top,floorplan,$(TOP_DIR)/synth.v flow/top_floorplan.tcl flow/top_routing.tcl flow/top_scan.tcl flow/scan_stitch.tcl $(TOP_COMMON),\
@@ -148,10 +149,42 @@ sbc_top.eco: sbc_top.route
 	  $(TOP_DIR)/eco.odb,\
 	  rm -f $(TOP_DIR)/eco.odb && $(TOP_ENV) $(TOP_OPENROAD_DRT) flow/top_route_eco.tcl)
 
+# Flat hold repair: the top's own hold repair reads the partitions through their views, which
+# read boundary paths a few picoseconds better than flat timing with the partitions' netlists and
+# parasitics. Flat sessions at FF in each mode (flow/top_flat_points.tcl) list the pins where the
+# top can add delay, and flow/top_flat_hold.tcl adds buffers there and routes them. A second pair
+# of flat sessions on the result is kept for the record.
+TOP_FLAT_HOLD_TARGET_PS ?= 2.0
+TOP_FLAT_HOLD_SETUP_FLOOR_PS ?= 20.0
+TOP_FLAT_SDC_PREFIX ?= constraints/sbc_top.
+TOP_FLAT_BAND ?= $(BUILD)/band_channel/final
+TOP_FLAT_STITCHER ?= $(BUILD)/stitcher/final
+top_flat_points_env = PLATFORM_DIR=$(TOP_PLATFORM) POINTS_TARGET_PS=$(TOP_FLAT_HOLD_TARGET_PS) \
+  POINTS_BAND_NETLIST=$(TOP_FLAT_BAND).v POINTS_BAND_SPEF=$(TOP_FLAT_BAND).spef \
+  POINTS_STITCHER_NETLIST=$(TOP_FLAT_STITCHER).v POINTS_STITCHER_SPEF=$(TOP_FLAT_STITCHER).spef
+top_flat_points = { $(foreach mode,func shift,$(top_flat_points_env) POINTS_CORNER=fast \
+    POINTS_TOP_NETLIST=$(TOP_DIR)/$(1).v POINTS_TOP_SPEF=$(TOP_DIR)/$(1).spef \
+    POINTS_SDC=$(TOP_FLAT_SDC_PREFIX)$(mode).sdc POINTS_OUTPUT=$(TOP_DIR)/reports/$(2)_$(mode).points \
+    sta -no_init -no_splash -exit -threads 2 flow/top_flat_points.tcl > $(TOP_DIR)/logs/$(2)_$(mode).log 2>&1 &) wait; } && \
+  $(foreach mode,func shift,grep -q '^END ' $(TOP_DIR)/reports/$(2)_$(mode).points &&) true
+
+sbc_top.flathold: sbc_top.eco
+	$(call run_stage,sbc_top,flathold,$(TOP_DIR)/eco.odb $(TOP_DIR)/eco.spef flow/top_flat_hold.tcl flow/top_flat_points.tcl $(TOP_FLAT_PARTITIONS) $(TOP_COMMON),\
+	  $(TOP_DIR)/flathold.odb,\
+	  rm -f $(TOP_DIR)/flathold.odb && \
+	  $(TOP_ENV) FLAT_HOLD_STEP=netlist FLAT_HOLD_INPUT=eco FLAT_HOLD_OUTPUT=flathold $(TOP_OPENROAD) flow/top_flat_hold.tcl && \
+	  $(call top_flat_points,eco,flathold_in) && \
+	  $(TOP_ENV) FLAT_HOLD_STEP=repair FLAT_HOLD_INPUT=eco FLAT_HOLD_OUTPUT=flathold \
+	    FLAT_HOLD_TARGET_PS=$(TOP_FLAT_HOLD_TARGET_PS) FLAT_HOLD_SETUP_FLOOR_PS=$(TOP_FLAT_HOLD_SETUP_FLOOR_PS) \
+	    FLAT_HOLD_BUFFER=BUFx2_ASAP7_75t_L \
+	    FLAT_HOLD_POINTS="$(TOP_DIR)/reports/flathold_in_func.points $(TOP_DIR)/reports/flathold_in_shift.points" \
+	    $(TOP_OPENROAD_DRT) flow/top_flat_hold.tcl && \
+	  $(call top_flat_points,flathold,flathold_out))
+
 # The partitions' GDS files are merged in where they exist.
 TOP_PARTITION_GDS = $(wildcard $(foreach p,$(TOP_PARTITIONS),$(BUILD)/$(p)/final.gds))
-sbc_top.final: sbc_top.eco
-	$(call run_stage,sbc_top,final,$(TOP_DIR)/eco.odb flow/top_finish.tcl flow/top_routing.tcl flow/top_clock.tcl flow/top_image.py $(TOP_COMMON) $(TOP_PARTITION_GDS),\
+sbc_top.final: sbc_top.flathold
+	$(call run_stage,sbc_top,final,$(TOP_DIR)/flathold.odb flow/top_finish.tcl flow/top_routing.tcl flow/top_clock.tcl flow/top_image.py $(TOP_COMMON) $(TOP_PARTITION_GDS),\
 	  $(TOP_DIR)/final.gds,\
 	  rm -f $(TOP_DIR)/final.gds && $(TOP_ENV) PARTITION_GDS="$(TOP_PARTITION_GDS)" $(TOP_OPENROAD) flow/top_finish.tcl $(call top_reports,final))
 

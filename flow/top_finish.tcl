@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/top_setup.tcl
-read_db $::env(TOP_DIR)/eco.odb
+read_db $::env(TOP_DIR)/flathold.odb
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_top_wire_rc
