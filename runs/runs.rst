@@ -266,3 +266,13 @@ Every run that decided something, in order. Setup is the worst slack at SS and h
      -
      -
      - :doc:`r21_loop_lock_free_tones`
+   * - r20
+     - flat (top and every partition)
+     - flat timing and B0 preview with every register clocked in shift mode
+     - +2.9
+     - 0
+     - -3.5
+     -
+     -
+     -
+     - :doc:`r20_shift_timing`
