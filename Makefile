@@ -107,6 +107,7 @@ $(foreach partition,$(PARTITIONS),$(eval $(call partition_rules,$(partition))))
 -include flow/top.mk
 -include flow/backend.mk
 -include flow/checks.mk
+-include flow/eco.mk
 -include flow/handoff.mk
 
 # CHECKS

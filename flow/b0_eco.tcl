@@ -1,0 +1,135 @@
+source flow/b0_common.tcl
+set round $::env(ROUND)
+set start $::env(START)
+
+# INPUT
+# The first round starts from A0's routed database and records its cells; later rounds start
+# from the previous round.
+if {$round == 1} {
+  read_db $start/final.odb
+  write_start_cells $out/start_cells.txt
+  set spef $start/final.spef
+} else {
+  read_db $out/eco_round[expr {$round - 1}].odb
+  set spef $out/eco_round[expr {$round - 1}].spef
+}
+set start_cells [read_start_cells $out/start_cells.txt]
+set block [ord::get_db_block]
+set summary $out/reports/b0_round$round.rpt
+file delete $summary
+
+set ::clock_tree_built 1
+read_func_constraints
+foreach corner $corners {
+  read_spef -corner $corner $spef
+}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use
+foreach tag $repair_dont_use_vt {
+  set_dont_use [get_lib_cells *_ASAP7_75t_$tag]
+}
+# Registers keep their masters, so no clock pin moves.
+set_dont_use [get_lib_cells {DFF* DHL* DLL*}]
+if {$round == 1} {
+  report_timing_summary $out/reports/b0_start_timing.rpt $report_corner $hold_corner
+}
+measure "before" $summary
+
+# FROZEN CLOCK TREE
+# Clock nets and the buffers and inverters on them are untouchable. Clock gates stay free, since
+# their enables may need a buffer, and keep their master because every ICG cell is a don't-use.
+lassign [clock_tree] clock_cells clock_nets
+dict for {name net} $clock_nets {
+  $net setDoNotTouch 1
+}
+dict for {name inst} $clock_cells {
+  if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
+# REPAIR
+# Transition first, then setup if the new buffers cost any, then hold in both modes. Pin swaps,
+# cloning and buffer removal are left out, so cells are only added or resized.
+set b0_slew_margin 10
+set b0_hold_margin 3
+remove_fillers
+global_route -start_incremental
+
+# The resizer estimates the nets that it changes from the placement, and every other net keeps
+# its extracted parasitics. Without that source it takes the wire-load model, which in a trial
+# read hold on new buffers' nets 8 ps better than their extraction. The estimate must follow the
+# start of the incremental route (EST-0104 otherwise).
+estimate_parasitics -placement
+foreach corner $corners {
+  read_spef -corner $corner $spef
+}
+repair_design -slew_margin $b0_slew_margin -max_utilization $repair_max_utilization -verbose
+if {[sta::worst_slack_scene [sta::find_scene $report_corner] max] < 0} {
+  repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
+    -max_utilization $repair_max_utilization -verbose
+}
+repair_timing -hold -hold_margin $b0_hold_margin -skip_pin_swap -skip_gate_cloning \
+  -max_utilization $repair_max_utilization -verbose
+read_shift_constraints
+repair_timing -hold -hold_margin $b0_hold_margin -skip_pin_swap -skip_gate_cloning \
+  -max_utilization $repair_max_utilization -verbose
+leave_shift_constraints
+
+# LEGALIZATION
+# Start cells that kept their master are locked, so only new and resized cells are placed.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_cells $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+  if {[lindex [dict get $start_cells $name] 0] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ROUTING
+# Every net on a new, resized or moved cell is routed again, clock nets aside.
+set touched {}
+foreach inst [concat {*}[changed_cells $start_cells]] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [dict exists $clock_nets [$net getName]]} continue
+    dict set touched [$net getName] $net
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+set drc_report $out/reports/b0_round${round}_drc.rpt
+detailed_route -output_drc $drc_report -droute_end_iter $drt_end_iteration -verbose 1
+if {![design_is_routed -verbose]} {
+  error "unrouted nets remain"
+}
+set channel [open $summary a]
+puts $channel "nets routed again [dict size $touched], router violations [count_router_violations $drc_report]"
+close $channel
+
+# The database is written ahead of extraction, which drops the router's patches.
+write_db $out/eco_round$round.odb
+
+# TIMING ON EXTRACTED PARASITICS
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/eco_round$round.spef
+foreach corner $corners {
+  read_spef -corner $corner $out/eco_round$round.spef
+}
+set misses [measure "after" $summary]
+set channel [open $out/eco_round$round.status w]
+puts $channel [expr {$misses ? "misses" : "clean"}]
+close $channel
