@@ -53,28 +53,33 @@ source and says whether the level's last sign-off run read the same GDS.
      - revision
      - layout, netlist, parasitics
      - abstract and timing views
-     - state
+     - hand-off (run r22)
    * - ``band_channel``
      - A0
      - run r13
-     - run r13 (views stage)
-     - handed off, and the sign-off run read the same GDS
+     - run r13, views stage
+     - done, and the sign-off run read the same GDS
    * - ``stitcher``
      - A0
      - run r13
-     - run r13 (views stage)
-     - handed off, and the sign-off run read the same GDS
+     - run r13, views stage
+     - done, and the sign-off run read the same GDS
    * - ``sbc_top``
      - A0
      - run r18
-     - written by ``make handoff`` on the database of run r18
-     - written once from the saved database of run r18, and the hand-off from the build folder
-       waits for the top's rebuild
-   * - every level
+     - ``make handoff`` on the database of run r18
+     - done from the saved database of run r18, which the sign-off run read, because the top's
+       build folder was being rebuilt
+   * - ``band_channel``
+     - B0
+     - B0 ECO, run r19
+     - run r19, views stage
+     - done, before any B0 sign-off run
+   * - ``stitcher``, ``sbc_top``
      - B0
      -
      -
-     - not built, so the hand-off stops on the missing B0 databases
+     - stopped, because their B0 databases did not exist yet
 
 Notes on the views:
 
