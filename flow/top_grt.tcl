@@ -16,6 +16,44 @@ set reports $::env(TOP_DIR)/reports
 # LAYERS
 set_top_global_routing
 
+# CLUSTERED REPEATERS
+# The placement's repair buffers the long buses every 100 um along their Steiner trees, many of
+# them over a partition, and legalization then pulls those into the nearest channel, where they
+# stand in runs a few microns apart. In run r19 the two worst hops at SS (band 0's transport to
+# the stitcher and band 0's ready flag to the sample read register) each passed five BUFx3 or
+# BUFx5 within 10 um, about 20 ps apiece. A repair buffer that a buffer within 5 um drives
+# alone is removed here, before any wire exists; repair_design below buffers again whatever
+# then needs it.
+set cluster [ord::microns_to_dbu 5.0]
+set clustered {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {^(place|wire|rebuffer)[0-9]+$} [$inst getName]]} continue
+  if {![string match BUFx* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+  set net [[$inst findITerm A] getNet]
+  if {$net eq "NULL"} continue
+  set drivers {}
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {[llength $drivers] != 1 || $loads != 1 || [llength [$net getBTerms]]} continue
+  set driver [lindex $drivers 0]
+  if {![string match BUFx* [[$driver getMaster] getName]]} continue
+  lassign [$driver getLocation] x0 y0
+  lassign [$inst getLocation] x1 y1
+  if {abs($x1 - $x0) + abs($y1 - $y0) < $cluster} {
+    lappend clustered [$inst getName]
+  }
+}
+foreach name $clustered {
+  remove_buffers $name
+}
+puts "clustered repeaters removed: [llength $clustered]"
+
 # GLOBAL ROUTE
 utl::teeFileBegin $reports/grt_congestion.rpt
 global_route -congestion_iterations 30 -verbose -congestion_report_file $reports/grt_congestion_map.rpt

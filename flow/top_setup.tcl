@@ -23,9 +23,11 @@ proc set_top_wire_rc {} {
 # session and so takes the register nearest that corner's own mean. With both corners loaded
 # the two differed by 5.7 ps at FF in run r14, and an input port path that the flow read at
 # +5.1 ps of hold failed sign-off by 0.08 ps. After the tree, each port delay is therefore
-# referred to a register that sits within 0.5 ps of the mean at FF and, among those, nearest
-# the mean at SS, so that hold at FF is read as sign-off reads it and setup at SS within a
-# picosecond or two. The delays' values are the constraints' own, read back by write_sdc.
+# referred to the register nearest the mean at FF, as sign-off picks it, and among those within
+# 0.1 ps of it to the one nearest the mean at SS, so that hold at FF is read as sign-off reads
+# it and setup at SS within a picosecond or two. A fixed 0.5 ps band around the mean found no
+# register in run r19's route stage. The delays' values are the constraints' own, read back by
+# write_sdc.
 proc refer_ports_to_fast_mean {} {
   if {![array exists ::clock_arrival::chosen]} {
     return 0
@@ -37,20 +39,25 @@ proc refer_ports_to_fast_mean {} {
     if {![dict exists $means ff] || ![dict exists $means ss]} {
       error "refer_ports_to_fast_mean: $clock has no mean arrival at both corners"
     }
-    set best ""
-    set best_off 1.0
+    set offsets {}
     dict for {pin corners} $pins {
       set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
       if {![dict exists $rising $name ff] || ![dict exists $rising $name ss]} continue
-      if {abs([dict get $rising $name ff] - [dict get $means ff]) > 0.5e-12} continue
-      set off [expr {abs([dict get $rising $name ss] - [dict get $means ss])}]
-      if {$off < $best_off} {
-        set best_off $off
-        set best [sta::get_full_name $pin]
-      }
+      lappend offsets [list [sta::get_full_name $pin] \
+        [expr {abs([dict get $rising $name ff] - [dict get $means ff])}] \
+        [expr {abs([dict get $rising $name ss] - [dict get $means ss])}]]
     }
-    if {$best eq ""} {
-      error "refer_ports_to_fast_mean: no register of $clock within 0.5 ps of its mean at FF"
+    if {![llength $offsets]} {
+      error "refer_ports_to_fast_mean: no register of $clock has an arrival at both corners"
+    }
+    set nearest [lindex [lsort -real -index 1 $offsets] 0 1]
+    set best ""
+    set best_off 1.0
+    foreach entry $offsets {
+      lassign $entry pin ff_off ss_off
+      if {$ff_off > $nearest + 0.1e-12 || $ss_off >= $best_off} continue
+      set best_off $ss_off
+      set best $pin
     }
     dict set renamed $label $best
     puts [format "port reference of %s: %s (%.1f ps from the mean at SS)" $clock $best [expr {$best_off * 1e12}]]
