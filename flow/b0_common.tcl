@@ -2,6 +2,7 @@ source flow/setup.tcl
 source flow/reports.tcl
 source flow/timing.tcl
 source flow/backend_reports.tcl
+source flow/b0_route.tcl
 source flow/$::env(LEVEL).backend.tcl
 set func_sdc constraints/$::env(LEVEL).b0.func.sdc
 set shift_sdc constraints/$::env(LEVEL).b0.shift.sdc

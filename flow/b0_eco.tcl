@@ -109,14 +109,17 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental
+# The stitcher's incremental global route of its 1,235 new cells was still in overflow iterations
+# after 40 minutes, where a whole global route of the block takes one. The iterations are cut at
+# ten and the detailed router takes whatever overflow remains.
+global_route -end_incremental -congestion_iterations 10 -allow_congestion
 set drc_report $out/reports/b0_round${round}_drc.rpt
-detailed_route -output_drc $drc_report -droute_end_iter $drt_end_iteration -verbose 1
+set restarts [route_again_on_access $drc_report $out/reports/b0_round${round}_drt.log $drt_end_iteration]
 if {![design_is_routed -verbose]} {
   error "unrouted nets remain"
 }
 set channel [open $summary a]
-puts $channel "nets routed again [dict size $touched], router violations [count_router_violations $drc_report]"
+puts $channel "nets routed again [dict size $touched], router violations [count_router_violations $drc_report], routes restarted on DRT-1231 $restarts"
 close $channel
 
 # The database is written ahead of extraction, which drops the router's patches.

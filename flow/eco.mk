@@ -7,7 +7,7 @@ B0_THREADS ?= 4
 B0_OPENROAD := openroad -no_init -no_splash -exit -threads $(B0_THREADS)
 B0_ROUNDS ?= 2
 B0_LEVELS := band_channel stitcher sbc_top
-B0_COMMON := flow/b0_common.tcl flow/b0_eco.tcl flow/b0_finish.tcl flow/views.tcl flow/layout_image.py \
+B0_COMMON := flow/b0_common.tcl flow/b0_route.tcl flow/b0_eco.tcl flow/b0_finish.tcl flow/views.tcl flow/layout_image.py \
              $(BACKEND_COMMON)
 
 define b0_rules
@@ -59,7 +59,7 @@ top_b0_reports = $(foreach mode,func shift,&& $(TOP_B0_ENV) REPORT_STAGE=final R
 
 .PHONY: sbc_top.b0
 sbc_top.b0:
-	$(call run_stage,sbc_top/b0,eco,$(TOP_DIR)/final.odb $(TOP_DIR)/final.spef flow/b0_top_eco.tcl \
+	$(call run_stage,sbc_top/b0,eco,$(TOP_DIR)/final.odb $(TOP_DIR)/final.spef flow/b0_top_eco.tcl flow/b0_route.tcl \
 	  flow/top_flat_hold.tcl flow/top_flat_points.tcl flow/top_finish.tcl flow/top_report.tcl flow/top_setup.tcl \
 	  flow/top_clock.tcl flow/top_routing.tcl flow/top_slew.tcl flow/top_image.py \
 	  constraints/sbc_top.b0.func.sdc constraints/sbc_top.b0.shift.sdc \
