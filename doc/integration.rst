@@ -44,7 +44,8 @@ stops the hand-off with the file's name and the make target that writes it, and
      - the level's mode constraints, those of B0 for B0
 
 Each folder also holds ``manifest.txt``, which lists every file with its SHA-256 digest and its
-source and says whether the level's last sign-off run read the same GDS.
+source and says whether the level's last sign-off run read the same GDS. A new sign-off report
+rewrites it.
 
 .. list-table::
    :header-rows: 1
@@ -66,15 +67,15 @@ source and says whether the level's last sign-off run read the same GDS.
      - done, and the sign-off run read the same GDS
    * - ``sbc_top``
      - A0
-     - run r18
-     - ``make handoff`` on the database of run r18
-     - done from the saved database of run r18, which the sign-off run read, because the top's
-       build folder was being rebuilt
+     - the top's rebuild after run r18, with the flat hold stage, not yet recorded as a run
+     - ``make handoff`` on that database
+     - done, before any sign-off run of that database
    * - ``band_channel``
      - B0
      - B0 ECO, run r19
      - run r19, views stage
-     - done, before any B0 sign-off run
+     - done, and the B0 sign-off run read the same GDS (SIGNOFF FAIL only because its figures
+       had no recorded row)
    * - ``stitcher``, ``sbc_top``
      - B0
      -

@@ -94,7 +94,8 @@ endef
 
 # MANIFEST
 # Each file with its digest and source, the notes on the SPEF corners, the constraints and the
-# SRAM models, and whether the level's last sign-off run read this GDS.
+# SRAM models, and whether the level's last sign-off run read this GDS. A new sign-off report
+# rewrites it.
 handoff_signoff = $(BUILD)/signoff/$(1)$(if $(filter b0,$(2)),_b0)/report.json
 handoff_signoff_gds = build/$(1)$(if $(filter b0,$(2)),/b0)/final.gds
 handoff_lef_source = $(if $(filter sbc_top,$(1)),"abstract of $(call handoff_from,$(1),$(2))/final.odb with the keep-out cut below M6",$(call handoff_from,$(1),$(2))/views/$(1).lef)
@@ -105,7 +106,8 @@ define handoff_manifest_rule
 .PHONY: handoff.$(1).$(2)
 handoff.$(1).$(2): $(call handoff_out,$(1),$(2))/manifest.txt
 
-$(call handoff_out,$(1),$(2))/manifest.txt: $(call handoff_files,$(1),$(2)) scripts/handoff_manifest
+$(call handoff_out,$(1),$(2))/manifest.txt: $(call handoff_files,$(1),$(2)) scripts/handoff_manifest \
+    $(wildcard $(call handoff_signoff,$(1),$(2)))
 	python3 scripts/handoff_manifest --level $(1) --rev $(2) --folder $(call handoff_out,$(1),$(2)) \
 	  --signoff $(call handoff_signoff,$(1),$(2)) --signoff-gds $(call handoff_signoff_gds,$(1),$(2)) \
 	  $(1).gds=$(call handoff_from,$(1),$(2))/final.gds \
