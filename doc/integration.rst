@@ -76,11 +76,16 @@ rewrites it.
      - run r19, views stage
      - done, and the B0 sign-off run read the same GDS (SIGNOFF FAIL only because its figures
        had no recorded row)
-   * - ``stitcher``, ``sbc_top``
+   * - ``stitcher``
+     - B0
+     - B0 ECO, run r19
+     - run r19
+     - done from the B0 database in the build folder, before any B0 sign-off run
+   * - ``sbc_top``
      - B0
      -
      -
-     - stopped, because their B0 databases did not exist yet
+     - stopped, because the top's B0 database did not exist yet
 
 Notes on the views:
 

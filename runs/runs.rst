@@ -278,7 +278,7 @@ Every run that decided something, in order. Setup is the worst slack at SS and h
      - :doc:`r20_shift_timing`
    * - r22
      - band channel, stitcher, top
-     - hand-off views (``make handoff``) of A0 at every level and of the band channel's B0
+     - hand-off views (``make handoff``) of A0 at every level and of the partitions' B0
      -
      -
      -
