@@ -69,7 +69,7 @@ rewrites it.
      - A0
      - the top's rebuild after run r18, with the flat hold stage, not yet recorded as a run
      - ``make handoff`` on that database
-     - done, before any sign-off run of that database
+     - done, and the sign-off run read the same GDS (SIGNOFF PASS)
    * - ``band_channel``
      - B0
      - B0 ECO, run r19
