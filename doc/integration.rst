@@ -67,7 +67,7 @@ rewrites it.
      - done, and the sign-off run read the same GDS
    * - ``sbc_top``
      - A0
-     - the top's rebuild after run r18, with the flat hold stage, not yet recorded as a run
+     - run r23, the top's rebuild with the flat hold stage
      - ``make handoff`` on that database
      - done, and the sign-off run read the same GDS (SIGNOFF PASS)
    * - ``band_channel``
