@@ -286,3 +286,13 @@ Every run that decided something, in order. Setup is the worst slack at SS and h
      -
      -
      - :doc:`../doc/integration`
+   * - r23
+     - top
+     - rebuilt from the floorplan with the flat hold stage, to GDS, whole sign-off run (SIGNOFF PASS)
+     - +23.3
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 1,338.8
+     - :doc:`r23_top_rebuild_flat_hold`

@@ -15,19 +15,19 @@ band_channel,timed_endpoints,14564
 band_channel,wire_length_um,129671
 sbc_top,bench_cycles,12589
 sbc_top,bench_wb_samples_per_cycle,1
-sbc_top,cell_area_um2,1445.69
+sbc_top,cell_area_um2,1338.75
 sbc_top,core_area_um2,83278
 sbc_top,die_area_um2,83621.8
 sbc_top,excepted_endpoints,400
 sbc_top,exceptions,16
-sbc_top,hold_slack_ns,0.005268
+sbc_top,hold_slack_ns,0.005067
 sbc_top,max_delays_ns,11
 sbc_top,period_ns,1
-sbc_top,power_mw,154.123
-sbc_top,setup_slack_ns,0.002907
+sbc_top,power_mw,154.012
+sbc_top,setup_slack_ns,0.023318
 sbc_top,synth_cells,2044
 sbc_top,timed_endpoints,4081
-sbc_top,wire_length_um,270861
+sbc_top,wire_length_um,268922
 stitcher,bench_cycles,12589
 stitcher,bench_wb_samples_per_cycle,1
 stitcher,cell_area_um2,7485.39
