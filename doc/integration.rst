@@ -4,7 +4,7 @@ Hamster-SBC integration notes
 
 Hamster-SBC is delivered as one hard block, ``sbc_top``, in ASAP7, with the four band channels
 and the stitcher placed inside it. The die is 504.414 x 165.78 um and the core 503.982 x 165.24
-um (run r18). It takes four converter streams at 1.0 GS/s on its south edge, gives one complex
+um (run r23). It takes four converter streams at 1.0 GS/s on its south edge, gives one complex
 16-bit stream on its north edge and is programmed over AHB-Lite on its west edge. The ports and registers are specified in the Hamster-SBC
 interface document, and the floorplan, pin plans and clocking in the Hamster-SBC plan.
 
@@ -130,23 +130,23 @@ is the plan's figure, so each is an estimate.
    * - setup slack at SS (estimate)
      - +42.6 ps
      - +14.1 ps
-     - +2.9 ps
+     - +23.3 ps
    * - hold slack at FF (estimate)
      - +5.0 ps
      - +4.0 ps
-     - +5.3 ps
+     - +5.1 ps
    * - power in the workload run (estimate)
      - 23.5 mW
      - 55.3 mW
-     - 154.1 mW
+     - 154.0 mW
    * - static drop, worst rail (estimate)
      - 0.58%
      - 0.26%
-     - 1.03% (VDD)
+     - 1.19% (VDD)
    * - run
      - r13
      - r13
-     - r18
+     - r23
 
 Clocks
 ======
@@ -182,7 +182,7 @@ PLL keep-out
 ============
 
 The south-east corner of the block is a 40 x 40 um keep-out for the sample-clock PLL, from
-(464.414, 0) to (504.414, 40) um in block coordinates (run r18). The block has no cells, rails or routing
+(464.414, 0) to (504.414, 40) um in block coordinates (run r23). The block has no cells, rails or routing
 below M6 there, and its M6 and M7 straps may cross it. The PLL is placed into this corner at chip
 level, and its output reaches ``clk_sample`` over a few microns.
 
@@ -232,7 +232,7 @@ ways:
 
 - Each level's final netlist is proved equal to its RTL and to its synthesized netlist, every
   output and every register's next state, clock and reset, with ``scan_en`` and ``test_mode``
-  at 0 (partitions in run r13, top in run r18). A register-for-register proof keeps every
+  at 0 (partitions in run r13, top in run r23). A register-for-register proof keeps every
   cycle count.
 - The bench, its closed-loop run compared bit for bit with the reference model among them,
   passes on each level's synthesized and final netlist from three random starts and from all

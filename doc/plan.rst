@@ -45,12 +45,12 @@ so it takes no instance parameter and every difference between bands is a regist
      -
      - 9,000 of its own
      - 2,044 of its own
-     - 10,349 of its own
+     - 9,284 of its own
      - 504.414 x 165.78 um, channels of at most 12 um
      - M1 to M7
 
 Cell counts are standard cells without taps, fill, decap and macros. The partitions' figures are
-measured on the final databases of run r13 and the top's on that of run r18. No logic was
+measured on the final databases of run r13 and the top's on that of run r23. No logic was
 padded or cut to move a count toward its estimate.
 
 - The band channel's trial synthesis gave 27,436 cells (run r01). The flow maps for delay, which
@@ -60,8 +60,8 @@ padded or cut to move a count toward its estimate.
   mapping, the pipelining for 1.0 GHz and the frame-summed pairs brought it to 53,158.
 - The top synthesizes to far fewer cells than its estimate, 2,044 with 717 registers, because
   the registers live in the partitions. The routed top has
-  10,349 cells. Of these 7,638 are buffers, mostly repeaters and drivers of the long nets over
-  the partitions, 340 are clock-tree cells and 388 are hold buffers.
+  9,284 cells. Of these 6,579 are buffers, mostly repeaters and drivers of the long nets over
+  the partitions, 345 are clock-tree cells and 377 are hold buffers.
 - Routing adds the clock trees, repair buffers and hold buffers to the partitions, 1,400 cells
   in the band channel (820 hold buffers) and 2,942 in the stitcher (719 hold buffers).
 
@@ -904,7 +904,7 @@ stitcher's west edge.
 
 The top's own cells were planned at about 9,000 x 0.13 x 1.15 = 1,346 um2, against about
 6,550 um2 under the stitcher (130.3 x 50.3 um) and 3,970 um2 in the north channel (334.1 x 11.88
-um). The routed top of run r18 has 1,445.7 um2 of its own standard cells. The top is limited by
+um). The routed top of run r23 has 1,338.8 um2 of its own standard cells. The top is limited by
 routing, not area.
 
 Pin plans
@@ -1096,9 +1096,9 @@ fill, decap and macros:
      - r13
      - 1,683
    * - top
-     - 10,349
-     - r18
-     - 310
+     - 9,284
+     - r23
+     - 278
 
 The scan ports carry data only in mode ``shift``, at the 10 ns clock. In mode ``func`` the top
 keeps their half-period delays for hold and for the port budgets but does not check their setup,
