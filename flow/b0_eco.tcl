@@ -13,8 +13,14 @@ if {$round == 1} {
   read_db $out/eco_round[expr {$round - 1}].odb
   set spef $out/eco_round[expr {$round - 1}].spef
 }
-set start_cells [read_start_cells $out/start_cells.txt]
 set block [ord::get_db_block]
+
+# Cells as the round found them. A round locks and routes against this, so a later round leaves
+# the cells and wires of earlier rounds alone unless it changes them again.
+set round_file $out/round${round}_cells.txt
+write_start_cells $round_file
+set round_cells [read_start_cells $round_file]
+file delete $round_file
 set summary $out/reports/b0_round$round.rpt
 file delete $summary
 
@@ -77,12 +83,13 @@ repair_timing -hold -hold_margin $b0_hold_margin -skip_pin_swap -skip_gate_cloni
 leave_shift_constraints
 
 # LEGALIZATION
-# Start cells that kept their master are locked, so only new and resized cells are placed.
+# Cells that kept their master through the round are locked, so only its new and resized cells
+# are placed.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $start_cells $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-  if {[lindex [dict get $start_cells $name] 0] ne [[$inst getMaster] getName]} continue
+  if {![dict exists $round_cells $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+  if {[lindex [dict get $round_cells $name] 0] ne [[$inst getMaster] getName]} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
@@ -94,9 +101,11 @@ foreach inst $locked {
 check_placement -verbose
 
 # ROUTING
-# Every net on a new, resized or moved cell is routed again, clock nets aside.
+# Every net on a cell that the round added, resized or moved is routed again, clock nets aside.
+# Routing every net that an earlier round had changed as well sent 2,288 nets back to the router
+# in the stitcher's second round.
 set touched {}
-foreach inst [concat {*}[changed_cells $start_cells]] {
+foreach inst [concat {*}[changed_cells $round_cells]] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial] || [dict exists $clock_nets [$net getName]]} continue

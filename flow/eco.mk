@@ -5,7 +5,7 @@
 
 B0_THREADS ?= 4
 B0_OPENROAD := openroad -no_init -no_splash -exit -threads $(B0_THREADS)
-B0_ROUNDS ?= 2
+B0_ROUNDS ?= 3
 B0_LEVELS := band_channel stitcher sbc_top
 B0_COMMON := flow/b0_common.tcl flow/b0_route.tcl flow/b0_eco.tcl flow/b0_finish.tcl flow/views.tcl flow/layout_image.py \
              $(BACKEND_COMMON)
@@ -21,7 +21,7 @@ $(1).b0:
 	  rm -f $(BUILD)/$(1)/b0/eco_round* $(BUILD)/$(1)/b0/reports/b0_round* $(BUILD)/$(1)/b0/views/$(1)_*.lib && \
 	  for round in $$$$(seq 1 $(B0_ROUNDS)); do \
 	    LEVEL=$(1) OUT=$(BUILD)/$(1)/b0 START=$(BUILD)/$(1) ROUND=$$$$round $(B0_OPENROAD) flow/b0_eco.tcl || exit 1; \
-	    grep -qx clean $(BUILD)/$(1)/b0/eco_round$$$$round.status && break; \
+	    if grep -qx clean $(BUILD)/$(1)/b0/eco_round$$$$round.status; then break; fi; \
 	  done && \
 	  LEVEL=$(1) OUT=$(BUILD)/$(1)/b0 $(B0_OPENROAD) flow/b0_finish.tcl && \
 	  $(foreach corner,$(VIEW_CORNERS),LEVEL=$(1) OUT=$(BUILD)/$(1)/b0 VIEW_CORNER=$(corner) $(B0_OPENROAD) flow/views.tcl &&) \
