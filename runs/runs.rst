@@ -296,3 +296,23 @@ Every run that decided something, in order. Setup is the worst slack at SS and h
      - 0
      - 1,338.8
      - :doc:`r23_top_rebuild_flat_hold`
+   * - r19
+     - band channel
+     - B0 ECO on A0's routed database, whole B0 sign-off (all but record pass)
+     - +42.8
+     - 0
+     - +1.6
+     -
+     - 0
+     - 4,769
+     - :doc:`r19_b0_partitions`
+   * - r19
+     - stitcher
+     - B0 ECO on A0's routed database, whole B0 sign-off (57 pins over 100 ps)
+     - +3.1
+     - 0
+     - +3.1
+     -
+     - 0
+     - 7,616
+     - :doc:`r19_b0_partitions`
