@@ -195,17 +195,20 @@ $(eval $(call scan_shift_rules,stitcher,stitcher.final,1))
 $(eval $(call scan_shift_rules,sbc_top,sbc_top.final,21))
 
 # SIGN-OFF
-# Every level from its sources to GDS, the project's own checks, then a whole sign-off run of
-# each level. The top's views of its partitions are found when make reads its rules, so the
-# top is built in a second make once the partitions' views exist.
+# Every level from its sources to GDS for A0 and then B0, the project's own checks for both, and
+# a whole sign-off run of all six configurations. The top's views of its partitions are found
+# when make reads its rules, so the top is built in a make of its own once the partitions' views
+# exist.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_RECORD ?= --record
 OWN_CHECKS := model_test loop_latency loop_latency_bad reset_sim reset_sim_bad \
               band_channel.check_floorplan stitcher.check_floorplan sbc_top.check_layout \
               sbc_top.check_floorplan_bad \
               band_channel.scan_shift stitcher.scan_shift sbc_top.scan_shift sbc_top.scan_shift_bad \
-              flat_timing flat_timing_bad check_cells check_cells_bad b0_preview \
-              mutant_proofs mutant_proofs_bad
+              flat_timing flat_timing_bad flat_timing_unclocked_bad check_cells check_cells_bad \
+              b0_preview b0_preview_unclocked_bad mutant_proofs mutant_proofs_bad
+B0_CHECKS := flat_timing_b0 check_cells_b0 check_cells_b0_bad \
+             $(foreach level,$(LEVELS),$(level).check_macros_b0 $(level).check_macros_b0_bad)
 
 .PHONY: signoff signoff_build signoff_checks signoff_runs
 signoff: signoff_build
@@ -216,12 +219,14 @@ signoff: signoff_build
 signoff_build:
 	$(MAKE) band_channel.views stitcher.views
 	$(MAKE) sbc_top.final
+	$(MAKE) band_channel.b0 stitcher.b0
+	$(MAKE) sbc_top.b0
 
-signoff_checks: $(OWN_CHECKS)
+signoff_checks: $(OWN_CHECKS) $(B0_CHECKS)
 
 signoff_runs:
 	@mkdir -p $(BUILD)/signoff; status=0; \
-	for level in $(LEVELS); do \
+	for level in $(LEVELS) $(addsuffix _b0,$(LEVELS)); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$$level \
 	    > $(BUILD)/signoff/$$level.log 2>&1 || status=1; \
 	  tail -n 1 $(BUILD)/signoff/$$level.log; \
