@@ -75,8 +75,9 @@ One round was enough. ``repair_design`` found 277 pins over 90 ps, resized 29 ce
 505 buffers on 255 nets. Hold repair added 112 buffers. Legalization moved the 10 resized
 cells that no longer fitted, and no other cell. 1,011 nets were routed again with no router
 marker. The flow read +42.8 ps of setup and +1.6 ps of hold on the extracted wires, with no pin
-over the limit. The stage ran a second time, after the change to the global route, and gave the
-same figures.
+over the limit. The stage ran again after each later change to the scripts, and the last run
+(at 2154029) wrote a ``final.v`` and ``final.def`` identical to those of the run that was signed
+off.
 
 Stitcher
 --------
@@ -249,9 +250,6 @@ What failed or is open
   the stage as committed in ceef314, and round 3 and the finish were run by hand with the
   current scripts. The current stage would run round 2 against its own changes and may end
   elsewhere. Its stamp is missing, so the next ``make stitcher.b0`` runs all three rounds.
-- The band channel's stamp comes from the scripts of ceef314. Commit 2154029 changed only how
-  rounds after the first lock and route, and the band channel needed one round, so a new
-  ``make band_channel.b0`` should give the same database. That run has not been made.
 - ``record`` fails in both runs (no ``--record``).
 - Hold margins are small. The band channel is at +1.6 ps at FF, because the 3 ps repair margin
   loses about 1.5 ps in extraction and fill.
