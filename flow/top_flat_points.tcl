@@ -50,7 +50,8 @@ unset_case_analysis [get_ports scan_en]
 # For every endpoint under the target, the pin where the top can add delay: the endpoint itself
 # when it is a top register, else the partition pin where the path enters the partition. A path
 # that starts and ends inside one partition has no such pin and is listed as internal. A path's
-# pins run from its endpoint back to its startpoint.
+# pins run from its endpoint back through its startpoint into the launch clock's tree, so the
+# walk stops at the startpoint: an internal path otherwise left the partition by its clock pin.
 proc top_leaf {pin} {
   return [expr {[string first / [file dirname $pin]] < 0}]
 }
@@ -68,10 +69,12 @@ foreach end $ends {
     set fix $endpoint
   } else {
     set partition [lindex [split $endpoint /] 0]
+    set start [get_full_name [get_property $end startpoint]]
     set inside ""
     foreach pin $pins {
       if {![string match $partition/* $pin]} break
       set inside $pin
+      if {$pin eq $start} break
     }
     if {$inside ne "" && $pin ne $inside} {
       set net [get_full_name [get_nets -of_objects [get_pins $inside]]]
