@@ -63,7 +63,7 @@ foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] || [string match *$master* $allow_empty]} continue
   set gds ""
   foreach file $::env(PARTITION_GDS) {
-    if {[file tail [file dirname $file]] eq $master} {
+    if {$master in [file split $file]} {
       set gds [file normalize $file]
     }
   }

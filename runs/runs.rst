@@ -316,3 +316,13 @@ Every run that decided something, in order. Setup is the worst slack at SS and h
      - 0
      - 7,616
      - :doc:`r19_b0_partitions`
+   * - r24
+     - top
+     - B0 ECO on r23, flat hold and finish run by hand; whole sign-off run started at the session's end
+     - +23.7
+     - 0
+     - +5.2
+     - 0
+     - 
+     - 1,367.8
+     - :doc:`r24_top_b0`

@@ -4,47 +4,53 @@ Hamster-SBC is the subband combiner of a four-converter direct-RF receiver. Four
 
 ![Routed top](doc/figures/sbc_top.png)
 
-The picture is the routed top (504.4 x 165.8 um) from run r18: the top's own wiring on M2 to M7 over the four band channels (west), the stitcher (north-east) and the PLL keep-out (south-east, hatched), with the top's logic under the stitcher.
+The picture is the routed top (504.414 x 165.78 um) from run r23: the top's own wiring on M2 to M7 over the four band channels (west), the stitcher (north-east) and the PLL keep-out (south-east, hatched), with the top's logic under the stitcher. The partitions' pictures are `doc/figures/band_channel.png` and `doc/figures/stitcher.png` (run r13).
 
 ## Status
 
-The RTL is frozen at commit `4eb1bb5`. The partitions' layouts come from run r13, a `make signoff` from a clean checkout of commit `5e337f3`; their whole sign-off runs were repeated with the current bench at commit `9ba449a`. The top's figures come from run r18, built with the flow of commit `59113a8` and given a whole sign-off run on that database.
+The RTL is frozen at commit `4eb1bb5`. The figures below come from commit `COMMIT_HERE`. The partitions' A0 layouts come from run r13; the committed flow reports every one of their stages up to date, and their whole sign-off runs were repeated on them with the outline goals of the locked limits. The top's figures come from run r23, `make sbc_top.final` from the top's floorplan at commit `9f13b2c`, and its whole sign-off run. Release 1.0 has not been made (see Open).
 
 Closed:
 
 - RTL, reference model and testbench of all three levels, at full size. All twelve bench runs pass, including the loop run compared bit for bit with the loops closed.
-- `band_channel`: SIGNOFF PASS (figures in `runs/signoff.csv`), last run with the current bench.
-- `stitcher`: SIGNOFF PASS, last run with the current bench.
-- `sbc_top`: SIGNOFF PASS in run r18, 29 checks passing (setup +2.9 ps at SS, hold +5.3 ps at FF, VDD drop 1.03%, DRC, LVS, electrical, clocks, routing, crossings, bench, mutants and coverage among them).
-- `make signoff` ran end to end from a clean checkout (r13, 192 minutes): every level to GDS, the project's checks and a whole sign-off run of each level.
-- The top is routed to GDS with its own scan chains (20 on `clk_fabric`, 21 on `clk_sample`); a scan shift through all 22 chains of the top's netlist passes (r13).
-- Project checks: loop latency (19 cycles, limit 24), four-state reset simulation, scan shift, floorplan and layout checks, cell mix (hold buffers and SLVT), and formal proofs that three surviving mutants change no output (`make mutant_proofs`), each with a target that fails on a damaged input.
+- A0, `band_channel` and `stitcher`: SIGNOFF PASS (runs r13, sign-off repeated this release cycle; figures in `runs/signoff.csv`).
+- A0, `sbc_top`: SIGNOFF PASS in run r23, 29 checks passing (setup +23.3 ps at SS, hold +5.07 ps at FF, static drop 1.19%, DRC, LVS, electrical, clocks, routing, crossings, bench, mutants and coverage among them).
+- Flat timing of the whole design (`make flat_timing`, r23): setup and hold pass in both modes at SS and FF (worst hold +1.91 ps at FF), with every register of every level clocked and constrained in both modes. The top's flat hold stage repairs the boundary paths that its view-based repair reads optimistically.
+- B0 of `band_channel` (run r19) (617 cells added, 29 resized, 10 moved, hold +1.56 ps, setup +42.8 ps): SIGNOFF PASS.
+- Hand-off views (`make handoff`): GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDCs of A0 at every level and of B0 of the partitions, with a manifest (r22, see the integration notes).
+- Project checks: loop latency (19 cycles, limit 24), four-state reset simulation, scan shift, floorplan and layout checks, cell mix (hold buffers and SLVT, A0 and B0 bounds), SRAM and partition places against A0, flat timing with its unclocked-register count, formal proofs that three surviving mutants change no output, and the loop model's lock condition with free tones, each with a target that fails on a damaged input.
 
 Open (listed in `signoff/pending` with its figure, or below):
 
-- Flat timing across the hierarchy (r18): setup passes (+2.91 ps); hold misses by 3.52 ps at FF on 4 endpoints (the phasor transport's first stage from the stitcher) and on 15 in shift mode, paths that the top's repair reads through the partitions' views; the boundary registers spread over 55.4 ps at SS and 30.6 ps at FF against the plan's 25 ps window. The flow's boundary balance after detailed routing reached 27.0 ps and 28.3 ps (r16), but padding the early groups cost the band-bus hop to the stitcher its setup margin (-3.9 ps in r17), and with a setup limit it finds no move (r18).
-- `make signoff` from a clean checkout has not been repeated on the current flow. Run r18 ran the balance, hold, ECO and finish steps on the detailed route of r17, which `make sbc_top.final` recomputes.
-- Weaknesses found and not yet mended: the band channel's mutant #11 and the stitcher's #12 and #108 survive, each proved unable to change an output under the specified operating conditions (`make mutant_proofs`) but not caught by a run; in shift mode the flat-timing and B0-preview scripts hold `scan_en` at 1 on the clock gates' SE pins, where OpenSTA passes no clock edge, so about 6,070 registers go untimed in that mode in those scripts (the sign-off command times them).
-- The B0 ECO has not been started; the B0 constraints were timed on A0's routed databases (runs r12, r14 and r18).
+- Boundary window (review row R9): the boundary registers spread over 54.3 ps at SS and 33.5 ps at FF against the plan's 25 ps (r23). The top's first transport stage of bands 0 and 1 runs about 40 ps early at SS to give the long hops to the stitcher their setup, and the balance after detailed routing stops at the setup of those hops. Three attempts are recorded in r14, r16 to r18 and r23.
+- B0 of `stitcher` (run r19): SIGNOFF OPEN. 57 pins stay over the 100 ps transition limit at SS (worst 376 ps), on the write nets of the two overlap SRAMs, whose routes go round the macros from buffers in the 6 um channel between them. Its third repair round and finish were run by hand with the stage's scripts, so `make stitcher.b0` has no stamp and will run again.
+- B0 of `sbc_top` (run r24): not signed off. Setup +23.7 ps, hold +5.16 ps, flat hold +1.91 ps under the B0 constraints, 2.71% hold buffers, macros in place; 131 pins stay over 100 ps at SS (worst 315 ps), and its first whole sign-off run failed LVS because the finish matched the partitions' GDS by folder name and left their cells empty in the B0 top (fixed in `flow/top_finish.tcl`, run repeated). The top's functional and shift passes ran under `make sbc_top.b0`; the flat hold, finish and reports were run by hand with the stage's commands after the stitcher's B0 views were lost mid-stage, so the stage has no stamp. The frozen A0 tree has one clock pin at 115 ps, which OpenSTA checks against the design-wide 100 ps limit, because it applies no separate limit to a propagated clock.
+- Release 1.0 is not made: B0 is not signed off at every level, `signoff run --release` has not been run, and `make signoff` from a clean checkout has not been repeated on the current flow (last r13). Changes to `flow/top_flat_points.tcl` and `flow/top_finish.tcl` after run r23 (neither changes A0's result, by their content) make the next `make sbc_top.final` run the top's flat hold and finish stages again.
+- Phase-matching loop lock with free tones (r21): lock is specified only when the common signal exceeds the strongest free tone by at least 4.5 dB in each half of every crossover's pair, after the frame sum. Outside that it is not: with common tones of 1,000 and free tones of 3,000 (-7.1 and -6.6 dB) crossover 0 settles more than 1 degree off on 2 of 8 seeds as built and 6 of 8 at the latency budget, and from about -7.5 dB crossovers hold or slip (review row S6).
+- Weaknesses found and not yet mended: the band channel's mutant #11 and the stitcher's #12 and #108 survive, each proved unable to change an output under the specified operating conditions (`make mutant_proofs`) but not caught by a run. The loop latency script has run on the RTL only, and no run simulates the three final netlists together.
 
 ## Targets and results
 
-| target | specification | band channel | stitcher | top | run |
-|---|---|---|---|---|---|
-| setup at SS, 1.0 ns, 5% OCV, 30 ps uncertainty | slack >= 0 | +42.6 ps | +14.1 ps | +2.9 ps | r13, r18 |
-| hold at SS and FF, 5 ps uncertainty | slack >= 0 | +5.0 ps | +4.0 ps | +5.3 ps | r13, r18 |
-| outline and utilization | h = 2w at 54%; w = 1.5h at 52% | 71.28 x 142.56 um, 53.6% | 170.1 x 113.4 um, 51.8% | 504.4 x 165.8 um die | r12 |
-| top channels | at most 12 um | | | 12.0 um | r12 |
-| SLVT share | at most 28% of cells | 0.09% | 0.34% | 0% | `make check_cells` |
-| hold buffers | under 6% of cell area | 1.27% | 0.69% | 1.96% | r18, `make check_cells` |
-| boundary registers | within 25 ps at SS and FF | | | 55.4 ps SS, 30.6 ps FF | r18, `make flat_timing` |
-| static IR drop | 1% per partition, 2% top | 0.58% | 0.26% | VDD 1.03%, VSS 0.73% | r13, r18 |
-| loop latency | at most 24 cycles | | | 19 cycles | `make loop_latency` |
-| throughput | 1.0 complex sample per cycle | | | 1.000 | bench, test=workload |
-| DRC | no class beyond a stock block's | pass | pass | pass | r13, r18 |
-| coverage | 90% of lines and branches | 99.75% / 99.81% | 100% / 99.81% | 99.86% / 99.52% | r18 |
-| mutants | 85% over all, 70% in control | 96.7% / 100% | 96.7% / 95% | 100% / 100% | r18 |
-| cells after synthesis | estimates 25,000 / 19,000 / 9,000 | 35,104 | 53,158 | 2,044 own | r11 |
+A0 is signed off on the base figures; B0 raises hold uncertainty to 10 ps and cuts maximum data transition to 100 ps, as an ECO on A0's routed databases. A0 figures come from the whole sign-off runs of r13 (partitions, repeated this cycle) and r23 (top); B0 figures from the runs named in the last column.
+
+| target | specification | band channel A0 | band channel B0 | stitcher A0 | stitcher B0 | top A0 | top B0 | runs |
+|---|---|---|---|---|---|---|---|---|
+| setup at SS, 1.0 ns, 5% OCV, 30 ps uncertainty | slack >= 0 | +42.6 ps | +42.8 ps | +14.1 ps | +3.1 ps | +23.3 ps | +23.7 ps | r13, r19, r23, r24 |
+| hold at SS and FF | slack >= 0 (5 ps A0, 10 ps B0 uncertainty) | +5.0 ps | +1.6 ps | +4.0 ps | +3.1 ps | +5.1 ps | +5.2 ps | r13, r19, r23, r24 |
+| data transition | 150 ps A0, 100 ps B0 | met | met (worst 98.5 ps) | met | 57 pins over, worst 376 ps | met | 131 pins over, worst 315 ps | r19, r24 |
+| flat setup and hold, every register timed | slack >= 0, both modes | | | | | setup +14.2 ps, hold +1.91 ps | setup +3.1 ps, hold +1.91 ps | r23, r24, `make flat_timing`, `make flat_timing_b0` |
+| outline | locked outline goals | 71.28 x 142.56 um, 53.6% | same | 170.1 x 113.4 um, 51.8% | same | 504.414 x 165.78 um die | same | r13, r23 |
+| SLVT share | at most 28% of cells | 0.09% | 0.2% | 0.34% | | 0% | | `make check_cells` |
+| hold buffers | under 6% (A0), 8% (B0) of cell area | 1.27% | 1.42% | 0.69% | 0.79% | 2.05% | +5.2 psBUF | `make check_cells`, `check_cells_b0` |
+| cells moved by the ECO | at most 3% of A0's standard cells | | 10 of 1,095 | | 55 of 1,683 | | TOPMOVED of 278 | r19, r24 |
+| boundary registers | within 25 ps at SS and FF | | | | | 54.3 ps SS, 33.5 ps FF | 58.0 ps SS, 33.1 ps FF | r23, r24, `make flat_timing`, `make flat_timing_b0` |
+| static IR drop | 1% per partition, 2% top | 0.58% | 0.58% | 0.26% | | 1.19% | | r13, r23 |
+| loop latency | at most 24 cycles | | | | | 19 cycles | | `make loop_latency` |
+| throughput | 1.0 complex sample per cycle | | | | | 1.000 | | bench, test=workload |
+| DRC | no class beyond a stock block's | pass | pass | pass | pass | pass | | r13, r19, r23 |
+| coverage | 90% of lines and branches | 99.75% / 99.81% | | 100% / 99.81% | | 99.85% / 99.52% | | r13, r23 |
+| mutants | 85% over all, 70% in control | 96.7% / 100% | | 96.7% / 95% | | 100% / 100% | | r13, r23 |
+| cells | estimates 25,000 / 19,000 / 9,000 after synthesis | 35,104 synthesized, 36,504 routed | 37,121 | 53,158 synthesized, 56,100 routed | 57,437 | 2,044 own synthesized, 9,284 routed | | r11, r13, r23 |
 
 ## Test command
 
