@@ -70,10 +70,14 @@ Each level builds stage by stage into `build/LEVEL/`, and a stage reruns only wh
 make band_channel.views      # synthesis, scan, floorplan, grid, place, tree, route, GDS, views
 make stitcher.views
 make sbc_top.final           # the top against the partitions' views, to GDS
-make signoff                 # every level from its sources, the project's checks, and a whole sign-off run of each level
+make band_channel.b0         # B0 ECO on A0's routed database, with its views
+make stitcher.b0
+make sbc_top.b0              # the top's B0 ECO against the partitions' B0 views
+make handoff                 # A0 and B0 views of every level into build/handoff/LEVEL/REV, with a manifest
+make signoff                 # A0 and B0 of every level from its sources, the project's checks, and a whole sign-off run of all six configurations
 ```
 
-Other targets: `LEVEL.check_floorplan`, `sbc_top.check_layout`, `LEVEL.gate`, `LEVEL.scan_shift`, `flat_timing`, `b0_preview`, `check_cells`, `loop_latency`, `reset_sim`, `model_test`, and a `_bad` twin of each project check that must fail on a damaged input.
+Other targets: `LEVEL.check_floorplan`, `sbc_top.check_layout`, `LEVEL.gate`, `LEVEL.scan_shift`, `flat_timing`, `flat_timing_b0`, `b0_preview`, `check_cells`, `check_cells_b0`, `LEVEL.check_macros_b0`, `mutant_proofs`, `loop_latency`, `reset_sim`, `model_test`, and a `_bad` twin of each project check that must fail on a damaged input. No RTL or test change was needed for B0, so `eco/` holds no patch.
 
 ## Repository
 
