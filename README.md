@@ -8,7 +8,7 @@ The picture is the routed top (504.414 x 165.78 um) from run r23: the top's own 
 
 ## Status
 
-The RTL is frozen at commit `4eb1bb5`. The figures below come from commit `COMMIT_HERE`. The partitions' A0 layouts come from run r13; the committed flow reports every one of their stages up to date, and their whole sign-off runs were repeated on them with the outline goals of the locked limits. The top's figures come from run r23, `make sbc_top.final` from the top's floorplan at commit `9f13b2c`, and its whole sign-off run. Release 1.0 has not been made (see Open).
+The RTL is frozen at commit `4eb1bb5`. The figures below were recorded at commit `f08ad81` (runs r13, r19, r23 and r24). The partitions' A0 layouts come from run r13; the committed flow reports every one of their stages up to date, and their whole sign-off runs were repeated on them with the outline goals of the locked limits. The top's figures come from run r23, `make sbc_top.final` from the top's floorplan at commit `9f13b2c`, and its whole sign-off run. Release 1.0 has not been made (see Open).
 
 Closed:
 
@@ -25,7 +25,7 @@ Open (listed in `signoff/pending` with its figure, or below):
 - Boundary window (review row R9): the boundary registers spread over 54.3 ps at SS and 33.5 ps at FF against the plan's 25 ps (r23). The top's first transport stage of bands 0 and 1 runs about 40 ps early at SS to give the long hops to the stitcher their setup, and the balance after detailed routing stops at the setup of those hops. Three attempts are recorded in r14, r16 to r18 and r23.
 - B0 of `stitcher` (run r19): SIGNOFF OPEN. 57 pins stay over the 100 ps transition limit at SS (worst 376 ps), on the write nets of the two overlap SRAMs, whose routes go round the macros from buffers in the 6 um channel between them. Its third repair round and finish were run by hand with the stage's scripts, so `make stitcher.b0` has no stamp and will run again.
 - B0 of `sbc_top` (run r24): not signed off. Setup +23.7 ps, hold +5.16 ps, flat hold +1.91 ps under the B0 constraints, 2.71% hold buffers, macros in place; 131 pins stay over 100 ps at SS (worst 315 ps), and its first whole sign-off run failed LVS because the finish matched the partitions' GDS by folder name and left their cells empty in the B0 top (fixed in `flow/top_finish.tcl`, run repeated). The top's functional and shift passes ran under `make sbc_top.b0`; the flat hold, finish and reports were run by hand with the stage's commands after the stitcher's B0 views were lost mid-stage, so the stage has no stamp. The frozen A0 tree has one clock pin at 115 ps, which OpenSTA checks against the design-wide 100 ps limit, because it applies no separate limit to a propagated clock.
-- Release 1.0 is not made: B0 is not signed off at every level, `signoff run --release` has not been run, and `make signoff` from a clean checkout has not been repeated on the current flow (last r13). Changes to `flow/top_flat_points.tcl` and `flow/top_finish.tcl` after run r23 (neither changes A0's result, by their content) make the next `make sbc_top.final` run the top's flat hold and finish stages again.
+- Release 1.0 is not made: B0 is not signed off at every level, `signoff run --release` has not been run, and `make signoff` from a clean checkout has not been repeated on the current flow (last r13). Changes to `flow/top_flat_points.tcl` and `flow/top_finish.tcl` after run r23 (by their content neither changes A0's result; not yet rerun) make the next `make sbc_top.final` run the top's flat hold and finish stages again.
 - Phase-matching loop lock with free tones (r21): lock is specified only when the common signal exceeds the strongest free tone by at least 4.5 dB in each half of every crossover's pair, after the frame sum. Outside that it is not: with common tones of 1,000 and free tones of 3,000 (-7.1 and -6.6 dB) crossover 0 settles more than 1 degree off on 2 of 8 seeds as built and 6 of 8 at the latency budget, and from about -7.5 dB crossovers hold or slip (review row S6).
 - Weaknesses found and not yet mended: the band channel's mutant #11 and the stitcher's #12 and #108 survive, each proved unable to change an output under the specified operating conditions (`make mutant_proofs`) but not caught by a run. The loop latency script has run on the RTL only, and no run simulates the three final netlists together.
 
@@ -77,7 +77,7 @@ make handoff                 # A0 and B0 views of every level into build/handoff
 make signoff                 # A0 and B0 of every level from its sources, the project's checks, and a whole sign-off run of all six configurations
 ```
 
-Other targets: `LEVEL.check_floorplan`, `sbc_top.check_layout`, `LEVEL.gate`, `LEVEL.scan_shift`, `flat_timing`, `flat_timing_b0`, `b0_preview`, `check_cells`, `check_cells_b0`, `LEVEL.check_macros_b0`, `mutant_proofs`, `loop_latency`, `reset_sim`, `model_test`, and a `_bad` twin of each project check that must fail on a damaged input. No RTL or test change was needed for B0, so `eco/` holds no patch.
+Other targets: `LEVEL.check_floorplan`, `sbc_top.check_layout`, `LEVEL.gate`, `LEVEL.scan_shift`, `flat_timing`, `flat_timing_b0`, `b0_preview`, `check_cells`, `check_cells_b0`, `LEVEL.check_macros_b0`, `mutant_proofs`, `loop_latency`, `reset_sim`, `model_test`, and a `_bad` twin of each project check that must fail on a damaged input. No RTL or test change was needed for B0, so the ECO carries no RTL patch.
 
 ## Repository
 
