@@ -99,6 +99,12 @@ B0 functional constraints. The worst transition rose from 148 ps to 315 ps: the 
 pins of the longest hops and made some worse. This was not analysed in this run, and the top's
 B0 is not signed off on it (pending row ``sbc_top_b0:electrical``).
 
-The whole sign-off run of the B0 top with the fixed GDS was started at the end of the session;
-its verdict is in ``runs/signoff.csv`` if it finished, and otherwise it must be run again.
+The whole sign-off run of the B0 top with the fixed GDS gave::
+
+  SIGNOFF OPEN sbc_top_b0 (not signed off): 28 passed; open: electrical, levels
+
+with 131 cells added, 274 resized and 221 moved (of the 278 that 3% of A0's cells allows), no
+change to the frozen clock tree, pins, pin order, outline or logic, LVS traced to the cells'
+pins, no DRC violation and 1.09% static drop. ``levels`` is open because the stitcher's B0 run
+is open on its own electrical row.
 
