@@ -1,4 +1,5 @@
 source flow/b0_common.tcl
+source flow/b0_sram.tcl
 set round $::env(ROUND)
 set start $::env(START)
 
@@ -62,10 +63,17 @@ set b0_hold_margin 3
 remove_fillers
 global_route -start_incremental
 
+# Before the resizer sees the nets, the drivers of pins over its target move to SLVT, and the
+# drivers of SRAM write nets over it step up their ladder, both timed on the round's extracted
+# wires.
+set swapped [swap_slew_drivers_to_slvt [expr {100.0 - $b0_slew_margin}]]
+set sram_resized [upsize_sram_drivers [expr {100.0 - $b0_slew_margin}] 80.0]
+puts "b0: $swapped drivers moved to SLVT, $sram_resized SRAM write drivers resized"
+
 # The resizer estimates the nets that it changes from the placement, and every other net keeps
 # its extracted parasitics. Without that source it takes the wire-load model, which in a trial
 # read hold on new buffers' nets 8 ps better than their extraction. The estimate must follow the
-# start of the incremental route (EST-0104 otherwise).
+# start of the incremental route and the resizing above (EST-0104 otherwise).
 estimate_parasitics -placement
 foreach corner $corners {
   read_spef -corner $corner $spef
@@ -83,35 +91,44 @@ repair_timing -hold -hold_margin $b0_hold_margin -skip_pin_swap -skip_gate_cloni
 leave_shift_constraints
 
 # LEGALIZATION
-# Cells that kept their master through the round are locked, so only its new and resized cells
-# are placed.
+# Cells that kept their master through the round, or took another flavour of it, are locked, so
+# only its new and resized cells are placed.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $round_cells $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-  if {[lindex [dict get $round_cells $name] 0] ne [[$inst getMaster] getName]} continue
+  if {![vt_twins [lindex [dict get $round_cells $name] 0] [[$inst getMaster] getName]]} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
 set_placement_padding -global -left 0 -right 0
+set blockages [add_channel_blockages]
 detailed_placement
+remove_channel_blockages $blockages
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 
 # ROUTING
-# Every net on a cell that the round added, resized or moved is routed again, clock nets aside.
-# Routing every net that an earlier round had changed as well sent 2,288 nets back to the router
-# in the stitcher's second round.
+# Every net on a cell that the round added, resized or moved is routed again, clock nets aside;
+# a cell that only took another flavour keeps its wires. Routing every net that an earlier round
+# had changed as well sent 2,288 nets back to the router in the stitcher's second round.
 set touched {}
 foreach inst [concat {*}[changed_cells $round_cells]] {
+  set name [$inst getName]
+  if {[dict exists $round_cells $name]} {
+    lassign [dict get $round_cells $name] master location orient
+    if {[vt_twins $master [[$inst getMaster] getName]] && $location eq [$inst getLocation] && \
+        $orient eq [$inst getOrient]} continue
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial] || [dict exists $clock_nets [$net getName]]} continue
     dict set touched [$net getName] $net
   }
 }
+set old_routes [old_route_boxes [dict values $touched] [ord::microns_to_dbu 1.0]]
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -122,13 +139,15 @@ dict for {name net} $touched {
 # after 40 minutes, where a whole global route of the block takes one. The iterations are cut at
 # ten and the detailed router takes whatever overflow remains.
 global_route -end_incremental -congestion_iterations 10 -allow_congestion
+set old_guides [add_old_route_guides $old_routes]
 set drc_report $out/reports/b0_round${round}_drc.rpt
 set restarts [route_again_on_access $drc_report $out/reports/b0_round${round}_drt.log $drt_end_iteration]
 if {![design_is_routed -verbose]} {
   error "unrouted nets remain"
 }
 set channel [open $summary a]
-puts $channel "nets routed again [dict size $touched], router violations [count_router_violations $drc_report], routes restarted on DRT-1231 $restarts"
+puts $channel "drivers moved to SLVT $swapped, SRAM write drivers resized $sram_resized"
+puts $channel "nets routed again [dict size $touched], guides from their old routes $old_guides, router violations [count_router_violations $drc_report], routes restarted on DRT-1231 $restarts"
 close $channel
 
 # The database is written ahead of extraction, which drops the router's patches.

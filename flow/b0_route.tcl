@@ -34,3 +34,67 @@ proc route_again_on_access {drc_report log iterations} {
     }
   }
 }
+
+# GUIDES FROM THE OLD ROUTE
+# A net that an ECO routes again loses its wires, and the global router's incremental pass often
+# gives it a different path: in the top's first B0 trials, hops over a band channel that A0 had
+# routed straight across on M6 (1.6 kohm) came back through the channels' M3 and round other rows
+# (5.3 kohm), because the router's own picture of the unchanged nets put them where the detailed
+# wires are not. The boxes of each layer's old segments, and of both layers at each via, are
+# kept before the wires are destroyed and added to the net's new guides, so that the detailed
+# router may take the old path where its tracks are still free. Returns a dict from net to a list
+# of layer and box pairs, in database units.
+proc old_route_boxes {nets margin} {
+  set saved {}
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set boxes {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set layer ""
+    set last {}
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT} {
+        set layer [$decoder getLayer]
+        set last {}
+      } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+        set here [lrange [$decoder getPoint] 0 1]
+        if {[llength $last] && $layer ne ""} {
+          lappend boxes $layer [list {*}$last {*}$here]
+        }
+        set last $here
+      } elseif {$op == $odb::dbWireDecoder_TECH_VIA || $op == $odb::dbWireDecoder_VIA} {
+        set via [expr {$op == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+        set bottom [$via getBottomLayer]
+        set top [$via getTopLayer]
+        if {[llength $last]} {
+          lappend boxes $bottom [list {*}$last {*}$last] $top [list {*}$last {*}$last]
+        }
+        set layer [expr {$layer eq $bottom ? $top : $bottom}]
+      }
+    }
+    set rects {}
+    foreach {layer points} $boxes {
+      if {[$layer getRoutingLevel] < 2} continue
+      lassign $points x1 y1 x2 y2
+      lappend rects $layer [odb::new_Rect [expr {min($x1, $x2) - $margin}] [expr {min($y1, $y2) - $margin}] \
+        [expr {max($x1, $x2) + $margin}] [expr {max($y1, $y2) + $margin}]]
+    }
+    if {[llength $rects]} {
+      dict set saved $net $rects
+    }
+  }
+  return $saved
+}
+
+proc add_old_route_guides {saved} {
+  set count 0
+  dict for {net rects} $saved {
+    foreach {layer rect} $rects {
+      odb::dbGuide_create $net $layer $layer $rect 0
+      incr count
+    }
+  }
+  return $count
+}

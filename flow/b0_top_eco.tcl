@@ -3,6 +3,7 @@ source $::env(FLOW_DIR)/top_clock.tcl
 source $::env(FLOW_DIR)/top_routing.tcl
 source $::env(FLOW_DIR)/top_slew.tcl
 source $::env(FLOW_DIR)/b0_route.tcl
+source $::env(FLOW_DIR)/b0_sram.tcl
 set mode $::env(B0_MODE)
 set out $::env(TOP_DIR)
 set reports $out/reports
@@ -11,7 +12,8 @@ file mkdir $reports
 
 # INPUT
 # The functional pass starts from A0's finished top, whose partition edge strips were removed
-# before it was written, so they are laid again for the router. The shift pass reads its result.
+# before it was written, so they are laid again for the router. Each slew round reads and writes
+# the functional result, and the shift pass reads the last of them.
 if {$mode eq "func"} {
   read_db $::env(START_DIR)/final.odb
   set spef $::env(START_DIR)/final.spef
@@ -23,6 +25,7 @@ if {$mode eq "func"} {
   set spef $out/eco_func.spef
   set block [ord::get_db_block]
 }
+set label [expr {$mode eq "slew" ? "slew$::env(B0_ROUND)" : $mode}]
 
 # CONSTRAINTS
 # The partitions are timed by their B0 views, which the session's libraries name.
@@ -72,6 +75,133 @@ dict for {name net} $clock_nets {
 }
 puts "b0: $clock_cells clock buffers and inverters held"
 
+# SLEW DRIVERS
+# The drivers of pins over the limit step up their ladder one size at a time, each step timed on
+# the extracted wires, until every load of the net is under the target or the ladder ends. Run
+# r24 stepped the driver of every pin over 90 ps three sizes at once: 736 nets went back to the
+# router, long hops over the band channels among them came back on detours (one of 113 um at
+# 240 um, 1.6 kohm at 5.3 kohm), and 124 pins ended over 100 ps where A0 has 182 with a worst of
+# 148 ps. A resized driver sends its net back to the router, so only drivers that need it are
+# resized, by the steps they need. Returns the number of cells resized.
+proc upsize_to_target {limit_ps target_ps} {
+  set resized {}
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    set drivers {}
+    foreach pin [slew_violating_pins $limit_ps] {
+      foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        dict set drivers [get_full_name $driver] $driver
+      }
+    }
+    dict for {name driver} $drivers {
+      set cell [get_cells -of_objects $driver]
+      if {[[sta::sta_to_db_inst $cell] isDoNotTouch]} continue
+      set loads [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"]
+      while {1} {
+        set worst 0.0
+        foreach load $loads {
+          set slew [get_property $load slew_max]
+          if {$slew ne "" && $slew > $worst} {
+            set worst $slew
+          }
+        }
+        if {$worst <= $target_ps} break
+        set master [get_property $cell ref_name]
+        set next ""
+        foreach ladder [list $::slew_buffer_ladder $::slew_inverter_ladder] {
+          set index [lsearch -exact $ladder $master]
+          if {$index >= 0 && $index + 1 < [llength $ladder]} {
+            set next [lindex $ladder [expr {$index + 1}]]
+          }
+        }
+        if {$next eq ""} break
+        replace_cell $cell $next
+        dict set resized [get_full_name $cell] 1
+      }
+    }
+  }
+  return [dict size $resized]
+}
+
+# CHANNEL REPEATERS
+# A net that stays in the channels and still has loads over the target after the ladder gets one
+# repeater for those loads. Behind the largest driver of its ladder it stands halfway between the
+# driver and their centre: in A0 the wideband outputs' last hops run 96 um along the south channel
+# on M2 (3 kohm) and reach their port buffers at 130 to 136 ps behind a BUFx24. Behind a register
+# or a logic gate, which keep their masters here, it stands at the driver: in the first trial of
+# the slew rounds, 15 pins stayed at 101 to 104 ps behind SDFHx1 outputs and a NAND3x1 with four
+# or five loads each. A net whose straight line to a load crosses a partition is left alone, since
+# no repeater can stand over a partition. Returns the number of repeaters.
+proc channel_repeaters {target_ps buffer_cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set last_sizes [list [lindex $::slew_buffer_ladder end] [lindex $::slew_inverter_ladder end]]
+  set groups {}
+  foreach pin [slew_violating_pins $target_ps] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isDoNotTouch] || [llength [$net getBTerms]]} continue
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq ""} continue
+    set master [[$driver getInst] getMaster]
+    if {[$master isBlock] || [[$driver getInst] isDoNotTouch]} continue
+    set name [$master getName]
+    if {$name in $last_sizes} {
+      set place middle
+    } elseif {[lsearch -exact $::slew_buffer_ladder $name] < 0 && [lsearch -exact $::slew_inverter_ladder $name] < 0} {
+      set place driver
+    } else {
+      continue
+    }
+    lassign [$driver getAvgXY] found dx dy
+    lassign [$iterm getAvgXY] found px py
+    set across 0
+    foreach box $boxes {
+      if {[segment_crosses_box $dx $dy $px $py $box 0]} {
+        set across 1
+        break
+      }
+    }
+    if {$across} continue
+    dict lappend groups [$net getName] [list $pin $place $dx $dy $px $py]
+  }
+  set inserted 0
+  dict for {name loads} $groups {
+    set pins {}
+    set x 0.0
+    set y 0.0
+    foreach load $loads {
+      lassign $load pin place dx dy px py
+      lappend pins $pin
+      set x [expr {$x + $px}]
+      set y [expr {$y + $py}]
+    }
+    if {$place eq "middle"} {
+      set x [expr {($dx + $x / [llength $loads]) / 2.0}]
+      set y [expr {($dy + $y / [llength $loads]) / 2.0}]
+    } else {
+      set x [expr {double($dx)}]
+      set y [expr {double($dy)}]
+    }
+    insert_buffer -buffer_cell $buffer_cell -load_pins $pins -buffer_name chanrep -net_name chanrep_net \
+      -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
+    incr inserted
+  }
+  return $inserted
+}
+
 # REPAIR
 # Data pins over 90 ps have their buffer and inverter drivers resized up the ladder, as in A0's
 # routed passes and for the same reason (repair_design on the routed top moves the channels'
@@ -82,8 +212,12 @@ foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 global_route -start_incremental
-if {$mode eq "func"} {
-  puts "b0: slew drivers resized [upsize_slew_drivers 90.0]"
+set resized 0
+set repeaters 0
+if {$mode ne "shift"} {
+  set resized [upsize_to_target 100.0 92.0]
+  set repeaters [channel_repeaters 100.0 BUFx12_ASAP7_75t_L]
+  puts "b0: $label: slew drivers resized $resized, channel repeaters $repeaters"
 }
 
 # The resizer estimates the nets that it changes from the placement, and every other net keeps
@@ -93,7 +227,7 @@ estimate_parasitics -placement
 foreach corner {ss ff} {
   read_spef -corner $corner $spef
 }
-if {$mode eq "func" && [sta::worst_slack_scene [sta::find_scene ss] max] < 0} {
+if {$mode ne "shift" && [sta::worst_slack_scene [sta::find_scene ss] max] < 0} {
   repair_timing -setup -repair_tns 100 -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
 }
 repair_timing -hold -hold_margin 5 -skip_pin_swap -skip_gate_cloning -verbose
@@ -127,6 +261,7 @@ foreach inst [$block getInsts] {
     dict set touched [$net getName] $net
   }
 }
+set old_routes [old_route_boxes [dict values $touched] [ord::microns_to_dbu 1.0]]
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -134,12 +269,14 @@ dict for {name net} $touched {
   }
 }
 global_route -end_incremental
+set old_guides [add_old_route_guides $old_routes]
 global_connect
-set channel [open $reports/b0_$mode.rpt w]
-puts $channel "nets routed again [dict size $touched]"
+set channel [open $reports/b0_$label.rpt w]
+puts $channel "slew drivers resized $resized, channel repeaters $repeaters"
+puts $channel "nets routed again [dict size $touched], guides from their old routes $old_guides"
 if {[dict size $touched]} {
-  set drc_report $reports/b0_${mode}_drc.rpt
-  puts $channel "routes restarted on DRT-1231 [route_again_on_access $drc_report $reports/b0_${mode}_drt.log 64]"
+  set drc_report $reports/b0_${label}_drc.rpt
+  puts $channel "routes restarted on DRT-1231 [route_again_on_access $drc_report $reports/b0_${label}_drt.log 64]"
   set violations 0
   set drc [open $drc_report]
   foreach line [split [read $drc] \n] {
@@ -156,7 +293,7 @@ if {![design_is_routed -verbose]} {
 }
 
 # The finish stage reads eco.odb; the strips stay in until then.
-set result [expr {$mode eq "func" ? "eco_func" : "eco"}]
+set result [expr {$mode eq "shift" ? "eco" : "eco_func"}]
 write_db $out/$result.odb
 
 # EXTRACTION
@@ -166,11 +303,17 @@ write_spef $out/$result.spef
 foreach corner {ss ff} {
   read_spef -corner $corner $out/$result.spef
 }
-report_boundary_arrivals $reports/b0_boundary_$mode.rpt
-set channel [open $reports/b0_$mode.rpt a]
-foreach {corner side label} {ss max setup ff min hold} {
-  puts $channel [format "%s %s worst slack %.2f ps" $label $corner \
+report_boundary_arrivals $reports/b0_boundary_$label.rpt
+set channel [open $reports/b0_$label.rpt a]
+foreach {corner side check} {ss max setup ff min hold} {
+  puts $channel [format "%s %s worst slack %.2f ps" $check $corner \
     [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]]]
 }
-puts $channel "input pins over 100 ps: [llength [slew_violating_pins 100.0]]"
+set over [llength [slew_violating_pins 100.0]]
+puts $channel "input pins over 100 ps: $over"
 close $channel
+if {$mode ne "shift"} {
+  set channel [open $out/eco_func.status w]
+  puts $channel [expr {$over ? "misses" : "clean"}]
+  close $channel
+}

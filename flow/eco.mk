@@ -5,9 +5,13 @@
 
 B0_THREADS ?= 4
 B0_OPENROAD := openroad -no_init -no_splash -exit -threads $(B0_THREADS)
+# The top's B0 stage runs alone after the partitions', at a thread count of its own; results
+# repeat at a fixed count.
+TOP_B0_THREADS ?= 8
+TOP_B0_OPENROAD := openroad -no_init -no_splash -exit -threads $(TOP_B0_THREADS)
 B0_ROUNDS ?= 3
 B0_LEVELS := band_channel stitcher sbc_top
-B0_COMMON := flow/b0_common.tcl flow/b0_route.tcl flow/b0_eco.tcl flow/b0_finish.tcl flow/views.tcl flow/layout_image.py \
+B0_COMMON := flow/b0_common.tcl flow/b0_sram.tcl flow/b0_route.tcl flow/b0_eco.tcl flow/b0_finish.tcl flow/views.tcl flow/layout_image.py \
              $(BACKEND_COMMON)
 
 define b0_rules
@@ -55,29 +59,38 @@ top_b0_flat_points = { $(foreach mode,func shift,PLATFORM_DIR=$(TOP_PLATFORM) PO
     sta -no_init -no_splash -exit -threads 2 flow/top_flat_points.tcl > $(TOP_B0_DIR)/logs/$(2)_$(mode).log 2>&1 &) wait; } && \
   $(foreach mode,func shift,grep -q '^END ' $(TOP_B0_DIR)/reports/$(2)_$(mode).points &&) true
 top_b0_reports = $(foreach mode,func shift,&& $(TOP_B0_ENV) REPORT_STAGE=final REPORT_MODE=$(mode) \
-                 REPORT_SDC=constraints/sbc_top.b0.$(mode).sdc $(B0_OPENROAD) flow/top_report.tcl)
+                 REPORT_SDC=constraints/sbc_top.b0.$(mode).sdc $(TOP_B0_OPENROAD) flow/top_report.tcl)
+
+# Slew rounds after the functional pass: each resizes the drivers of the pins still over the
+# limit on the extracted wires and routes what changed again.
+TOP_B0_SLEW_ROUNDS ?= 2
 
 .PHONY: sbc_top.b0
 sbc_top.b0:
-	$(call run_stage,sbc_top/b0,eco,$(TOP_DIR)/final.odb $(TOP_DIR)/final.spef flow/b0_top_eco.tcl flow/b0_route.tcl \
+	$(call run_stage,sbc_top/b0,eco,$(TOP_DIR)/final.odb $(TOP_DIR)/final.spef flow/b0_top_eco.tcl flow/b0_route.tcl flow/b0_sram.tcl \
 	  flow/top_flat_hold.tcl flow/top_flat_points.tcl flow/top_finish.tcl flow/top_report.tcl flow/top_setup.tcl \
 	  flow/top_clock.tcl flow/top_routing.tcl flow/top_slew.tcl flow/top_image.py \
 	  constraints/sbc_top.b0.func.sdc constraints/sbc_top.b0.shift.sdc \
 	  $(TOP_B0_SS_PARTITION_LIBS) $(TOP_B0_FF_PARTITION_LIBS) $(TOP_B0_PARTITION_LEFS) $(TOP_B0_PARTITION_GDS) \
 	  $(TOP_B0_PARTITION_NETLISTS),\
 	  $(TOP_B0_DIR)/final.gds,\
-	  rm -f $(TOP_B0_DIR)/eco*.odb $(TOP_B0_DIR)/flathold.odb $(TOP_B0_DIR)/final.gds && \
-	  $(TOP_B0_ENV) B0_MODE=func $(B0_OPENROAD) flow/b0_top_eco.tcl && \
-	  $(TOP_B0_ENV) B0_MODE=shift $(B0_OPENROAD) flow/b0_top_eco.tcl && \
-	  $(TOP_B0_ENV) FLAT_HOLD_STEP=netlist FLAT_HOLD_INPUT=eco FLAT_HOLD_OUTPUT=flathold $(B0_OPENROAD) flow/top_flat_hold.tcl && \
+	  rm -f $(TOP_B0_DIR)/eco*.odb $(TOP_B0_DIR)/eco_func.status $(TOP_B0_DIR)/flathold.odb $(TOP_B0_DIR)/final.gds \
+	    $(TOP_B0_DIR)/reports/b0_slew*.rpt && \
+	  $(TOP_B0_ENV) B0_MODE=func $(TOP_B0_OPENROAD) flow/b0_top_eco.tcl && \
+	  for round in $$(seq 1 $(TOP_B0_SLEW_ROUNDS)); do \
+	    if grep -qx clean $(TOP_B0_DIR)/eco_func.status; then break; fi; \
+	    $(TOP_B0_ENV) B0_MODE=slew B0_ROUND=$$round $(TOP_B0_OPENROAD) flow/b0_top_eco.tcl || exit 1; \
+	  done && \
+	  $(TOP_B0_ENV) B0_MODE=shift $(TOP_B0_OPENROAD) flow/b0_top_eco.tcl && \
+	  $(TOP_B0_ENV) FLAT_HOLD_STEP=netlist FLAT_HOLD_INPUT=eco FLAT_HOLD_OUTPUT=flathold $(TOP_B0_OPENROAD) flow/top_flat_hold.tcl && \
 	  $(call top_b0_flat_points,eco,flathold_in) && \
 	  $(TOP_B0_ENV) FLAT_HOLD_STEP=repair FLAT_HOLD_INPUT=eco FLAT_HOLD_OUTPUT=flathold \
 	    FLAT_HOLD_TARGET_PS=$(TOP_FLAT_HOLD_TARGET_PS) FLAT_HOLD_SETUP_FLOOR_PS=$(TOP_FLAT_HOLD_SETUP_FLOOR_PS) \
 	    FLAT_HOLD_BUFFER=BUFx2_ASAP7_75t_L \
 	    FLAT_HOLD_POINTS="$(TOP_B0_DIR)/reports/flathold_in_func.points $(TOP_B0_DIR)/reports/flathold_in_shift.points" \
-	    $(B0_OPENROAD) flow/top_flat_hold.tcl && \
+	    $(TOP_B0_OPENROAD) flow/top_flat_hold.tcl && \
 	  $(call top_b0_flat_points,flathold,flathold_out) && \
-	  $(TOP_B0_ENV) PARTITION_GDS="$(TOP_B0_PARTITION_GDS)" $(B0_OPENROAD) flow/top_finish.tcl $(call top_b0_reports))
+	  $(TOP_B0_ENV) PARTITION_GDS="$(TOP_B0_PARTITION_GDS)" $(TOP_B0_OPENROAD) flow/top_finish.tcl $(call top_b0_reports))
 
 # MACRO PLACES
 # Every SRAM, and at the top every partition, of the B0 database must stand as in A0's. The

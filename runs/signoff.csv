@@ -15,18 +15,18 @@ band_channel,timed_endpoints,14564
 band_channel,wire_length_um,129671
 band_channel_b0,bench_cycles,12589
 band_channel_b0,bench_wb_samples_per_cycle,1
-band_channel_b0,cell_area_um2,4769.18
+band_channel_b0,cell_area_um2,4741.66
 band_channel_b0,core_area_um2,9704.45
 band_channel_b0,die_area_um2,10161.7
 band_channel_b0,excepted_endpoints,0
 band_channel_b0,exceptions,2
-band_channel_b0,hold_slack_ns,0.001564
+band_channel_b0,hold_slack_ns,0.001554
 band_channel_b0,period_ns,1
-band_channel_b0,power_mw,23.6652
-band_channel_b0,setup_slack_ns,0.042768
+band_channel_b0,power_mw,23.6227
+band_channel_b0,setup_slack_ns,0.042669
 band_channel_b0,synth_cells,35104
 band_channel_b0,timed_endpoints,14564
-band_channel_b0,wire_length_um,129974
+band_channel_b0,wire_length_um,129844
 sbc_top,bench_cycles,12589
 sbc_top,bench_wb_samples_per_cycle,1
 sbc_top,cell_area_um2,1338.75
