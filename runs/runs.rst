@@ -326,3 +326,23 @@ Every run that decided something, in order. Setup is the worst slack at SS and h
      - 
      - 1,367.8
      - :doc:`r24_top_b0`
+   * - r25
+     - band channel
+     - B0 ECO again with SLVT moves in place, SRAM channel blockages and old-route guides, whole B0 sign-off (SIGNOFF PASS)
+     - +42.7
+     - 0
+     - +1.6
+     -
+     - 0
+     - 4,742
+     - :doc:`r25_b0_partitions_rerun`
+   * - r25
+     - stitcher
+     - the same, three rounds under make, whole B0 sign-off (SIGNOFF OPEN, 2 pins over 100 ps)
+     - +16.3
+     - 0
+     - +3.0
+     -
+     - 0
+     - 7,557
+     - :doc:`r25_b0_partitions_rerun`

@@ -73,15 +73,15 @@ stitcher,timed_endpoints,29644
 stitcher,wire_length_um,255550
 stitcher_b0,bench_cycles,12589
 stitcher_b0,bench_wb_samples_per_cycle,1
-stitcher_b0,cell_area_um2,7616.36
+stitcher_b0,cell_area_um2,7557.02
 stitcher_b0,core_area_um2,18681.6
 stitcher_b0,die_area_um2,19289.3
 stitcher_b0,excepted_endpoints,0
 stitcher_b0,exceptions,2
-stitcher_b0,hold_slack_ns,0.00305
+stitcher_b0,hold_slack_ns,0.003028
 stitcher_b0,period_ns,1
-stitcher_b0,power_mw,55.8062
-stitcher_b0,setup_slack_ns,0.003081
+stitcher_b0,power_mw,55.5923
+stitcher_b0,setup_slack_ns,0.01626
 stitcher_b0,synth_cells,53158
 stitcher_b0,timed_endpoints,29644
-stitcher_b0,wire_length_um,263331
+stitcher_b0,wire_length_um,255175
