@@ -130,7 +130,29 @@ proc upsize_to_target {limit_ps target_ps} {
 # or a logic gate, which keep their masters here, it stands at the driver: in the first trial of
 # the slew rounds, 15 pins stayed at 101 to 104 ps behind SDFHx1 outputs and a NAND3x1 with four
 # or five loads each. A net whose straight line to a load crosses a partition is left alone, since
-# no repeater can stand over a partition. Returns the number of repeaters.
+# no repeater can stand over a partition. A load counts as reached through the channels when one
+# of the two L-shaped paths from the driver to it, horizontal or vertical first, crosses no
+# partition (in run r26's first stage run a straight line from the channel beside band 1 to the
+# north channel above it cut the partition's corner, and 21 scan-enable pins of the band 1
+# transport stayed at up to 121 ps); the midpoint is taken along that path. Returns the number of
+# repeaters.
+proc channel_path_corner {x1 y1 x2 y2 boxes} {
+  foreach corner [list [list $x2 $y1] [list $x1 $y2]] {
+    lassign $corner cx cy
+    set clear 1
+    foreach box $boxes {
+      if {[segment_crosses_box $x1 $y1 $cx $cy $box 0] || [segment_crosses_box $cx $cy $x2 $y2 $box 0]} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      return $corner
+    }
+  }
+  return {}
+}
+
 proc channel_repeaters {target_ps buffer_cell} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -167,15 +189,9 @@ proc channel_repeaters {target_ps buffer_cell} {
     }
     lassign [$driver getAvgXY] found dx dy
     lassign [$iterm getAvgXY] found px py
-    set across 0
-    foreach box $boxes {
-      if {[segment_crosses_box $dx $dy $px $py $box 0]} {
-        set across 1
-        break
-      }
-    }
-    if {$across} continue
-    dict lappend groups [$net getName] [list $pin $place $dx $dy $px $py]
+    set corner [channel_path_corner $dx $dy $px $py $boxes]
+    if {![llength $corner]} continue
+    dict lappend groups [$net getName] [list $pin $place $dx $dy $px $py $corner]
   }
   set inserted 0
   dict for {name loads} $groups {
@@ -189,8 +205,26 @@ proc channel_repeaters {target_ps buffer_cell} {
       set y [expr {$y + $py}]
     }
     if {$place eq "middle"} {
-      set x [expr {($dx + $x / [llength $loads]) / 2.0}]
-      set y [expr {($dy + $y / [llength $loads]) / 2.0}]
+      # Halfway along the clear L-shaped path from the driver to the loads' centre.
+      set x [expr {$x / [llength $loads]}]
+      set y [expr {$y / [llength $loads]}]
+      set corner [channel_path_corner $dx $dy $x $y $boxes]
+      if {![llength $corner]} {
+        set corner [lindex [lindex $loads 0] end]
+      }
+      lassign $corner cx cy
+      set first [expr {abs($cx - $dx) + abs($cy - $dy)}]
+      set half [expr {($first + abs($x - $cx) + abs($y - $cy)) / 2.0}]
+      if {$half <= $first && $first > 0} {
+        set t [expr {$half / $first}]
+        set x [expr {$dx + ($cx - $dx) * $t}]
+        set y [expr {$dy + ($cy - $dy) * $t}]
+      } else {
+        set rest [expr {abs($x - $cx) + abs($y - $cy)}]
+        set t [expr {$rest > 0 ? ($half - $first) / $rest : 0.0}]
+        set x [expr {$cx + ($x - $cx) * $t}]
+        set y [expr {$cy + ($y - $cy) * $t}]
+      }
     } else {
       set x [expr {double($dx)}]
       set y [expr {double($dy)}]
