@@ -54,7 +54,7 @@ rewrites it.
      - revision
      - layout, netlist, parasitics
      - abstract and timing views
-     - hand-off (run r22)
+     - hand-off (run r22 for A0, run r26 for B0)
    * - ``band_channel``
      - A0
      - run r13
@@ -72,20 +72,21 @@ rewrites it.
      - done, and the sign-off run read the same GDS (SIGNOFF PASS)
    * - ``band_channel``
      - B0
-     - B0 ECO, run r19
-     - run r19, views stage
-     - done, and the B0 sign-off run read the same GDS (SIGNOFF FAIL only because its figures
-       had no recorded row)
+     - B0 ECO, run r25
+     - run r25, B0 stage
+     - done, and the B0 sign-off run read the same GDS (SIGNOFF PASS)
    * - ``stitcher``
      - B0
-     - B0 ECO, run r19
-     - run r19
-     - done from the B0 database in the build folder, before any B0 sign-off run
+     - B0 ECO, run r25
+     - run r25, B0 stage
+     - done, and the B0 sign-off run read the same GDS (SIGNOFF OPEN, two pins over the
+       transition limit)
    * - ``sbc_top``
      - B0
-     -
-     -
-     - stopped, because the top's B0 database did not exist yet
+     - B0 ECO, run r26, on the partitions' B0 views of run r25
+     - ``make handoff`` on that database
+     - done, and the B0 sign-off run read the same GDS (SIGNOFF OPEN, seven pins over the
+       transition limit)
 
 Notes on the views:
 

@@ -346,3 +346,13 @@ Every run that decided something, in order. Setup is the worst slack at SS and h
      - 0
      - 7,557
      - :doc:`r25_b0_partitions_rerun`
+   * - r26
+     - top
+     - B0 ECO again with slew rounds, under make to GDS, whole B0 sign-off (SIGNOFF OPEN, 7 pins over 100 ps)
+     - +31.2
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 1,362.0
+     - :doc:`r26_top_b0_slew_rounds`

@@ -44,19 +44,19 @@ sbc_top,timed_endpoints,4081
 sbc_top,wire_length_um,268922
 sbc_top_b0,bench_cycles,12589
 sbc_top_b0,bench_wb_samples_per_cycle,1
-sbc_top_b0,cell_area_um2,1367.81
+sbc_top_b0,cell_area_um2,1362.01
 sbc_top_b0,core_area_um2,83278
 sbc_top_b0,die_area_um2,83621.8
 sbc_top_b0,excepted_endpoints,400
 sbc_top_b0,exceptions,16
-sbc_top_b0,hold_slack_ns,0.005165
+sbc_top_b0,hold_slack_ns,0.005052
 sbc_top_b0,max_delays_ns,11
 sbc_top_b0,period_ns,1
-sbc_top_b0,power_mw,155.04
-sbc_top_b0,setup_slack_ns,0.023729
+sbc_top_b0,power_mw,154.641
+sbc_top_b0,setup_slack_ns,0.031164
 sbc_top_b0,synth_cells,2044
 sbc_top_b0,timed_endpoints,4081
-sbc_top_b0,wire_length_um,273024
+sbc_top_b0,wire_length_um,269188
 stitcher,bench_cycles,12589
 stitcher,bench_wb_samples_per_cycle,1
 stitcher,cell_area_um2,7485.39

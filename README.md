@@ -8,7 +8,7 @@ The picture is the routed top (504.414 x 165.78 um) from run r23: the top's own 
 
 ## Status
 
-The RTL is frozen at commit `4eb1bb5`. The figures below were recorded at commit `f08ad81` (runs r13, r19, r23 and r24). The partitions' A0 layouts come from run r13; the committed flow reports every one of their stages up to date, and their whole sign-off runs were repeated on them with the outline goals of the locked limits. The top's figures come from run r23, `make sbc_top.final` from the top's floorplan at commit `9f13b2c`, and its whole sign-off run. Release 1.0 has not been made (see Open).
+The RTL is frozen at commit `4eb1bb5`. The figures below were recorded at commit `b8fadae` (runs r13, r23, r25 and r26). The partitions' A0 layouts come from run r13; the committed flow reports every one of their stages up to date, and their whole sign-off runs were repeated on them with the outline goals of the locked limits. The top's A0 figures come from run r23, `make sbc_top.final` from the top's floorplan at commit `9f13b2c`, and its whole sign-off run; the stage ran again under make at `9fc3557` and wrote the same netlist and DEF. The B0 figures come from runs r25 (partitions) and r26 (top), each stage run to the end under make and followed by a whole sign-off run. Release 1.0 has not been made (see Open).
 
 Closed:
 
@@ -16,16 +16,17 @@ Closed:
 - A0, `band_channel` and `stitcher`: SIGNOFF PASS (runs r13, sign-off repeated this release cycle; figures in `runs/signoff.csv`).
 - A0, `sbc_top`: SIGNOFF PASS in run r23, 29 checks passing (setup +23.3 ps at SS, hold +5.07 ps at FF, static drop 1.19%, DRC, LVS, electrical, clocks, routing, crossings, bench, mutants and coverage among them).
 - Flat timing of the whole design (`make flat_timing`, r23): setup and hold pass in both modes at SS and FF (worst hold +1.91 ps at FF), with every register of every level clocked and constrained in both modes. The top's flat hold stage repairs the boundary paths that its view-based repair reads optimistically.
-- B0 of `band_channel` (run r19) (617 cells added, 29 resized, 10 moved, hold +1.56 ps, setup +42.8 ps): SIGNOFF PASS.
-- Hand-off views (`make handoff`): GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDCs of A0 at every level and of B0 of the partitions, with a manifest (r22, see the integration notes).
+- B0 of `band_channel` (run r25): SIGNOFF PASS (404 cells added, 143 resized, 1 moved, setup +42.7 ps, hold +1.55 ps, worst transition 98.2 ps).
+- Flat timing under the B0 constraints (`make flat_timing_b0`, r26): setup +16.26 ps and hold +1.90 ps at SS and FF in both modes, every register timed.
+- Hand-off views (`make handoff`): GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDCs of A0 and B0 at every level, with a manifest (A0 r22, B0 r26, see the integration notes).
 - Project checks: loop latency (19 cycles, limit 24), four-state reset simulation, scan shift, floorplan and layout checks, cell mix (hold buffers and SLVT, A0 and B0 bounds), SRAM and partition places against A0, flat timing with its unclocked-register count, formal proofs that three surviving mutants change no output, and the loop model's lock condition with free tones, each with a target that fails on a damaged input.
 
 Open (listed in `signoff/pending` with its figure, or below):
 
 - Boundary window (review row R9): the boundary registers spread over 54.3 ps at SS and 33.5 ps at FF against the plan's 25 ps (r23). The top's first transport stage of bands 0 and 1 runs about 40 ps early at SS to give the long hops to the stitcher their setup, and the balance after detailed routing stops at the setup of those hops. Three attempts are recorded in r14, r16 to r18 and r23.
-- B0 of `stitcher` (run r19): SIGNOFF OPEN. 57 pins stay over the 100 ps transition limit at SS (worst 376 ps), on the write nets of the two overlap SRAMs, whose routes go round the macros from buffers in the 6 um channel between them. Its third repair round and finish were run by hand with the stage's scripts, so `make stitcher.b0` has no stamp and will run again.
-- B0 of `sbc_top` (run r24): SIGNOFF OPEN, 28 checks passing (DRC, LVS, frozen clock tree, pins and outline, equivalence, IR 1.09%, 221 cells moved of 278, 131 added and 274 resized), open on electrical and on the stitcher's B0 level. Setup +23.7 ps, hold +5.16 ps, flat hold +1.91 ps under the B0 constraints, 2.71% hold buffers, macros in place; 131 pins stay over 100 ps at SS (worst 315 ps), and its first whole sign-off run failed LVS because the finish matched the partitions' GDS by folder name and left their cells empty in the B0 top (fixed in `flow/top_finish.tcl`; the repeated run passes LVS). The top's functional and shift passes ran under `make sbc_top.b0`; the flat hold, finish and reports were run by hand with the stage's commands after the stitcher's B0 views were lost mid-stage, so the stage has no stamp. The frozen A0 tree has one clock pin at 115 ps, which OpenSTA checks against the design-wide 100 ps limit, because it applies no separate limit to a propagated clock.
-- Release 1.0 is not made: B0 is not signed off at every level, `signoff run --release` has not been run, and `make signoff` from a clean checkout has not been repeated on the current flow (last r13). Changes to `flow/top_flat_points.tcl` and `flow/top_finish.tcl` after run r23 (by their content neither changes A0's result; not yet rerun) make the next `make sbc_top.final` run the top's flat hold and finish stages again.
+- B0 of `stitcher` (run r25): SIGNOFF OPEN, 28 checks passing, open on electrical only: two write pins of an overlap SRAM stay over the 100 ps limit at SS (`u_overlap1.u_macro/wd_in[18]` 102.4 ps, `wd_in[16]` 101.4 ps), behind a BUFx24 in SLVT 78 to 84 um away round the macros' north end. Setup +16.3 ps, hold +3.0 ps, 760 cells added, 430 resized, 48 moved of 1,683. A repeater on the routed path north of the macros is the planned fix; it changes the stitcher's views and so reruns the top's B0.
+- B0 of `sbc_top` (run r26): SIGNOFF OPEN, 28 checks passing (DRC, LVS, frozen clock tree, pins and outline, equivalence, IR 1.19%, 103 cells moved of 278, 134 added and 137 resized), open on electrical and on the stitcher's B0 level. Setup +31.2 ps, hold +5.05 ps, 2.63% hold buffers. Seven pins stay over 100 ps: six far ends of hops over a band channel (worst `wire12630/A` at 153.4 ps), behind BUFx24 drivers through 1.8 to 3.5 kohm of A0's route, which only an A0 route with those hops on M6 and M7 can mend; and one clock pin of the frozen A0 tree at 115 ps, which OpenSTA holds to the data limit because it checks a propagated tree against the `-data_path` figure (B0's limit is on data only; A0's sign-off holds the pin under 150 ps).
+- Release 1.0 is not made: B0 of the stitcher and of the top are not signed off, `signoff run --release` has not been run, and `make signoff` from a clean checkout has not been repeated on the current flow (last r13).
 - Phase-matching loop lock with free tones (r21): lock is specified only when the common signal exceeds the strongest free tone by at least 4.5 dB in each half of every crossover's pair, after the frame sum. Outside that it is not: with common tones of 1,000 and free tones of 3,000 (-7.1 and -6.6 dB) crossover 0 settles more than 1 degree off on 2 of 8 seeds as built and 6 of 8 at the latency budget, and from about -7.5 dB crossovers hold or slip (review row S6).
 - Weaknesses found and not yet mended: the band channel's mutant #11 and the stitcher's #12 and #108 survive, each proved unable to change an output under the specified operating conditions (`make mutant_proofs`) but not caught by a run. The loop latency script has run on the RTL only, and no run simulates the three final netlists together.
 
@@ -35,22 +36,22 @@ A0 is signed off on the base figures; B0 raises hold uncertainty to 10 ps and cu
 
 | target | specification | band channel A0 | band channel B0 | stitcher A0 | stitcher B0 | top A0 | top B0 | runs |
 |---|---|---|---|---|---|---|---|---|
-| setup at SS, 1.0 ns, 5% OCV, 30 ps uncertainty | slack >= 0 | +42.6 ps | +42.8 ps | +14.1 ps | +3.1 ps | +23.3 ps | +23.7 ps | r13, r19, r23, r24 |
-| hold at SS and FF | slack >= 0 (5 ps A0, 10 ps B0 uncertainty) | +5.0 ps | +1.6 ps | +4.0 ps | +3.1 ps | +5.1 ps | +5.2 ps | r13, r19, r23, r24 |
-| data transition | 150 ps A0, 100 ps B0 | met | met (worst 98.5 ps) | met | 57 pins over, worst 376 ps | met | 131 pins over, worst 315 ps | r19, r24 |
-| flat setup and hold, every register timed | slack >= 0, both modes | | | | | setup +14.2 ps, hold +1.91 ps | setup +3.1 ps, hold +1.91 ps | r23, r24, `make flat_timing`, `make flat_timing_b0` |
+| setup at SS, 1.0 ns, 5% OCV, 30 ps uncertainty | slack >= 0 | +42.6 ps | +42.7 ps | +14.1 ps | +16.3 ps | +23.3 ps | +31.2 ps | r13, r25, r23, r26 |
+| hold at SS and FF | slack >= 0 (5 ps A0, 10 ps B0 uncertainty) | +5.0 ps | +1.6 ps | +4.0 ps | +3.0 ps | +5.1 ps | +5.1 ps | r13, r25, r23, r26 |
+| data transition | 150 ps A0, 100 ps B0 | met | met (worst 98.2 ps) | met | 2 pins over, worst 102.4 ps | met | 6 data pins and 1 clock pin over, worst 153.4 ps | r25, r26 |
+| flat setup and hold, every register timed | slack >= 0, both modes | | | | | setup +14.2 ps, hold +1.91 ps | setup +16.3 ps, hold +1.90 ps | r23, r26, `make flat_timing`, `make flat_timing_b0` |
 | outline | locked outline goals | 71.28 x 142.56 um, 53.6% | same | 170.1 x 113.4 um, 51.8% | same | 504.414 x 165.78 um die | same | r13, r23 |
-| SLVT share | at most 28% of cells | 0.09% | 0.2% | 0.34% | | 0% | | `make check_cells` |
-| hold buffers | under 6% (A0), 8% (B0) of cell area | 1.27% | 1.42% | 0.69% | 0.79% | 2.05% | +5.2 psBUF | `make check_cells`, `check_cells_b0` |
-| cells moved by the ECO | at most 3% of A0's standard cells | | 10 of 1,095 | | 55 of 1,683 | | 221 of 278 | r19, r24 |
-| boundary registers | within 25 ps at SS and FF | | | | | 54.3 ps SS, 33.5 ps FF | 58.0 ps SS, 33.1 ps FF | r23, r24, `make flat_timing`, `make flat_timing_b0` |
-| static IR drop | 1% per partition, 2% top | 0.58% | 0.58% | 0.26% | | 1.19% | | r13, r23 |
+| SLVT share | at most 28% of cells | 0.09% | 0.50% | 0.34% | 1.07% | 0% | 0% | `make check_cells`, `check_cells_b0` |
+| hold buffers | under 6% (A0), 8% (B0) of cell area | 1.27% | 1.43% | 0.69% | 0.80% | 2.05% | 2.63% | `make check_cells`, `check_cells_b0` |
+| cells moved by the ECO | at most 3% of A0's standard cells | | 1 of 1,095 | | 48 of 1,683 | | 103 of 278 | r25, r26 |
+| boundary registers | within 25 ps at SS and FF | | | | | 54.3 ps SS, 33.5 ps FF | 57.1 ps SS, 34.5 ps FF | r23, r26, `make flat_timing`, `make flat_timing_b0` |
+| static IR drop | 1% per partition, 2% top | 0.58% | 0.58% | 0.26% | 0.26% | 1.19% | 1.19% | r13, r23, r25, r26 |
 | loop latency | at most 24 cycles | | | | | 19 cycles | | `make loop_latency` |
 | throughput | 1.0 complex sample per cycle | | | | | 1.000 | | bench, test=workload |
-| DRC | no class beyond a stock block's | pass | pass | pass | pass | pass | | r13, r19, r23 |
+| DRC | no class beyond a stock block's | pass | pass | pass | pass | pass | pass | r13, r23, r25, r26 |
 | coverage | 90% of lines and branches | 99.75% / 99.81% | | 100% / 99.81% | | 99.85% / 99.52% | | r13, r23 |
 | mutants | 85% over all, 70% in control | 96.7% / 100% | | 96.7% / 95% | | 100% / 100% | | r13, r23 |
-| cells | estimates 25,000 / 19,000 / 9,000 after synthesis | 35,104 synthesized, 36,504 routed | 37,121 | 53,158 synthesized, 56,100 routed | 57,437 | 2,044 own synthesized, 9,284 routed | | r11, r13, r23 |
+| cells | estimates 25,000 / 19,000 / 9,000 after synthesis | 35,104 synthesized, 36,504 routed | 36,908 | 53,158 synthesized, 56,100 routed | 56,860 | 2,044 own synthesized, 9,284 routed | 9,418 | r11, r13, r23, r25, r26 |
 
 ## Test command
 
