@@ -356,3 +356,13 @@ Every run that decided something, in order. Setup is the worst slack at SS and h
      - 0
      - 1,362.0
      - :doc:`r26_top_b0_slew_rounds`
+   * - r27
+     - band channel, stitcher, top
+     - ``signoff run --release`` on A0 of every level and B0 of the band channel (SIGNOFF PASS each)
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`r27_release_bars`

@@ -13,10 +13,10 @@ The RTL is frozen at commit `4eb1bb5`. The figures below were recorded at commit
 Closed:
 
 - RTL, reference model and testbench of all three levels, at full size. All twelve bench runs pass, including the loop run compared bit for bit with the loops closed.
-- A0, `band_channel` and `stitcher`: SIGNOFF PASS (runs r13, sign-off repeated this release cycle; figures in `runs/signoff.csv`).
-- A0, `sbc_top`: SIGNOFF PASS in run r23, 29 checks passing (setup +23.3 ps at SS, hold +5.07 ps at FF, static drop 1.19%, DRC, LVS, electrical, clocks, routing, crossings, bench, mutants and coverage among them).
+- A0, `band_channel` and `stitcher`: SIGNOFF PASS (runs r13, sign-off repeated this release cycle, and with `--release` in r27; figures in `runs/signoff.csv`).
+- A0, `sbc_top`: SIGNOFF PASS in run r23 (and with `--release` in r27, 30 checks), 29 checks passing (setup +23.3 ps at SS, hold +5.07 ps at FF, static drop 1.19%, DRC, LVS, electrical, clocks, routing, crossings, bench, mutants and coverage among them).
 - Flat timing of the whole design (`make flat_timing`, r23): setup and hold pass in both modes at SS and FF (worst hold +1.91 ps at FF), with every register of every level clocked and constrained in both modes. The top's flat hold stage repairs the boundary paths that its view-based repair reads optimistically.
-- B0 of `band_channel` (run r25): SIGNOFF PASS (404 cells added, 143 resized, 1 moved, setup +42.7 ps, hold +1.55 ps, worst transition 98.2 ps).
+- B0 of `band_channel` (run r25): SIGNOFF PASS, also with `--release` (r27) (404 cells added, 143 resized, 1 moved, setup +42.7 ps, hold +1.55 ps, worst transition 98.2 ps).
 - Flat timing under the B0 constraints (`make flat_timing_b0`, r26): setup +16.26 ps and hold +1.90 ps at SS and FF in both modes, every register timed.
 - Hand-off views (`make handoff`): GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDCs of A0 and B0 at every level, with a manifest (A0 r22, B0 r26, see the integration notes).
 - Project checks: loop latency (19 cycles, limit 24), four-state reset simulation, scan shift, floorplan and layout checks, cell mix (hold buffers and SLVT, A0 and B0 bounds), SRAM and partition places against A0, flat timing with its unclocked-register count, formal proofs that three surviving mutants change no output, and the loop model's lock condition with free tones, each with a target that fails on a damaged input.
@@ -26,7 +26,7 @@ Open (listed in `signoff/pending` with its figure, or below):
 - Boundary window (review row R9): the boundary registers spread over 54.3 ps at SS and 33.5 ps at FF against the plan's 25 ps (r23). The top's first transport stage of bands 0 and 1 runs about 40 ps early at SS to give the long hops to the stitcher their setup, and the balance after detailed routing stops at the setup of those hops. Three attempts are recorded in r14, r16 to r18 and r23.
 - B0 of `stitcher` (run r25): SIGNOFF OPEN, 28 checks passing, open on electrical only: two write pins of an overlap SRAM stay over the 100 ps limit at SS (`u_overlap1.u_macro/wd_in[18]` 102.4 ps, `wd_in[16]` 101.4 ps), behind a BUFx24 in SLVT 78 to 84 um away round the macros' north end. Setup +16.3 ps, hold +3.0 ps, 760 cells added, 430 resized, 48 moved of 1,683. A repeater on the routed path north of the macros is the planned fix; it changes the stitcher's views and so reruns the top's B0.
 - B0 of `sbc_top` (run r26): SIGNOFF OPEN, 28 checks passing (DRC, LVS, frozen clock tree, pins and outline, equivalence, IR 1.19%, 103 cells moved of 278, 134 added and 137 resized), open on electrical and on the stitcher's B0 level. Setup +31.2 ps, hold +5.05 ps, 2.63% hold buffers. Seven pins stay over 100 ps: six far ends of hops over a band channel (worst `wire12630/A` at 153.4 ps), behind BUFx24 drivers through 1.8 to 3.5 kohm of A0's route, which only an A0 route with those hops on M6 and M7 can mend; and one clock pin of the frozen A0 tree at 115 ps, which OpenSTA holds to the data limit because it checks a propagated tree against the `-data_path` figure (B0's limit is on data only; A0's sign-off holds the pin under 150 ps).
-- Release 1.0 is not made: B0 of the stitcher and of the top are not signed off, `signoff run --release` has not been run, and `make signoff` from a clean checkout has not been repeated on the current flow (last r13).
+- Release 1.0 is not made: B0 of the stitcher and of the top are not signed off, and `make signoff` from a clean checkout has not been repeated on the current flow (last r13). `signoff run --release` passed on A0 of every level and on B0 of the band channel (run r27); the two open B0 configurations were not run with it.
 - Phase-matching loop lock with free tones (r21): lock is specified only when the common signal exceeds the strongest free tone by at least 4.5 dB in each half of every crossover's pair, after the frame sum. Outside that it is not: with common tones of 1,000 and free tones of 3,000 (-7.1 and -6.6 dB) crossover 0 settles more than 1 degree off on 2 of 8 seeds as built and 6 of 8 at the latency budget, and from about -7.5 dB crossovers hold or slip (review row S6).
 - Weaknesses found and not yet mended: the band channel's mutant #11 and the stitcher's #12 and #108 survive, each proved unable to change an output under the specified operating conditions (`make mutant_proofs`) but not caught by a run. The loop latency script has run on the RTL only, and no run simulates the three final netlists together.
 
