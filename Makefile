@@ -194,6 +194,31 @@ $(eval $(call scan_shift_rules,band_channel,band_channel.final,1))
 $(eval $(call scan_shift_rules,stitcher,stitcher.final,1))
 $(eval $(call scan_shift_rules,sbc_top,sbc_top.final,21))
 
+# FULL GATE SIMULATION
+# The top's bench on the final netlists of the top and both partitions together. The targets
+# read the final netlists as they are and never start the flow that writes them.
+.PHONY: full_gatesim full_gatesim_b0 full_gatesim_bad
+full_gatesim:
+	python3 scripts/full_gatesim --rev A0 --levels-from $(BUILD) --build $(BUILD)/checks/full_gatesim
+
+full_gatesim_b0:
+	python3 scripts/full_gatesim --rev B0 --levels-from $(BUILD) --build $(BUILD)/checks/full_gatesim_b0
+
+# The datapath run must fail on a copy of the top's netlist with bits 3 and 4 of band 1's
+# in-phase output swapped.
+full_gatesim_bad:
+	@mkdir -p $(BUILD)/checks
+	@python3 scripts/full_gatesim --rev A0 --swap u_band1 band_i 3 4 --tests datapath --no-random \
+	  --levels-from $(BUILD) --build $(BUILD)/checks/full_gatesim_bad > $(BUILD)/checks/full_gatesim_bad.log 2>&1; \
+	if grep -q '^damaged copy: u_band1.band_i\[3\] and \[4\] swapped' $(BUILD)/checks/full_gatesim_bad.log && \
+	   grep -q '^FAIL  A0 test=datapath (' $(BUILD)/checks/full_gatesim_bad.log && \
+	   grep -q '^FULL GATESIM FAIL A0$$' $(BUILD)/checks/full_gatesim_bad.log; then \
+	  echo "full_gatesim failed on swapped band output bits, as it must"; \
+	else \
+	  tail -n 20 $(BUILD)/checks/full_gatesim_bad.log; \
+	  echo "full_gatesim did not fail on swapped band output bits"; exit 1; \
+	fi
+
 # SIGN-OFF
 # Every level from its sources to GDS for A0 and then B0, the project's own checks for both, and
 # a whole sign-off run of all six configurations. The top's views of its partitions are found
@@ -208,8 +233,9 @@ OWN_CHECKS := model_test loop_latency loop_latency_bad reset_sim reset_sim_bad \
               sbc_top.check_floorplan_bad \
               band_channel.scan_shift stitcher.scan_shift sbc_top.scan_shift sbc_top.scan_shift_bad \
               flat_timing flat_timing_bad flat_timing_unclocked_bad check_cells check_cells_bad \
-              b0_preview b0_preview_unclocked_bad mutant_proofs mutant_proofs_bad
-B0_CHECKS := flat_timing_b0 check_cells_b0 check_cells_b0_bad \
+              b0_preview b0_preview_unclocked_bad mutant_proofs mutant_proofs_bad \
+              full_gatesim full_gatesim_bad
+B0_CHECKS := flat_timing_b0 check_cells_b0 check_cells_b0_bad full_gatesim_b0 \
              sbc_top.check_clock_slew_b0 sbc_top.check_clock_slew_b0_bad \
              $(foreach level,$(LEVELS),$(level).check_macros_b0 $(level).check_macros_b0_bad)
 

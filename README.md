@@ -29,7 +29,7 @@ Open (listed in `signoff/pending` with its figure, or below):
 - B0 of `sbc_top` (run r28): SIGNOFF OPEN on one item, a tool fault: the clock pin `clkpad_017091/A` of the frozen A0 tree reads 115.2 ps at SS and is checked against B0's 100 ps data limit, because OpenSTA, which the sign-off command runs, holds a propagated tree to the `-data_path` figure, so B0's limit on data cannot be stated apart from A0's 150 ps on the tree. `make sbc_top.check_clock_slew_b0` stands in for that item: it holds every clock pin of the B0 top to 150 ps and every data pin to 100 ps at SS and FF, and passes (clock worst 115.2 ps, data worst 99.9 ps). Every other check passes, 29 in all: setup +32.1 ps at SS, hold +5.13 ps at FF, static drop 1.18%, DRC, LVS, the frozen clock tree, pins, outline and logic, `levels`, equivalence with the synthesized netlist and the RTL (both proofs complete), and 100 cells moved of 278 allowed (135 added, 134 resized).
 - Release 1.0 is not made. Run r29 built A0 and B0 of every level from a fresh clone with the committed flow: every database, netlist, DEF and compared view came out identical to those of the runs above, and every GDS the same apart from its dates (`scripts/gds_compare.py`). Its release sign-off runs (`signoff run --release`) gave SIGNOFF PASS on A0 of every level and on B0 of the band channel and the stitcher; B0 of the top gave SIGNOFF FAIL on the one tool item above alone, since a release run accepts nothing open. Of the project's checks in that run, all passed or failed on their bad inputs as they must, except `flat_timing` and `flat_timing_b0`, which fail on the boundary window alone (pending, R9), and `mutant_proofs`, whose decimator proof ended on its one-hour time-out: sby logged DONE (PASS) after 2.5 minutes but did not exit (the script now stops sby a minute after its verdict; run again in the project folder, all three proofs pass and every bad variant fails). The remaining mutant proofs of that run had not finished at this commit (`runs/r29_release_run.rst`).
 - Phase-matching loop lock with free tones (r21): lock is specified only when the common signal exceeds the strongest free tone by at least 4.5 dB in each half of every crossover's pair, after the frame sum. Outside that it is not: with common tones of 1,000 and free tones of 3,000 (-7.1 and -6.6 dB) crossover 0 settles more than 1 degree off on 2 of 8 seeds as built and 6 of 8 at the latency budget, and from about -7.5 dB crossovers hold or slip (review row S6).
-- Weaknesses found and not yet mended: the band channel's mutant #11 and the stitcher's #12 and #108 survive, each proved unable to change an output under the specified operating conditions (`make mutant_proofs`) but not caught by a run. The loop latency script has run on the RTL only, and no run simulates the three final netlists together.
+- Weaknesses found and not yet mended: the band channel's mutant #11 and the stitcher's #12 and #108 survive, each proved unable to change an output under the specified operating conditions (`make mutant_proofs`) but not caught by a run. The loop latency script has run on the RTL only; the final netlists carry it by the equivalence proofs of each level, and `make full_gatesim` runs the top's bench on the three final netlists together, though without delays and in two-state logic, so that it sees no unknown value.
 
 ## Targets and results
 
@@ -81,7 +81,7 @@ make signoff                 # A0 and B0 of every level from its sources, the pr
 
 `make -j3 signoff SIGNOFF_RECORD=--release` makes the release runs instead, side by side; recording runs write `runs/signoff.csv` and follow one another. In run r29, beside other work on 15 cores, the A0 build took 59 minutes for the partitions side by side and 71 for the top, the B0 stages 97 minutes, the B0 checks 8 minutes, and each of the top's two gate-level scan shifts among the A0 checks about an hour.
 
-Other targets: `LEVEL.check_floorplan`, `sbc_top.check_layout`, `LEVEL.gate`, `LEVEL.scan_shift`, `flat_timing`, `flat_timing_b0`, `b0_preview`, `check_cells`, `check_cells_b0`, `LEVEL.check_macros_b0`, `sbc_top.check_clock_slew_b0`, `mutant_proofs`, `loop_latency`, `reset_sim`, `model_test`, and a `_bad` twin of each project check that must fail on a damaged input. No RTL or test change was needed for B0, so the ECO carries no RTL patch.
+Other targets: `LEVEL.check_floorplan`, `sbc_top.check_layout`, `LEVEL.gate`, `LEVEL.scan_shift`, `flat_timing`, `flat_timing_b0`, `b0_preview`, `check_cells`, `check_cells_b0`, `LEVEL.check_macros_b0`, `sbc_top.check_clock_slew_b0`, `full_gatesim`, `full_gatesim_b0`, `mutant_proofs`, `loop_latency`, `reset_sim`, `model_test`, and a `_bad` twin of each project check that must fail on a damaged input. No RTL or test change was needed for B0, so the ECO carries no RTL patch.
 
 ## Repository
 
