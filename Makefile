@@ -219,6 +219,19 @@ full_gatesim_bad:
 	  echo "full_gatesim did not fail on swapped band output bits"; exit 1; \
 	fi
 
+# CLOCK BRANCHES
+# A report, not a check: each boundary clock branch of the top split into cell and wire delay,
+# at the global-route stage (estimates) and the final stage (extraction).
+.PHONY: sbc_top.clock_branches
+sbc_top.clock_branches:
+	@mkdir -p $(CHECKS_DIR)/clock_branches
+	@for stage in grt final; do \
+	  $(TOP_ENV) BRANCH_STAGE=$$stage BRANCH_REPORT=$(CHECKS_DIR)/clock_branches/$$stage.rpt \
+	    openroad -exit -no_init -threads 2 scripts/clock_branches.tcl > $(CHECKS_DIR)/clock_branches/$$stage.log 2>&1 || \
+	    { tail -n 20 $(CHECKS_DIR)/clock_branches/$$stage.log; exit 1; }; \
+	  cat $(CHECKS_DIR)/clock_branches/$$stage.rpt; \
+	done
+
 # SIGN-OFF
 # Every level from its sources to GDS for A0 and then B0, the project's own checks for both, and
 # a whole sign-off run of all six configurations. The top's views of its partitions are found
