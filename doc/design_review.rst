@@ -126,12 +126,15 @@ model and the workload run, and row S7 from the bench's calibration restart run.
        partitions' insertion delays.
      - ``make flat_timing`` at RTL freeze reports the arrival at every boundary register and
        the top's hold-buffer area at SS and FF, beside the port skew of the sign-off. The
-       window is not met: 54.3 ps at SS and 33.5 ps at FF in run r23 (58.0 and 33.1 ps in
-       B0). The first transport stage of bands 0 and 1 runs about 40 ps early at SS so that
-       the long hops to the stitcher meet setup. Padding on extracted wires (r14), balance
+       window is not met: 54.3 ps at SS and 33.5 ps at FF in run r23 (56.4 and 34.4 ps in
+       B0, run r28). The first transport stage of bands 0 and 1 and the phasor registers
+       beside them are balanced at global route, but their clock branches in the north channel
+       come out of extraction about 60 ps faster at SS than estimated there, against about
+       25 ps near the stitcher (``make sbc_top.clock_branches``), and padding them back costs
+       the long hops to the stitcher their setup. Padding on extracted wires (r14), balance
        after detailed routing without a setup limit (r16, 27.0 and 28.3 ps but -3.9 ps on the
        hop from band 0) and with one (r18, r23) have not closed it. The top's hold buffers
-       stay at 2.05% (2.71% in B0), and flat hold passes.
+       stay at 2.05% (2.64% in B0), and flat hold passes.
    * - R10
      - 3,250 um2 of cells plus 449 um2 of SRAM in a 59 x 118 um core is already 53.1%. Tree,
        repair and hold cells (8 to 24% growth) end the band channel at 57 to 64% and the
