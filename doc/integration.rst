@@ -237,8 +237,10 @@ ways:
   cycle count.
 - The bench, its closed-loop run compared bit for bit with the reference model among them,
   passes on each level's synthesized and final netlist from three random starts and from all
-  ones, without cell delays. Each run puts one level's netlist among the RTL of the others, and
-  no run simulates the three final netlists together.
+  ones, without cell delays. Each run puts one level's netlist among the RTL of the others.
+  ``make full_gatesim`` (and ``full_gatesim_b0``) runs the same bench, the closed-loop run
+  among its twelve tests, on the final netlists of the top and both partitions together, also
+  without cell delays and in two-state logic; it passes for A0 and B0 (run r30).
 
 Start-up programming
 ====================

@@ -146,3 +146,6 @@ proof ended on its time-out after sby hung past its verdict, and the last mutant
 still running at the time of writing; their logs are in the clone's build folder. The first
 make call of the A0 checks, which had gone on from the scan shifts to flat timing, was stopped
 there, since the second had already run that part.
+
+The mutant proofs that this run left unfinished ran in the same clone in run r30, where the
+cause of the hangs was found in sby's use of make's jobserver.

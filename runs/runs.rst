@@ -396,3 +396,13 @@ Every run that decided something, in order. Setup is the worst slack at SS and h
      -
      -
      - :doc:`r29_release_run`
+   * - r30
+     - band channel, stitcher, top
+     - release 1.0: ``make signoff`` in run r29's clone (every stage up to date), project checks with the full-netlist simulation, ``signoff run --release`` of all six configurations (five SIGNOFF PASS, the top's B0 held by its tool item); sby's jobserver stall found and mended
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`r30_release_1_0`

@@ -8,26 +8,28 @@ The picture is the routed top (504.414 x 165.78 um) from run r23: the top's own 
 
 ## Status
 
-The RTL is frozen at commit `4eb1bb5`. The figures below were recorded at commit `9a38b1b` (runs r13, r23, r25 and r28), and run r29 rebuilt the same databases from a fresh clone at `63917a3`. The partitions' A0 layouts come from run r13; the committed flow reports every one of their stages up to date, and their whole sign-off runs were repeated on them with the outline goals of the locked limits. The top's A0 figures come from run r23, `make sbc_top.final` from the top's floorplan at commit `9f13b2c`, and its whole sign-off run; the stage ran again under make at `9fc3557` and wrote the same netlist and DEF. The B0 figures come from runs r25 (band channel) and r28 (stitcher and top), each stage run to the end under make and followed by a whole sign-off run; the band channel's B0 stage ran again in r28 and wrote the same database and views. Release 1.0 has not been made (see Open).
+The RTL is frozen at commit `4eb1bb5`. The figures below were recorded at commit `9a38b1b` (runs r13, r23, r25 and r28), run r29 rebuilt the same databases from a fresh clone at `63917a3`, and run r30 signed them off for release 1.0 at `146e782` to `a889a3b`. The partitions' A0 layouts come from run r13; the committed flow reports every one of their stages up to date, and their whole sign-off runs were repeated on them with the outline goals of the locked limits. The top's A0 figures come from run r23, `make sbc_top.final` from the top's floorplan at commit `9f13b2c`, and its whole sign-off run; the stage ran again under make at `9fc3557` and wrote the same netlist and DEF. The B0 figures come from runs r25 (band channel) and r28 (stitcher and top), each stage run to the end under make and followed by a whole sign-off run; the band channel's B0 stage ran again in r28 and wrote the same database and views. Release 1.0 is the commit tagged `release-1.0`; its release run is r30 (`runs/r30_release_1_0.rst`), and B0 of the top is not signed off in it (see Open).
 
 Closed:
 
 - RTL, reference model and testbench of all three levels, at full size. All twelve bench runs pass, including the loop run compared bit for bit with the loops closed.
-- A0, `band_channel` and `stitcher`: SIGNOFF PASS (runs r13, sign-off repeated this release cycle, and with `--release` in r27 and, rebuilt from a fresh clone, in r29; figures in `runs/signoff.csv`).
-- A0, `sbc_top`: SIGNOFF PASS in run r23 (and with `--release` in r27, 30 checks, and in r29 from a fresh clone), 29 checks passing (setup +23.3 ps at SS, hold +5.07 ps at FF, static drop 1.19%, DRC, LVS, electrical, clocks, routing, crossings, bench, mutants and coverage among them).
+- A0, `band_channel` and `stitcher`: SIGNOFF PASS (runs r13, sign-off repeated this release cycle, and with `--release` in r27 and, rebuilt from a fresh clone, in r29 and r30; figures in `runs/signoff.csv`).
+- A0, `sbc_top`: SIGNOFF PASS in run r23 (and with `--release` in r27, 30 checks, and in r29 and r30 from a fresh clone), 29 checks passing (setup +23.3 ps at SS, hold +5.07 ps at FF, static drop 1.19%, DRC, LVS, electrical, clocks, routing, crossings, bench, mutants and coverage among them).
 - Flat timing of the whole design (`make flat_timing`, r23): setup and hold pass in both modes at SS and FF (worst hold +1.91 ps at FF), with every register of every level clocked and constrained in both modes. The top's flat hold stage repairs the boundary paths that its view-based repair reads optimistically.
-- B0 of `band_channel` (run r25): SIGNOFF PASS, also with `--release` (r27 and, from a fresh clone, r29), and again in r28 on the same layout written anew (404 cells added, 143 resized, 1 moved, setup +42.7 ps, hold +1.55 ps, worst transition 98.2 ps).
-- B0 of `stitcher` (run r28): SIGNOFF PASS, 29 checks, also with `--release` from a fresh clone (r29) (764 cells added, 431 resized, 48 moved of 1,683 allowed, setup +16.3 ps, hold +2.5 ps, worst transition 98.4 ps). The two SRAM write pins that run r25 left over 100 ps each have a repeater on their path round the macro row.
+- B0 of `band_channel` (run r25): SIGNOFF PASS, also with `--release` (r27 and, from a fresh clone, r29 and r30), and again in r28 on the same layout written anew (404 cells added, 143 resized, 1 moved, setup +42.7 ps, hold +1.55 ps, worst transition 98.2 ps).
+- B0 of `stitcher` (run r28): SIGNOFF PASS, 29 checks, also with `--release` from a fresh clone (r29, r30) (764 cells added, 431 resized, 48 moved of 1,683 allowed, setup +16.3 ps, hold +2.5 ps, worst transition 98.4 ps). The two SRAM write pins that run r25 left over 100 ps each have a repeater on their path round the macro row.
 - B0 of `sbc_top`, data transition (run r28): every data pin under 100 ps (worst 99.9 ps); the six hops over band 3 that run r26 left at 105 to 153 ps are routed on M6 and M7 and read 44 to 85 ps.
 - Flat timing under the B0 constraints (`make flat_timing_b0`, r28): setup +16.34 ps and hold +1.90 ps at SS and FF in both modes, every register timed.
+- Release 1.0 (run r30): `make signoff` at the release, in the clone whose build run r29 had made from an empty folder (every stage up to date), ran every project check for A0 and B0 and a release sign-off run (`signoff run --release`) of all six configurations. SIGNOFF PASS on A0 of every level and on B0 of the band channel and the stitcher; every check passed or failed on its bad input as it must, apart from the two flat timing checks on the boundary window (see Open).
+- Full-netlist simulation (`make full_gatesim`, `make full_gatesim_b0`, r30): the top's twelve bench tests and a workload from a random state pass on the final netlists of the top and both partitions together, zero delay, for A0 and B0.
 - Hand-off views (`make handoff`): GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDCs of A0 and B0 at every level, with a manifest (A0 r22, B0 r28, see the integration notes).
 - Project checks: loop latency (19 cycles, limit 24), four-state reset simulation, scan shift, floorplan and layout checks, cell mix (hold buffers and SLVT, A0 and B0 bounds), SRAM and partition places against A0, flat timing with its unclocked-register count, formal proofs that three surviving mutants change no output, and the loop model's lock condition with free tones, each with a target that fails on a damaged input.
 
 Open (listed in `signoff/pending` with its figure, or below):
 
 - Boundary window (review row R9): the boundary registers spread over 54.3 ps at SS and 33.5 ps at FF against the plan's 25 ps (r23), and over 56.4 ps and 34.4 ps under B0 (r28). The early end is the top's first transport stage of bands 0 and 1 and the phasor registers beside them. The top's tree is balanced at global route, where these registers' long clock branches in the north channel were among the latest (band 0's at 705.0 ps at SS), but extraction after detailed routing gives them about 60 ps less at SS, against about 25 ps for the branches near the stitcher (`make sbc_top.clock_branches` on r23). The balance after detailed routing can pad them back only within the setup of the long hops that they launch to the stitcher. Three attempts are recorded in r14, r16 to r18 and r23.
-- B0 of `sbc_top` (run r28): SIGNOFF OPEN on one item, a tool fault: the clock pin `clkpad_017091/A` of the frozen A0 tree reads 115.2 ps at SS and is checked against B0's 100 ps data limit, because OpenSTA, which the sign-off command runs, holds a propagated tree to the `-data_path` figure, so B0's limit on data cannot be stated apart from A0's 150 ps on the tree. `make sbc_top.check_clock_slew_b0` stands in for that item: it holds every clock pin of the B0 top to 150 ps and every data pin to 100 ps at SS and FF, and passes (clock worst 115.2 ps, data worst 99.9 ps). Every other check passes, 29 in all: setup +32.1 ps at SS, hold +5.13 ps at FF, static drop 1.18%, DRC, LVS, the frozen clock tree, pins, outline and logic, `levels`, equivalence with the synthesized netlist and the RTL (both proofs complete), and 100 cells moved of 278 allowed (135 added, 134 resized).
-- Release 1.0 is not made. Run r29 built A0 and B0 of every level from a fresh clone with the committed flow: every database, netlist, DEF and compared view came out identical to those of the runs above, and every GDS the same apart from its dates (`scripts/gds_compare.py`). Its release sign-off runs (`signoff run --release`) gave SIGNOFF PASS on A0 of every level and on B0 of the band channel and the stitcher; B0 of the top gave SIGNOFF FAIL on the one tool item above alone, since a release run accepts nothing open. Of the project's checks in that run, all passed or failed on their bad inputs as they must, except `flat_timing` and `flat_timing_b0`, which fail on the boundary window alone (pending, R9), and `mutant_proofs`, whose decimator proof ended on its one-hour time-out: sby logged DONE (PASS) after 2.5 minutes but did not exit (the script now stops sby a minute after its verdict; run again in the project folder, all three proofs pass and every bad variant fails). The remaining mutant proofs of that run had not finished at this commit (`runs/r29_release_run.rst`).
+- B0 of `sbc_top` (run r28): SIGNOFF OPEN on one item, a tool fault: the clock pin `clkpad_017091/A` of the frozen A0 tree reads 115.2 ps at SS and is checked against B0's 100 ps data limit, because OpenSTA, which the sign-off command runs, takes the clock limits' `-clock_path` figure only for the pins of an ideal clock and holds a propagated tree to the `-data_path` figure, so B0's limit on data cannot be stated apart from A0's 150 ps on the tree. The item gave the same figures when run again with signoff 1.6d in run r30. `make sbc_top.check_clock_slew_b0` stands in for that item: it holds every clock pin of the B0 top to 150 ps and every data pin to 100 ps at SS and FF, and passes (clock worst 115.2 ps, data worst 99.9 ps). Every other check passes, 29 in all: setup +32.1 ps at SS, hold +5.13 ps at FF, static drop 1.18%, DRC, LVS, the frozen clock tree, pins, outline and logic, `levels`, equivalence with the synthesized netlist and the RTL (both proofs complete), and 100 cells moved of 278 allowed (135 added, 134 resized).
+- Release 1.0 (run r30) leaves B0 of `sbc_top` not signed off, for the tool item above, and the boundary window of R9 open. Its release run failed `sbc_top_b0` on that item alone, and `flat_timing` and `flat_timing_b0` on the window alone.
 - Phase-matching loop lock with free tones (r21): lock is specified only when the common signal exceeds the strongest free tone by at least 4.5 dB in each half of every crossover's pair, after the frame sum. Outside that it is not: with common tones of 1,000 and free tones of 3,000 (-7.1 and -6.6 dB) crossover 0 settles more than 1 degree off on 2 of 8 seeds as built and 6 of 8 at the latency budget, and from about -7.5 dB crossovers hold or slip (review row S6).
 - Weaknesses found and not yet mended: the band channel's mutant #11 and the stitcher's #12 and #108 survive, each proved unable to change an output under the specified operating conditions (`make mutant_proofs`) but not caught by a run. The loop latency script has run on the RTL only; the final netlists carry it by the equivalence proofs of each level, and `make full_gatesim` runs the top's bench on the three final netlists together, though without delays and in two-state logic, so that it sees no unknown value.
 
