@@ -162,3 +162,11 @@ the release commit passed or failed on its bad input as it must, except ``flat_t
 tagged commit holds the configuration, flow and check scripts of this run; of those, only
 ``scripts/mutant_proofs`` changed during the run, and both of its targets were run again at
 the change.
+
+After the release
+-----------------
+
+``scripts/scan_shift`` now builds its bench in Verilator with the cell models of
+``scripts/full_gatesim``, from the cells' Liberty functions. In the project folder the top's
+scan shift took 3 minutes 33 seconds against 66 minutes in Icarus, with a merged trace equal to
+the Icarus one at every level, and the tied-off chain failed as it must (commit ``db3f399``).
