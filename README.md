@@ -31,7 +31,7 @@ Open (listed in `signoff/pending` with its figure, or below):
 - B0 of `sbc_top` (run r28): SIGNOFF OPEN on one item, a tool fault: the clock pin `clkpad_017091/A` of the frozen A0 tree reads 115.2 ps at SS and is checked against B0's 100 ps data limit, because OpenSTA, which the sign-off command runs, takes the clock limits' `-clock_path` figure only for the pins of an ideal clock and holds a propagated tree to the `-data_path` figure, so B0's limit on data cannot be stated apart from A0's 150 ps on the tree. The item gave the same figures when run again with signoff 1.6d in run r30. `make sbc_top.check_clock_slew_b0` stands in for that item: it holds every clock pin of the B0 top to 150 ps and every data pin to 100 ps at SS and FF, and passes (clock worst 115.2 ps, data worst 99.9 ps). Every other check passes, 29 in all: setup +32.1 ps at SS, hold +5.13 ps at FF, static drop 1.18%, DRC, LVS, the frozen clock tree, pins, outline and logic, `levels`, equivalence with the synthesized netlist and the RTL (both proofs complete), and 100 cells moved of 278 allowed (135 added, 134 resized).
 - Release 1.0 (run r30) leaves B0 of `sbc_top` not signed off, for the tool item above, and the boundary window of R9 open. Its release run failed `sbc_top_b0` on that item alone, and `flat_timing` and `flat_timing_b0` on the window alone.
 - Phase-matching loop lock with free tones (r21): lock is specified only when the common signal exceeds the strongest free tone by at least 4.5 dB in each half of every crossover's pair, after the frame sum. Outside that it is not: with common tones of 1,000 and free tones of 3,000 (-7.1 and -6.6 dB) crossover 0 settles more than 1 degree off on 2 of 8 seeds as built and 6 of 8 at the latency budget, and from about -7.5 dB crossovers hold or slip (review row S6).
-- Weaknesses found and not yet mended: the band channel's mutant #11 and the stitcher's #12 and #108 survive, each proved unable to change an output under the specified operating conditions (`make mutant_proofs`) but not caught by a run. The loop latency script has run on the RTL only; the final netlists carry it by the equivalence proofs of each level, and `make full_gatesim` runs the top's bench on the three final netlists together, though without delays and in two-state logic, so that it sees no unknown value. Since release 1.0, `make LEVEL.scan_shift` also runs in Verilator and takes an unknown bit to be one where runs from all zeros, all ones and a random start disagree; a bit that the start state reaches through masking logic and that comes out equal in all three would be taken as known, where Icarus showed X.
+- Weaknesses found and not yet mended: the band channel's mutant #11 and the stitcher's #12 and #108 survive, each proved unable to change an output under the specified operating conditions (`make mutant_proofs`) but not caught by a run. The loop latency script has run on the RTL only; the final netlists carry it by the equivalence proofs of each level, and `make full_gatesim` runs the top's bench on the three final netlists together, though without delays and in two-state logic, so that it sees no unknown value. Since release 1.0, `make LEVEL.scan_shift` runs in Verilator and takes an unknown bit to be one where runs from all zeros, all ones and a random start disagree; a bit that the start state reaches through masking logic and that comes out equal in all three would be taken as known, where Icarus showed X.
 
 ## Targets and results
 
