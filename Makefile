@@ -221,12 +221,14 @@ full_gatesim_bad:
 
 # CLOCK BRANCHES
 # A report, not a check: each boundary clock branch of the top split into cell and wire delay,
-# at the global-route stage (estimates) and the final stage (extraction).
+# at the global-route stage (estimates) and the final stage (extraction). BRANCH_DETAIL, a glob
+# on the sink names, adds the net and cell of every stage of the matching branches at SS.
+BRANCH_DETAIL ?=
 .PHONY: sbc_top.clock_branches
 sbc_top.clock_branches:
 	@mkdir -p $(CHECKS_DIR)/clock_branches
 	@for stage in grt final; do \
-	  $(TOP_ENV) BRANCH_STAGE=$$stage BRANCH_REPORT=$(CHECKS_DIR)/clock_branches/$$stage.rpt \
+	  $(TOP_ENV) BRANCH_STAGE=$$stage BRANCH_DETAIL='$(BRANCH_DETAIL)' BRANCH_REPORT=$(CHECKS_DIR)/clock_branches/$$stage.rpt \
 	    openroad -exit -no_init -threads 2 scripts/clock_branches.tcl > $(CHECKS_DIR)/clock_branches/$$stage.log 2>&1 || \
 	    { tail -n 20 $(CHECKS_DIR)/clock_branches/$$stage.log; exit 1; }; \
 	  cat $(CHECKS_DIR)/clock_branches/$$stage.rpt; \

@@ -26,6 +26,7 @@ proc branch_line {sink} {
   set stages 0
   set cell {ss 0.0 ff 0.0}
   set wire {ss 0.0 ff 0.0}
+  set stage_lines {}
   while {1} {
     set driver ""
     foreach other [get_pins -quiet -of_objects [get_nets -of_objects $pin]] {
@@ -45,6 +46,10 @@ proc branch_line {sink} {
       }
     }
     if {$input eq ""} break
+    set stage_wire [expr {[rise_arrival $pin clk_sample ss] - [rise_arrival $driver clk_sample ss]}]
+    set stage_cell [expr {[rise_arrival $driver clk_sample ss] - [rise_arrival $input clk_sample ss]}]
+    lappend stage_lines [format "    %-40s wire %6.1f  %-24s cell %6.1f (SS)" [get_full_name [get_nets -of_objects $pin]] \
+      $stage_wire [get_property [get_lib_cells -of_objects [get_cells -of_objects $driver]] name] $stage_cell]
     foreach corner {ss ff} {
       dict set cell $corner [expr {[dict get $cell $corner] + [rise_arrival $driver clk_sample $corner] \
                                    - [rise_arrival $input clk_sample $corner]}]
@@ -53,9 +58,13 @@ proc branch_line {sink} {
     set pin $input
   }
   set sink_pin [get_pins $sink]
-  return [format "%-44s %3d %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f" $sink $stages \
+  set line [format "%-44s %3d %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f" $sink $stages \
     [rise_arrival $sink_pin clk_sample ss] [rise_arrival $sink_pin clk_sample ff] \
     [dict get $cell ss] [dict get $cell ff] [dict get $wire ss] [dict get $wire ff]]
+  if {[info exists ::env(BRANCH_DETAIL)] && [string match $::env(BRANCH_DETAIL) $sink]} {
+    set line [join [list $line {*}$stage_lines] \n]
+  }
+  return $line
 }
 
 # REPORT

@@ -27,7 +27,7 @@ Closed:
 
 Open (listed in `signoff/pending` with its figure, or below):
 
-- Boundary window (review row R9): the boundary registers spread over 54.3 ps at SS and 33.5 ps at FF against the plan's 25 ps (r23), and over 56.4 ps and 34.4 ps under B0 (r28). The early end is the top's first transport stage of bands 0 and 1 and the phasor registers beside them. The top's tree is balanced at global route, where these registers' long clock branches in the north channel were among the latest (band 0's at 705.0 ps at SS), but extraction after detailed routing gives them about 60 ps less at SS, against about 25 ps for the branches near the stitcher (`make sbc_top.clock_branches` on r23). The balance after detailed routing can pad them back only within the setup of the long hops that they launch to the stitcher. Three attempts are recorded in r14, r16 to r18 and r23.
+- Boundary window (review row R9): the boundary registers spread over 54.3 ps at SS and 33.5 ps at FF against the plan's 25 ps (r23), and over 56.4 ps and 34.4 ps under B0 (r28). The early end is the top's first transport stage of bands 0 and 1 and the phasor registers beside them. The top's tree is balanced at global route, where these registers' long clock branches in the north channel were among the latest (band 0's at 705.0 ps at SS), but extraction after detailed routing gives them about 60 ps less at SS, against about 25 ps for the branches near the stitcher (`make sbc_top.clock_branches` on r23). Of band 0's 59 ps, 17 ps lie on one net, the BUFx24 trunk of that branch along the north channel (42.5 ps of wire estimated, 25.2 ps extracted). The balance after detailed routing can pad them back only within the setup of the long hops that they launch to the stitcher. Three attempts are recorded in r14, r16 to r18 and r23.
 - B0 of `sbc_top` (run r28): SIGNOFF OPEN on one item, a tool fault: the clock pin `clkpad_017091/A` of the frozen A0 tree reads 115.2 ps at SS and is checked against B0's 100 ps data limit, because OpenSTA, which the sign-off command runs, takes the clock limits' `-clock_path` figure only for the pins of an ideal clock and holds a propagated tree to the `-data_path` figure, so B0's limit on data cannot be stated apart from A0's 150 ps on the tree. The item gave the same figures when run again with signoff 1.6d in run r30. `make sbc_top.check_clock_slew_b0` stands in for that item: it holds every clock pin of the B0 top to 150 ps and every data pin to 100 ps at SS and FF, and passes (clock worst 115.2 ps, data worst 99.9 ps). Every other check passes, 29 in all: setup +32.1 ps at SS, hold +5.13 ps at FF, static drop 1.18%, DRC, LVS, the frozen clock tree, pins, outline and logic, `levels`, equivalence with the synthesized netlist and the RTL (both proofs complete), and 100 cells moved of 278 allowed (135 added, 134 resized).
 - Release 1.0 (run r30) leaves B0 of `sbc_top` not signed off, for the tool item above, and the boundary window of R9 open. Its release run failed `sbc_top_b0` on that item alone, and `flat_timing` and `flat_timing_b0` on the window alone.
 - Phase-matching loop lock with free tones (r21): lock is specified only when the common signal exceeds the strongest free tone by at least 4.5 dB in each half of every crossover's pair, after the frame sum. Outside that it is not: with common tones of 1,000 and free tones of 3,000 (-7.1 and -6.6 dB) crossover 0 settles more than 1 degree off on 2 of 8 seeds as built and 6 of 8 at the latency budget, and from about -7.5 dB crossovers hold or slip (review row S6).
