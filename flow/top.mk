@@ -104,7 +104,7 @@ sbc_top.pdn: sbc_top.floorplan
 	  rm -f $(TOP_DIR)/pdn.odb && $(TOP_ENV) $(TOP_OPENROAD) flow/top_pdn.tcl)
 
 sbc_top.place: sbc_top.pdn
-	$(call run_stage,sbc_top,place,$(TOP_DIR)/pdn.odb flow/top_place.tcl flow/top_scan.tcl flow/scan_stitch.tcl $(TOP_COMMON),\
+	$(call run_stage,sbc_top,place,$(TOP_DIR)/pdn.odb flow/top_place.tcl flow/top_repeaters.tcl flow/top_scan.tcl flow/scan_stitch.tcl $(TOP_COMMON),\
 	  $(TOP_DIR)/place.odb,\
 	  rm -f $(TOP_DIR)/place.odb && $(TOP_ENV) $(TOP_OPENROAD) flow/top_place.tcl $(call top_reports,place))
 
@@ -119,7 +119,7 @@ sbc_top.grt: sbc_top.cts
 	  $(TOP_DIR)/grt.odb,\
 	  rm -f $(TOP_DIR)/grt.odb && $(TOP_ENV) $(TOP_OPENROAD) flow/top_grt.tcl $(call top_reports,grt))
 
-# Detailed routing, two rounds of boundary clock balancing on flat arrivals, then hold repair
+# Detailed routing, three rounds of boundary clock balancing on flat arrivals, then hold repair
 # on the extracted wires in two sessions of their own, first with the functional constraints
 # and then with the shift constraints. Each balancing round times the routed top flat with the
 # partitions' final netlists and parasitics, one corner a session; the flat check's own verdict
@@ -130,15 +130,16 @@ top_flat_arrivals = rm -rf $(TOP_DIR)/$(2)_flat && \
       --top-spef $(TOP_DIR)/$(1).spef --corners $(corner) --modes func --build $(TOP_DIR)/$(2)_flat \
       > $(TOP_DIR)/logs/$(2)_flat_$(corner).log 2>&1 &) wait; }
 top_balance_round = $(call top_flat_arrivals,$(1),$(2)) && \
-  $(TOP_ENV) BALANCE_INPUT=$(1) BALANCE_OUTPUT=$(2) BALANCE_FLAT=$(TOP_DIR)/$(2)_flat \
+  $(TOP_ENV) BALANCE_INPUT=$(1) BALANCE_OUTPUT=$(2) BALANCE_FLAT=$(TOP_DIR)/$(2)_flat BALANCE_PLANNER=scripts/balance_plan.py \
   $(TOP_OPENROAD_DRT) flow/top_route_balance.tcl
 
 sbc_top.route: sbc_top.grt
-	$(call run_stage,sbc_top,route,$(TOP_DIR)/grt.odb flow/top_drt.tcl flow/top_route_balance.tcl flow/top_route_hold.tcl flow/top_slew.tcl flow/top_routing.tcl flow/top_clock.tcl scripts/flat_timing scripts/flat_timing.tcl $(TOP_FLAT_PARTITIONS) $(TOP_COMMON),\
+	$(call run_stage,sbc_top,route,$(TOP_DIR)/grt.odb flow/top_drt.tcl flow/top_route_balance.tcl flow/top_route_hold.tcl flow/top_slew.tcl flow/top_routing.tcl flow/top_clock.tcl scripts/flat_timing scripts/flat_timing.tcl scripts/balance_plan.py $(TOP_FLAT_PARTITIONS) $(TOP_COMMON),\
 	  $(TOP_DIR)/route.odb,\
 	  rm -f $(TOP_DIR)/route.odb && $(TOP_ENV) $(TOP_OPENROAD_DRT) flow/top_drt.tcl && \
 	  $(call top_balance_round,drt,balance1) && \
-	  $(call top_balance_round,balance1,balance) && \
+	  $(call top_balance_round,balance1,balance2) && \
+	  $(call top_balance_round,balance2,balance) && \
 	  $(TOP_ENV) HOLD_MODE=func $(TOP_OPENROAD_DRT) flow/top_route_hold.tcl && \
 	  $(TOP_ENV) HOLD_MODE=shift $(TOP_OPENROAD_DRT) flow/top_route_hold.tcl $(call top_reports,route))
 

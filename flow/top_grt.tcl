@@ -76,6 +76,10 @@ global_route -end_incremental
 # boundary skew that the balancing is there to remove.
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -verbose
+# When repair_timing finds no violation, the resizing below left the estimator with changes
+# that it had not taken in, and the balancing stopped with EST-0104. A slew pass here opens
+# and closes the estimator's window first.
+repair_design -slew_margin 20 -cap_margin 20
 
 # The hops over the band channels take no repeater, and repair_design left their drivers as
 # small as BUFx2 with 120 to 150 ps estimated at the far end, which extraction then read 35 to

@@ -223,6 +223,11 @@ detailed_placement -max_displacement 40
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 100
 detailed_placement -max_displacement 40
+
+# The repeater runs that the two repairs leave in the channels are thinned out
+# (flow/top_repeaters.tcl).
+source $::env(FLOW_DIR)/top_repeaters.tcl
+puts "repeaters removed from runs: [collapse_repeater_runs 100.0]"
 check_placement -verbose
 
 # Port buffers and repeaters came after the grid, so their supply pins are joined here.

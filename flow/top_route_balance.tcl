@@ -82,22 +82,6 @@ dict for {key members} $groups {
     [tcl::mathfunc::min {*}$ff] [tcl::mathfunc::max {*}$ff]]
 }
 
-proc window {ranges shifts} {
-  set lo_ss 1e9
-  set hi_ss -1e9
-  set lo_ff 1e9
-  set hi_ff -1e9
-  dict for {key range} $ranges {
-    lassign $range a b c d
-    lassign [expr {[dict exists $shifts $key] ? [dict get $shifts $key] : {0 0}}] dss dff
-    set lo_ss [expr {min($lo_ss, $a + $dss)}]
-    set hi_ss [expr {max($hi_ss, $b + $dss)}]
-    set lo_ff [expr {min($lo_ff, $c + $dff)}]
-    set hi_ff [expr {max($hi_ff, $d + $dff)}]
-  }
-  return [list [expr {$hi_ss - $lo_ss}] [expr {$hi_ff - $lo_ff}]]
-}
-
 # BUFFER DELAYS
 # The delay of a padding buffer at each corner is taken from the tree's own padding buffers of
 # that type that drive one buffer, as the median rise from input to output on the extracted wires.
@@ -140,10 +124,6 @@ if {![dict size $pads]} {
 }
 
 # MOVES
-# A greedy search on the measured ranges: each step pads one group with one buffer, whichever
-# narrows the wider of the two corners' windows most, with a quarter of their sum as a
-# tie-breaker that lets the search cross a step where the wider window stays. Only the groups at
-# either end of a window are tried.
 # Padding a group delays every path that its registers launch, so a group takes no more padding
 # at SS than its worst launched setup slack less 10 ps. In run r17 two pads on a band-bus group
 # took its hop to the stitcher from +21 ps to -15 ps.
@@ -184,50 +164,129 @@ dict for {key handle} $handles {
   dict set room $key [expr {[launched_slack $outputs] - 10.0}]
 }
 
-set shifts {}
-set moves {}
-lassign [window $ranges $shifts] before_ss before_ff
-set current [expr {max($before_ss, $before_ff) + 0.25 * ($before_ss + $before_ff)}]
-for {set step 0} {$step < 40} {incr step} {
-  set best {}
-  set best_value $current
-  set extremes {}
-  foreach index {0 1 2 3} {
-    set values {}
-    dict for {key range} $ranges {
-      lassign [expr {[dict exists $shifts $key] ? [dict get $shifts $key] : {0 0}}] dss dff
-      set shift [expr {$index < 2 ? $dss : $dff}]
-      lappend values [list $key [expr {[lindex $range $index] + $shift}]]
+# SWAPS
+# The padding buffers of the tree that drive a single buffer form a chain in front of each group
+# (and of each partition's clock pin). Swapping one of them for another padding cell moves its
+# group by the difference of the two cells' measured delays, a few picoseconds at a time where
+# a new buffer moves it by 16 to 25 ps. A chain buffer is swapped at most once a round.
+proc single_load_driver {net} {
+  set driver ""
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      incr loads
     }
-    set sorted [lsort -real -index 1 $values]
-    lappend extremes [lindex $sorted 0 0] [lindex $sorted end 0]
   }
-  foreach key [lsort -unique $extremes] {
-    lassign [expr {[dict exists $shifts $key] ? [dict get $shifts $key] : {0 0}}] dss dff
-    set options {}
-    dict for {cell delays} $pads {
-      lappend options [list pad $cell {*}$delays]
+  if {$loads != 1 || [llength [$net getBTerms]] || $driver eq ""} {
+    return ""
+  }
+  return $driver
+}
+
+set chains {}
+dict for {key handle} $handles {
+  lassign $handle kind object
+  if {$kind eq "net"} {
+    set head ""
+    foreach iterm [$object getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set head [$iterm getInst]
+      }
     }
-    foreach option $options {
-      lassign $option kind what delay_ss delay_ff
-      if {$dss + $delay_ss > [dict get $room $key]} continue
-      set trial [dict replace $shifts $key [list [expr {$dss + $delay_ss}] [expr {$dff + $delay_ff}]]]
-      lassign [window $ranges $trial] ss ff
-      set value [expr {max($ss, $ff) + 0.25 * ($ss + $ff)}]
-      if {$value < $best_value - 0.5} {
-        set best_value $value
-        set best [list $key $kind $what $delay_ss $delay_ff]
+    if {$head eq "" || [$head findITerm A] eq "NULL"} continue
+    set net [[$head findITerm A] getNet]
+  } else {
+    # The buffer that drives a partition's clock pin sees the partition's pin capacitance (9 to
+    # 16 fF), not a buffer's, so its delay is not the measured one and it is left out.
+    set net [[$object findITerm clk_sample] getNet]
+    set driver [single_load_driver $net]
+    if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
+      dict set chains $key {}
+      continue
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  set chain {}
+  while {$net ne "NULL"} {
+    set driver [single_load_driver $net]
+    if {$driver eq "" || ![string match clkpad_* [$driver getName]]} break
+    if {![dict exists $pads [[$driver getMaster] getName]]} break
+    lappend chain $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  dict set chains $key $chain
+}
+
+# Room for an earlier clock: the worst setup slack of what the group captures, less 10 ps.
+set room_earlier {}
+dict for {key handle} $handles {
+  lassign $handle kind object
+  set inputs {}
+  set insts [list $object]
+  if {$kind eq "net"} {
+    set insts {}
+    foreach iterm [$object getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend insts [$iterm getInst]
       }
     }
   }
-  if {![llength $best]} break
-  lassign $best key kind what delay_ss delay_ff
-  lassign [expr {[dict exists $shifts $key] ? [dict get $shifts $key] : {0 0}}] dss dff
-  dict set shifts $key [list [expr {$dss + $delay_ss}] [expr {$dff + $delay_ff}]]
-  lappend moves [list $key $kind $what]
-  set current $best_value
+  foreach inst $insts {
+    foreach term [$inst getITerms] {
+      if {![$term isInputSignal] || [$term getNet] eq "NULL" || [[$term getNet] isSpecial]} continue
+      if {[[$term getMTerm] getName] in {CLK clk_sample}} continue
+      lappend inputs [sta::find_pin "[$inst getName]/[[$term getMTerm] getName]"]
+    }
+  }
+  dict set room_earlier $key [expr {max(0.0, [launched_slack $inputs] - 10.0)}]
 }
-lassign [window $ranges $shifts] after_ss after_ff
+
+# The plan itself (scripts/balance_plan.py) searches the narrowest window that every group can
+# reach at SS and FF at once, with up to three new padding buffers and two swaps a group, and
+# takes the moves with the fewest edits. A greedy search, one move at a time toward the
+# narrower window, stopped at 28 ps at both corners on run r23's arrivals, where such a window
+# of 24 ps exists.
+set plan_input $reports/${output}_plan.in
+set plan_output $reports/${output}_plan.out
+set channel [open $plan_input w]
+dict for {cell delays} $pads {
+  puts $channel "PAD $cell [join $delays]"
+}
+dict for {key range} $ranges {
+  puts $channel [format "GROUP %s %s %.2f %.2f" $key [join $range] [dict get $room $key] [dict get $room_earlier $key]]
+  foreach inst [dict get $chains $key] {
+    puts $channel "CHAIN $key [$inst getName] [[$inst getMaster] getName]"
+  }
+}
+close $channel
+puts [exec python3 $::env(BALANCE_PLANNER) $plan_input $plan_output]
+set moves {}
+set channel [open $plan_output]
+foreach line [split [string trim [read $channel]] \n] {
+  set fields [split [regsub -all {\s+} [string trim $line] " "] " "]
+  switch [lindex $fields 0] {
+    WINDOW {
+      lassign [lrange $fields 1 end] before_ss before_ff after_ss after_ff
+    }
+    MOVE {
+      lassign [lrange $fields 1 end] key kind what name_cell
+      if {$kind eq "swap"} {
+        lappend moves [list $key swap [list $what $name_cell]]
+      } else {
+        lappend moves [list $key pad $what]
+      }
+    }
+    default {
+      error "unparsed line in $plan_output: $line"
+    }
+  }
+}
+close $channel
+if {![info exists before_ss]} {
+  error "$plan_output has no WINDOW line"
+}
 set channel [open $reports/${output}_plan.rpt w]
 puts $channel [format "boundary window before %.1f ps SS %.1f ps FF, planned %.1f ps SS %.1f ps FF, %d moves" \
   $before_ss $before_ff $after_ss $after_ff [llength $moves]]
@@ -249,8 +308,19 @@ set dbu [$block getDbUnitsPerMicron]
 set untouched {}
 set heads {}
 set count [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] clkpad_bal_*]]
+set resized {}
 foreach move $moves {
   lassign $move key kind what
+  if {$kind eq "swap"} {
+    lassign $what name cell
+    set inst [$block findInst $name]
+    unset_dont_touch [sta::find_instance $name]
+    replace_cell [get_cells $name] $cell
+    set_dont_touch [sta::find_instance $name]
+    dict set resized $name 1
+    puts "balance: $name swapped to $cell for $key"
+    continue
+  }
   lassign [dict get $handles $key] handle object
   # A register group's padding goes in front of the buffer that drives the group, so that the
   # registers keep their strong driver: a BUFx3 driving 20 clock pins directly broke the 60 ps
@@ -274,7 +344,19 @@ foreach move $moves {
     unset_dont_touch [sta::find_instance [$group_driver getName]]
     lappend untouched [$group_driver getName]
   } else {
-    set pins [list [get_pins [$object getName]/clk_sample]]
+    # A partition's first padding buffer takes the partition's pin capacitance off the wire in
+    # front of it, which made the partitions' shifts in run r31's first round differ from the
+    # plan by -23 to +7 ps at SS. A later one goes in front of that buffer, where it drives a
+    # buffer as the measured ones do.
+    set pin [get_pins [$object getName]/clk_sample]
+    set driver [single_load_driver [[sta::sta_to_db_pin $pin] getNet]]
+    if {$driver ne "" && [string match clkpad_bal_* [$driver getName]]} {
+      set pins [list [sta::find_pin "[$driver getName]/A"]]
+      unset_dont_touch [sta::find_instance [$driver getName]]
+      lappend untouched [$driver getName]
+    } else {
+      set pins [list $pin]
+    }
   }
   lassign [[sta::sta_to_db_pin [lindex $pins 0]] getAvgXY] found x y
   set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
@@ -308,7 +390,7 @@ foreach name $untouched {
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $placed $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+  if {![dict exists $placed $name] || [dict exists $resized $name] || [$inst getPlacementStatus] ne "PLACED"} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
@@ -317,7 +399,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 foreach inst [$block getInsts] {
-  if {[dict exists $placed [$inst getName]]} continue
+  if {[dict exists $placed [$inst getName]] && ![dict exists $resized [$inst getName]]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {

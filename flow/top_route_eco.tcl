@@ -35,10 +35,15 @@ set slew_nets [dict size $marked]
 # past the marker each way, so that the net is routed again clear of the edge. The strips are
 # removed before the database is written.
 set strips {}
+set marker_boxes {}
 foreach report [glob -nocomplain $reports/route_hold_*_drc.rpt] {
   set channel [open $report]
   set partition ""
   foreach line [split [read $channel] \n] {
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> bx1 by1 bx2 by2]} {
+      lappend marker_boxes [list [ord::microns_to_dbu [expr {$bx1 - 1.0}]] [ord::microns_to_dbu [expr {$by1 - 1.0}]] \
+        [ord::microns_to_dbu [expr {$bx2 + 1.0}]] [ord::microns_to_dbu [expr {$by2 + 1.0}]]]
+    }
     if {[regexp {srcs:} $line]} {
       set partition ""
       foreach {all name} [regexp -all -inline {inst:(\S+)} $line] {
@@ -63,6 +68,14 @@ foreach report [glob -nocomplain $reports/route_hold_*_drc.rpt] {
       set y2 [ord::microns_to_dbu $y2]
       set reach [ord::microns_to_dbu 2.0]
       set width [ord::microns_to_dbu 0.2]
+      # No strip at a partition's corner, where the nets turn into the edge's pins: in run r31
+      # a strip at the stitcher's south-west corner held the repair below at 29 markers after
+      # eight iterations, where the same repair without it routed clean.
+      set near_x [expr {abs($x1 - [$box xMin]) < $reach || abs($x2 - [$box xMax]) < $reach}]
+      set near_y [expr {abs($y1 - [$box yMin]) < $reach || abs($y2 - [$box yMax]) < $reach}]
+      if {$near_x && $near_y} {
+        continue
+      }
       if {abs($x2 - [$box xMin]) < $width} {
         set strip [list [expr {[$box xMin] - $width}] [expr {$y1 - $reach}] [$box xMin] [expr {$y2 + $reach}]]
       } elseif {abs($x1 - [$box xMax]) < $width} {
@@ -80,6 +93,36 @@ foreach report [glob -nocomplain $reports/route_hold_*_drc.rpt] {
   close $channel
 }
 puts "eco: [llength $strips] strips along partition edges"
+
+# In run r31 the functional hold pass left 29 markers in the channel west of the stitcher, at
+# its corner and at three input ports, and routing the marked nets again alone stayed at 47
+# markers through the router's iterations. Every signal net whose guides pass within 1 um of a
+# marker is routed again as well, so that the router can move the wires around it. Clock nets
+# are among them: with their routes held, the same repair stayed at 70 markers, and with them
+# it routed clean in a trial on the same database. The flat timing of the final database
+# gives the boundary window after it.
+set region_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[dict exists $marked [$net getName]]} continue
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set near 0
+    foreach marker $marker_boxes {
+      lassign $marker x1 y1 x2 y2
+      if {[$box xMax] >= $x1 && [$box xMin] <= $x2 && [$box yMax] >= $y1 && [$box yMin] <= $y2} {
+        set near 1
+        break
+      }
+    }
+    if {$near} {
+      dict set marked [$net getName] $net
+      incr region_nets
+      break
+    }
+  }
+}
+puts "eco: $region_nets nets near the markers"
 
 puts "eco: [dict size $marked] nets, $slew_nets of them over $limit_ps ps"
 
