@@ -126,15 +126,17 @@ model and the workload run, and row S7 from the bench's calibration restart run.
        partitions' insertion delays.
      - ``make flat_timing`` at RTL freeze reports the arrival at every boundary register and
        the top's hold-buffer area at SS and FF, beside the port skew of the sign-off. The
-       window is not met: 54.3 ps at SS and 33.5 ps at FF in run r23 (56.4 and 34.4 ps in
-       B0, run r28). The first transport stage of bands 0 and 1 and the phasor registers
-       beside them are balanced at global route, but their clock branches in the north channel
-       come out of extraction about 60 ps faster at SS than estimated there, against about
-       25 ps near the stitcher (``make sbc_top.clock_branches``), and padding them back costs
-       the long hops to the stitcher their setup. Padding on extracted wires (r14), balance
-       after detailed routing without a setup limit (r16, 27.0 and 28.3 ps but -3.9 ps on the
-       hop from band 0) and with one (r18, r23) have not closed it. The top's hold buffers
-       stay at 2.05% (2.64% in B0), and flat hold passes.
+       window is met in run r31: 20.7 ps at SS and 20.9 ps at FF, with flat setup and hold
+       passing in both modes; under the B0 constraints it is 18.4 ps at SS and 22.0 ps at FF
+       (run r32). Runs r14, r16 to r18 and r23 left it at 54 to 56 ps at SS: the balance
+       after detailed routing could not pad the early groups at band 0
+       without taking the long hops to the stitcher below their setup, and those hops spent
+       most of their period in runs of repeaters that legalization had stacked in the
+       channels (834 ps of the hop from band 0 in 25 repeaters, r23). Run r31 thins those runs
+       at placement, which leaves the hops over 300 ps of setup slack at global route, and
+       plans the balance over every group at SS and FF at once (``scripts/balance_plan.py``),
+       with buffer swaps of 3 to 9 ps besides new padding buffers, in three rounds. The top's
+       hold buffers are 2.84% of its cell area (3.72% in B0).
    * - R10
      - 3,250 um2 of cells plus 449 um2 of SRAM in a 59 x 118 um core is already 53.1%. Tree,
        repair and hold cells (8 to 24% growth) end the band channel at 57 to 64% and the
@@ -156,7 +158,11 @@ model and the workload run, and row S7 from the bench's calibration restart run.
        size the ECO before A0 closes.
      - ``make b0_preview`` at first route counts the failing endpoints and nets. The frozen
        check of the B0 sign-off counts moved cells: 1 of 1,095 allowed in the band channel and
-       48 of 1,683 in the stitcher (runs r25 and r28), 100 of 278 at the top (run r28).
+       48 of 1,683 in the stitcher (runs r25 and r28), and at the top 100 of 278 on run
+       r23's database (run r28) but 201 of 190 on the rebuilt top of run r31 (run r32), whose
+       drivers carry more wire each: B0's 100 ps took 294 resizes there, and every moved cell
+       is a resized driver. The top's A0 does not yet leave the margins that this row asks
+       for on those drivers.
    * - S1
      - The fix of R6 as planned, a sticky pending bit sent by toggle. A fabric reset clears the
        fabric status bit while the pending bit stays set, so the source never toggles again

@@ -4,7 +4,7 @@ Hamster-SBC integration notes
 
 Hamster-SBC is delivered as one hard block, ``sbc_top``, in ASAP7, with the four band channels
 and the stitcher placed inside it. The die is 504.414 x 165.78 um and the core 503.982 x 165.24
-um (run r23). It takes four converter streams at 1.0 GS/s on its south edge, gives one complex
+um (run r31). It takes four converter streams at 1.0 GS/s on its south edge, gives one complex
 16-bit stream on its north edge and is programmed over AHB-Lite on its west edge. The ports and registers are specified in the Hamster-SBC
 interface document, and the floorplan, pin plans and clocking in the Hamster-SBC plan.
 
@@ -54,7 +54,8 @@ rewrites it.
      - revision
      - layout, netlist, parasitics
      - abstract and timing views
-     - hand-off (run r22 for A0, run r28 for B0)
+     - hand-off (``make handoff``; run r32 for the top's A0 and B0, runs r22 and r28 for
+       the partitions)
    * - ``band_channel``
      - A0
      - run r13
@@ -67,7 +68,7 @@ rewrites it.
      - done, and the sign-off run read the same GDS
    * - ``sbc_top``
      - A0
-     - run r23, the top's rebuild with the flat hold stage
+     - run r31, the top's rebuild with thinned repeater runs and the planned boundary balance
      - ``make handoff`` on that database
      - done, and the sign-off run read the same GDS (SIGNOFF PASS)
    * - ``band_channel``
@@ -82,11 +83,12 @@ rewrites it.
      - done, and the B0 sign-off run read the same GDS (SIGNOFF PASS)
    * - ``sbc_top``
      - B0
-     - B0 ECO, run r28, on the partitions' B0 views of runs r25 (band channel, written again
-       unchanged in r28) and r28 (stitcher)
+     - B0 ECO, run r32 on run r31's top, on the partitions' B0 views of runs r25 (band
+       channel, written again unchanged in r28) and r28 (stitcher)
      - ``make handoff`` on that database
-     - done, and the B0 sign-off run read the same GDS (SIGNOFF OPEN on one clock pin of the
-       frozen tree, which OpenSTA checks against the data limit; see the README)
+     - done, and the B0 sign-off run read the same GDS (not signed off: 201 cells moved of
+       190, five data pins at 100.0 to 100.6 ps, and the tool item on one clock pin of the
+       frozen tree; see the README)
 
 Notes on the views:
 
@@ -131,23 +133,23 @@ is the plan's figure, so each is an estimate.
    * - setup slack at SS (estimate)
      - +42.6 ps
      - +14.1 ps
-     - +23.3 ps
+     - +155.9 ps
    * - hold slack at FF (estimate)
      - +5.0 ps
      - +4.0 ps
-     - +5.1 ps
+     - +5.0 ps
    * - power in the workload run (estimate)
      - 23.5 mW
      - 55.3 mW
-     - 154.0 mW
+     - 153.7 mW
    * - static drop, worst rail (estimate)
      - 0.58%
      - 0.26%
-     - 1.19% (VDD)
+     - 0.98% (VDD)
    * - run
      - r13
      - r13
-     - r23
+     - r31
 
 Clocks
 ======
@@ -183,7 +185,7 @@ PLL keep-out
 ============
 
 The south-east corner of the block is a 40 x 40 um keep-out for the sample-clock PLL, from
-(464.414, 0) to (504.414, 40) um in block coordinates (run r23). The block has no cells, rails or routing
+(464.414, 0) to (504.414, 40) um in block coordinates (run r31). The block has no cells, rails or routing
 below M6 there, and its M6 and M7 straps may cross it. The PLL is placed into this corner at chip
 level, and its output reaches ``clk_sample`` over a few microns.
 
@@ -233,14 +235,14 @@ ways:
 
 - Each level's final netlist is proved equal to its RTL and to its synthesized netlist, every
   output and every register's next state, clock and reset, with ``scan_en`` and ``test_mode``
-  at 0 (partitions in run r13, top in run r23). A register-for-register proof keeps every
+  at 0 (partitions in run r13, top in run r31). A register-for-register proof keeps every
   cycle count.
 - The bench, its closed-loop run compared bit for bit with the reference model among them,
   passes on each level's synthesized and final netlist from three random starts and from all
   ones, without cell delays. Each run puts one level's netlist among the RTL of the others.
   ``make full_gatesim`` (and ``full_gatesim_b0``) runs the same bench, the closed-loop run
   among its twelve tests, on the final netlists of the top and both partitions together, also
-  without cell delays and in two-state logic; it passes for A0 and B0 (run r30).
+  without cell delays and in two-state logic; it passes for A0 and B0 (runs r31 and r32).
 
 Start-up programming
 ====================

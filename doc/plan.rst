@@ -45,12 +45,12 @@ so it takes no instance parameter and every difference between bands is a regist
      -
      - 9,000 of its own
      - 2,044 of its own
-     - 9,284 of its own
+     - 6,336 of its own
      - 504.414 x 165.78 um, channels of at most 12 um
      - M1 to M7
 
 Cell counts are standard cells without taps, fill, decap and macros. The partitions' figures are
-measured on the final databases of run r13 and the top's on that of run r23. No logic was
+measured on the final databases of run r13 and the top's on that of run r31. No logic was
 padded or cut to move a count toward its estimate.
 
 - The band channel's trial synthesis gave 27,436 cells (run r01). The flow maps for delay, which
@@ -60,8 +60,10 @@ padded or cut to move a count toward its estimate.
   mapping, the pipelining for 1.0 GHz and the frame-summed pairs brought it to 53,158.
 - The top synthesizes to far fewer cells than its estimate, 2,044 with 717 registers, because
   the registers live in the partitions. The routed top has
-  9,284 cells. Of these 6,579 are buffers, mostly repeaters and drivers of the long nets over
-  the partitions, 345 are clock-tree cells and 377 are hold buffers.
+  6,336 cells. Of these 3,565 are buffers, mostly repeaters and drivers of the long nets over
+  the partitions, 398 are clock-tree cells and 390 are hold buffers. Run r23's top had 9,284,
+  6,579 of them buffers, before the runs of repeaters that legalization stacks in the channels
+  were thinned at placement (run r31).
 - Routing adds the clock trees, repair buffers and hold buffers to the partitions, 1,400 cells
   in the band channel (820 hold buffers) and 2,942 in the stitcher (719 hold buffers).
 
@@ -904,7 +906,7 @@ stitcher's west edge.
 
 The top's own cells were planned at about 9,000 x 0.13 x 1.15 = 1,346 um2, against about
 6,550 um2 under the stitcher (130.3 x 50.3 um) and 3,970 um2 in the north channel (334.1 x 11.88
-um). The routed top of run r23 has 1,338.8 um2 of its own standard cells. The top is limited by
+um). The routed top of run r31 has 1,001.8 um2 of its own standard cells. The top is limited by
 routing, not area.
 
 Pin plans
@@ -1096,9 +1098,9 @@ fill, decap and macros:
      - r13
      - 1,683
    * - top
-     - 9,284
-     - r23
-     - 278
+     - 6,336
+     - r31
+     - 190
 
 The scan ports carry data only in mode ``shift``, at the 10 ns clock. In mode ``func`` the top
 keeps their half-period delays for hold and for the port budgets but does not check their setup,

@@ -406,3 +406,23 @@ Every run that decided something, in order. Setup is the worst slack at SS and h
      -
      -
      - :doc:`r30_release_1_0`
+   * - r31
+     - top
+     - fourth attempt at the boundary window: repeater runs thinned at placement, balance planned over every group at both corners in three rounds, under make to GDS, whole sign-off run (SIGNOFF PASS); flat timing passes with the window at 20.7 ps SS and 20.9 ps FF
+     - +155.9
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 1,001.8
+     - :doc:`r31_top_repeater_runs_and_planned_balance`
+   * - r32
+     - top
+     - B0 ECO on r31 under make to GDS, whole B0 sign-off (SIGNOFF FAIL: 201 cells moved of 190, five data pins 0.0 to 0.6 ps over 100 ps); flat timing under B0 passes with the window at 18.4 ps SS and 22.0 ps FF
+     - +172.0
+     - 0
+     - +5.1
+     -
+     - 0
+     - 1,039.2
+     - :doc:`r32_top_b0_on_r31`
