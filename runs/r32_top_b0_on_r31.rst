@@ -93,7 +93,12 @@ Results
      - 56.4 / 34.4 ps
      - 18.4 / 22.0 ps
 
-``make sbc_top.check_macros_b0`` passes (the five macros in place). The whole sign-off run of ``sbc_top_b0`` (recorded in ``runs/signoff.csv``) ends in SIGNOFF
+``make sbc_top.check_macros_b0`` passes (the five macros in place), and ``make full_gatesim_b0``
+passes. The damaged-input twins that read the top's databases were run again on runs r31 and
+r32 and each failed as it must: ``sbc_top.check_floorplan_bad``, ``sbc_top.scan_shift_bad``,
+``flat_timing_unclocked_bad``, ``check_cells_bad``, ``check_cells_b0_bad``,
+``sbc_top.check_clock_slew_b0_bad``, ``sbc_top.check_macros_b0_bad``,
+``b0_preview_unclocked_bad`` and ``full_gatesim_bad``; ``make b0_preview`` ran to its end. The whole sign-off run of ``sbc_top_b0`` (recorded in ``runs/signoff.csv``) ends in SIGNOFF
 FAIL with 28 checks passing: setup +172.0 ps at SS, hold +5.05 ps at FF, static drop 1.22% on
 VDD, DRC (the deck on 174 of the die's 867 windows), LVS traced to the cells' pins, the frozen
 clock tree, pins, pin order, outline and logic (no change), ``levels``, and equivalence with
