@@ -75,6 +75,126 @@ dict for {name net} $clock_nets {
 }
 puts "b0: $clock_cells clock buffers and inverters held"
 
+# ROOM IN PLACE
+# B0 may move at most 3% of A0's cells. In run r32 every moved cell was a resized driver that its
+# wider master pushed aside among locked neighbours (201 of 294 resized, median 0.54 um), and only
+# 103 of the 294 had the room on their row. A cell of A0 is therefore resized only to a master
+# that fits where it stands: inside its row, clear of every other cell on the row (the cells that
+# earlier passes added among them) and of the placement blockages. Such a cell is locked with the
+# unchanged ones at legalization. A driver that has no room for the next size stops on its ladder,
+# and its loads over the target get a repeater beside it (channel_repeaters).
+proc a0_instance_names {} {
+  set db [odb::dbDatabase_create]
+  odb::read_db $db $::env(START_DIR)/final.odb
+  set names {}
+  foreach inst [[[$db getChip] getBlock] getInsts] {
+    dict set names [$inst getName] [$inst getLocation]
+  }
+  return $names
+}
+
+# A0's cells that stand elsewhere now, for the report.
+proc a0_cells_moved {block} {
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::a0_names $name] && [dict get $::a0_names $name] ne [$inst getLocation]} {
+      incr moved
+    }
+  }
+  return $moved
+}
+
+proc record_row_occupancy {block} {
+  set ::row_spans {}
+  set ::row_cells {}
+  set ::placement_obstacles {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend ::row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock]} {
+      lappend ::placement_obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      continue
+    }
+    if {[$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED"} continue
+    dict set ::row_cells [$box yMin] [$inst getName] [list [$box xMin] [$box xMax]]
+  }
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    lappend ::placement_obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc fits_in_place {inst width} {
+  set box [$inst getBBox]
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set y1 [$box yMax]
+  set x1 [expr {$x0 + $width}]
+  set in_row 0
+  if {[dict exists $::row_spans $y0]} {
+    foreach span [dict get $::row_spans $y0] {
+      lassign $span a b
+      if {$a <= $x0 && $x1 <= $b} {
+        set in_row 1
+      }
+    }
+  }
+  if {!$in_row} {
+    return 0
+  }
+  set name [$inst getName]
+  if {![dict exists $::row_cells $y0]} {
+    dict set ::row_cells $y0 {}
+  }
+  dict for {other span} [dict get $::row_cells $y0] {
+    lassign $span a b
+    if {$other ne $name && $a < $x1 && $b > $x0} {
+      return 0
+    }
+  }
+  foreach obstacle $::placement_obstacles {
+    lassign $obstacle a c b d
+    if {$a < $x1 && $b > $x0 && $c < $y1 && $d > $y0} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Steps a cell one size up its ladder where the room allows. A cell that A0 did not have is
+# legalized anyway and may move. Returns 1 if resized, 0 if the cell has no room for it.
+proc resize_in_place {cell master} {
+  set inst [sta::sta_to_db_inst $cell]
+  set name [$inst getName]
+  if {![dict exists $::a0_names $name]} {
+    replace_cell $cell $master
+    return 1
+  }
+  set box [$inst getBBox]
+  set x0 [$box xMin]
+  set width [[[ord::get_db] findMaster $master] getWidth]
+  if {![fits_in_place $inst $width]} {
+    dict set ::blocked_drivers $name 1
+    return 0
+  }
+  set old [get_property $cell ref_name]
+  replace_cell $cell $master
+  set box [$inst getBBox]
+  if {[$box xMin] != $x0} {
+    replace_cell $cell $old
+    dict set ::blocked_drivers $name 1
+    return 0
+  }
+  dict set ::row_cells [$box yMin] $name [list [$box xMin] [$box xMax]]
+  dict set ::resized_in_place $name 1
+  return 1
+}
+
 # SLEW DRIVERS
 # The drivers of pins over the limit step up their ladder one size at a time, each step timed on
 # the extracted wires, until every load of the net is under the target or the ladder ends. Run
@@ -113,8 +233,7 @@ proc upsize_to_target {limit_ps target_ps} {
             set next [lindex $ladder [expr {$index + 1}]]
           }
         }
-        if {$next eq ""} break
-        replace_cell $cell $next
+        if {$next eq "" || ![resize_in_place $cell $next]} break
         dict set resized [get_full_name $cell] 1
       }
     }
@@ -134,8 +253,10 @@ proc upsize_to_target {limit_ps target_ps} {
 # of the two L-shaped paths from the driver to it, horizontal or vertical first, crosses no
 # partition (in run r26's first stage run a straight line from the channel beside band 1 to the
 # north channel above it cut the partition's corner, and 21 scan-enable pins of the band 1
-# transport stayed at up to 121 ps); the midpoint is taken along that path. Returns the number of
-# repeaters.
+# transport stayed at up to 121 ps); the midpoint is taken along that path. Behind a driver that
+# had no room to grow in place, it stands beside the driver, hop or not, and takes the driver's
+# place on the long wire; a later round may size it up, since a cell added in B0 may move.
+# Returns the number of repeaters.
 proc channel_path_corner {x1 y1 x2 y2 boxes} {
   foreach corner [list [list $x2 $y1] [list $x1 $y2]] {
     lassign $corner cx cy
@@ -180,7 +301,9 @@ proc channel_repeaters {target_ps buffer_cell} {
     set master [[$driver getInst] getMaster]
     if {[$master isBlock] || [[$driver getInst] isDoNotTouch]} continue
     set name [$master getName]
-    if {$name in $last_sizes} {
+    if {[dict exists $::blocked_drivers [[$driver getInst] getName]]} {
+      set place beside
+    } elseif {$name in $last_sizes} {
       set place middle
     } elseif {[lsearch -exact $::slew_buffer_ladder $name] < 0 && [lsearch -exact $::slew_inverter_ladder $name] < 0} {
       set place driver
@@ -190,7 +313,7 @@ proc channel_repeaters {target_ps buffer_cell} {
     lassign [$driver getAvgXY] found dx dy
     lassign [$iterm getAvgXY] found px py
     set corner [channel_path_corner $dx $dy $px $py $boxes]
-    if {![llength $corner]} continue
+    if {![llength $corner] && $place ne "beside"} continue
     dict lappend groups [$net getName] [list $pin $place $dx $dy $px $py $corner]
   }
   set inserted 0
@@ -339,21 +462,28 @@ proc hop_guides {hops} {
 }
 
 # REPAIR
-# Data pins over 90 ps have their buffer and inverter drivers resized up the ladder, as in A0's
-# routed passes and for the same reason (repair_design on the routed top moves the channels'
-# cells and detours the long hops). Setup is repaired only if that cost any, and hold to the
-# top's own 5 ps margin in both passes.
+# Data pins over 97 ps have their buffer and inverter drivers resized up the ladder toward 92 ps,
+# as in A0's routed passes and for the same reason (repair_design on the routed top moves the
+# channels' cells and detours the long hops). The pins are taken from 97 ps, not the limit:
+# in run r32 five pins under 100 ps in the last round's estimate read 100.0 to 100.6 ps once
+# their nets were routed again. Setup is repaired only if that cost any, and hold to the top's
+# own 5 ps margin in both passes.
 set placed {}
 foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
+set ::a0_names [a0_instance_names]
+set ::blocked_drivers {}
+set ::resized_in_place {}
+record_row_occupancy $block
 global_route -start_incremental
 set resized 0
 set repeaters 0
 if {$mode ne "shift"} {
-  set resized [upsize_to_target 100.0 92.0]
-  set repeaters [channel_repeaters 100.0 BUFx12_ASAP7_75t_L]
-  puts "b0: $label: slew drivers resized $resized, channel repeaters $repeaters"
+  set resized [upsize_to_target 97.0 92.0]
+  set repeaters [channel_repeaters 97.0 BUFx12_ASAP7_75t_L]
+  puts "b0: $label: slew drivers resized $resized, channel repeaters $repeaters,\
+    drivers without room [dict size $::blocked_drivers]"
 }
 
 # The resizer estimates the nets that it changes from the placement, and every other net keeps
@@ -369,12 +499,15 @@ if {$mode ne "shift" && [sta::worst_slack_scene [sta::find_scene ss] max] < 0} {
 repair_timing -hold -hold_margin 5 -skip_pin_swap -skip_gate_cloning -verbose
 
 # LEGALIZATION
-# Only new and resized cells are legalized; every other cell is locked around the placement.
+# Only new cells and cells resized by the repair are legalized; every other cell, and every cell
+# resized in place by the ladder, is locked around the placement.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $placed $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-  if {[dict get $placed $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+  lassign [dict get $placed $name] location master
+  if {$location ne [$inst getLocation]} continue
+  if {$master ne [[$inst getMaster] getName] && ![dict exists $::resized_in_place $name]} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
@@ -399,7 +532,7 @@ foreach inst [$block getInsts] {
 }
 # Hops among them, and hops whose load is over the limit behind the end of a ladder, are routed
 # on M6 and M7 by guides of their own; the others take guides from their old routes as well.
-set hops [hop_nets $touched 100.0]
+set hops [hop_nets $touched 97.0]
 set touched [dict merge $touched $hops]
 set old_routes [old_route_boxes [dict values $touched] [ord::microns_to_dbu 1.0]]
 dict for {name net} $touched {
@@ -414,6 +547,7 @@ set hop_guide_count [hop_guides $hops]
 global_connect
 set channel [open $reports/b0_$label.rpt w]
 puts $channel "slew drivers resized $resized, channel repeaters $repeaters"
+puts $channel "drivers without room to grow [dict size $::blocked_drivers], A0 cells moved [a0_cells_moved $block]"
 puts $channel "nets routed again [dict size $touched], guides from their old routes $old_guides"
 puts $channel "hops on M6 and M7 [dict size $hops], their guides $hop_guide_count"
 if {[dict size $touched]} {
