@@ -127,8 +127,8 @@ model and the workload run, and row S7 from the bench's calibration restart run.
      - ``make flat_timing`` at RTL freeze reports the arrival at every boundary register and
        the top's hold-buffer area at SS and FF, beside the port skew of the sign-off. The
        window is met in run r31: 20.7 ps at SS and 20.9 ps at FF, with flat setup and hold
-       passing in both modes; under the B0 constraints it is 18.4 ps at SS and 22.0 ps at FF
-       (run r32). Runs r14, r16 to r18 and r23 left it at 54 to 56 ps at SS: the balance
+       passing in both modes; under the B0 constraints it is 19.9 ps at SS and 23.2 ps at FF
+       (run r33). Runs r14, r16 to r18 and r23 left it at 54 to 56 ps at SS: the balance
        after detailed routing could not pad the early groups at band 0
        without taking the long hops to the stitcher below their setup, and those hops spent
        most of their period in runs of repeaters that legalization had stacked in the
@@ -136,7 +136,7 @@ model and the workload run, and row S7 from the bench's calibration restart run.
        at placement, which leaves the hops over 300 ps of setup slack at global route, and
        plans the balance over every group at SS and FF at once (``scripts/balance_plan.py``),
        with buffer swaps of 3 to 9 ps besides new padding buffers, in three rounds. The top's
-       hold buffers are 2.84% of its cell area (3.72% in B0).
+       hold buffers are 2.84% of its cell area (3.75% in B0, run r33).
    * - R10
      - 3,250 um2 of cells plus 449 um2 of SRAM in a 59 x 118 um core is already 53.1%. Tree,
        repair and hold cells (8 to 24% growth) end the band channel at 57 to 64% and the
@@ -159,10 +159,13 @@ model and the workload run, and row S7 from the bench's calibration restart run.
      - ``make b0_preview`` at first route counts the failing endpoints and nets. The frozen
        check of the B0 sign-off counts moved cells: 1 of 1,095 allowed in the band channel and
        48 of 1,683 in the stitcher (runs r25 and r28), and at the top 100 of 278 on run
-       r23's database (run r28) but 201 of 190 on the rebuilt top of run r31 (run r32), whose
+       r23's database (run r28), 201 of 190 on the rebuilt top of run r31 (run r32), whose
        drivers carry more wire each: B0's 100 ps took 294 resizes there, and every moved cell
-       is a resized driver. The top's A0 does not yet leave the margins that this row asks
-       for on those drivers.
+       was a resized driver set aside by its wider master. Run r33 resizes an A0 cell only
+       where the wider master fits where it stands, and puts a repeater beside a driver that
+       has no room: 0 cells moved, 208 resized and 382 added (162 of them hold buffers), with
+       no data pin over 100 ps. The top's A0 still leaves no room beside its hop drivers, so
+       B0 meets this row by added cells rather than by the A0 margins that the row asks for.
    * - S1
      - The fix of R6 as planned, a sticky pending bit sent by toggle. A fabric reset clears the
        fabric status bit while the pending bit stays set, so the source never toggles again

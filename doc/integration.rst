@@ -54,8 +54,8 @@ rewrites it.
      - revision
      - layout, netlist, parasitics
      - abstract and timing views
-     - hand-off (``make handoff``; run r32 for the top's A0 and B0, runs r22 and r28 for
-       the partitions)
+     - hand-off (``make handoff``; runs r31 and r33 for the top's A0 and B0, runs r22 and
+       r28 for the partitions)
    * - ``band_channel``
      - A0
      - run r13
@@ -83,12 +83,11 @@ rewrites it.
      - done, and the B0 sign-off run read the same GDS (SIGNOFF PASS)
    * - ``sbc_top``
      - B0
-     - B0 ECO, run r32 on run r31's top, on the partitions' B0 views of runs r25 (band
+     - B0 ECO, run r33 on run r31's top, on the partitions' B0 views of runs r25 (band
        channel, written again unchanged in r28) and r28 (stitcher)
      - ``make handoff`` on that database
-     - done, and the B0 sign-off run read the same GDS (not signed off: 201 cells moved of
-       190, five data pins at 100.0 to 100.6 ps, and the tool item on one clock pin of the
-       frozen tree; see the README)
+     - done, and the B0 sign-off run read the same GDS (SIGNOFF OPEN: not signed off, for
+       the tool item on one clock pin of the frozen tree alone; see the README)
 
 Notes on the views:
 
@@ -242,7 +241,7 @@ ways:
   ones, without cell delays. Each run puts one level's netlist among the RTL of the others.
   ``make full_gatesim`` (and ``full_gatesim_b0``) runs the same bench, the closed-loop run
   among its twelve tests, on the final netlists of the top and both partitions together, also
-  without cell delays and in two-state logic; it passes for A0 and B0 (runs r31 and r32).
+  without cell delays and in two-state logic; it passes for A0 and B0 (runs r31 and r33).
 
 Start-up programming
 ====================

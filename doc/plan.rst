@@ -1124,3 +1124,9 @@ It is an ECO at every level on A0's routed databases:
 
 The B0 SDC is timed on A0's first routed databases to count the failing endpoints and nets, so
 that the size of the ECO is known before A0 closes.
+
+At the top, where the long hops' drivers stand among locked neighbours in the channels, a cell of
+A0 is resized only to a master that fits where it stands, and a driver without room for its next
+size gets a repeater beside it. Run r32, which let the legalizer set wider masters aside, moved
+201 cells of the 190 allowed; run r33 moved none, for 382 added cells (162 hold buffers and 220
+repeaters) and 208 resized.

@@ -426,3 +426,13 @@ Every run that decided something, in order. Setup is the worst slack at SS and h
      - 0
      - 1,039.2
      - :doc:`r32_top_b0_on_r31`
+   * - r33
+     - top
+     - B0 ECO on r31 with resizing in place under make to GDS, whole B0 sign-off (SIGNOFF OPEN on the tool item alone: 0 cells moved of 190, no data pin over 100 ps, worst 97.0 ps); flat timing under B0 passes with the window at 19.9 ps SS and 23.2 ps FF
+     - +162.9
+     - 0
+     - +4.9
+     -
+     - 0
+     - 1,073.6
+     - :doc:`r33_top_b0_in_place`

@@ -4,7 +4,7 @@ Hamster-SBC is the subband combiner of a four-converter direct-RF receiver. Four
 
 ![Routed top](doc/figures/sbc_top.png)
 
-The picture is the routed top (504.414 x 165.78 um) from run r31: the top's own wiring on M2 to M7 over the four band channels (west), the stitcher (north-east) and the PLL keep-out (south-east, hatched), with the top's logic under the stitcher. The partitions' pictures are `doc/figures/band_channel.png` and `doc/figures/stitcher.png` (run r13). The B0 layouts are `doc/figures/sbc_top_b0.png` (run r32) and `doc/figures/stitcher_b0.png` (run r28).
+The picture is the routed top (504.414 x 165.78 um) from run r31: the top's own wiring on M2 to M7 over the four band channels (west), the stitcher (north-east) and the PLL keep-out (south-east, hatched), with the top's logic under the stitcher. The partitions' pictures are `doc/figures/band_channel.png` and `doc/figures/stitcher.png` (run r13). The B0 layouts are `doc/figures/sbc_top_b0.png` (run r33) and `doc/figures/stitcher_b0.png` (run r28).
 
 ## Status
 
@@ -15,44 +15,43 @@ Closed:
 - RTL, reference model and testbench of all three levels, at full size. All twelve bench runs pass, including the loop run compared bit for bit with the loops closed.
 - A0, `band_channel` and `stitcher`: SIGNOFF PASS (runs r13, sign-off repeated on them with the outline goals, and with `--release` in r27 and, rebuilt from a fresh clone, in r29 and r30; figures in `runs/signoff.csv`).
 - A0, `sbc_top` (run r31): SIGNOFF PASS, 29 checks passing (setup +155.9 ps at SS, hold +5.01 ps at FF, static drop 0.98%, DRC, LVS, electrical, clocks, routing, crossings, equivalence with the RTL, bench, mutants and coverage among them). The top has 6,336 cells, 2,948 fewer than in run r23, with the same RTL.
-- Flat timing of the whole design (`make flat_timing`, r31): setup and hold pass in both modes at SS and FF (worst hold +2.01 ps at FF), with every register of every level clocked and constrained in both modes, and the boundary registers arrive within 20.7 ps at SS and 20.9 ps at FF, inside the plan's 25 ps window (review row R9). Under the B0 constraints (`make flat_timing_b0`, r32) setup +16.34 ps, hold +1.90 ps and the window 18.4 ps at SS and 22.0 ps at FF.
+- Flat timing of the whole design (`make flat_timing`, r31): setup and hold pass in both modes at SS and FF (worst hold +2.01 ps at FF), with every register of every level clocked and constrained in both modes, and the boundary registers arrive within 20.7 ps at SS and 20.9 ps at FF, inside the plan's 25 ps window (review row R9). Under the B0 constraints (`make flat_timing_b0`, r33) setup +16.34 ps, hold +1.82 ps and the window 19.9 ps at SS and 23.2 ps at FF.
 - B0 of `band_channel` (run r25): SIGNOFF PASS, also with `--release` (r27 and, from a fresh clone, r29 and r30), and again in r28 on the same layout written anew (404 cells added, 143 resized, 1 moved, setup +42.7 ps, hold +1.55 ps, worst transition 98.2 ps).
 - B0 of `stitcher` (run r28): SIGNOFF PASS, 29 checks, also with `--release` from a fresh clone (r29, r30) (764 cells added, 431 resized, 48 moved of 1,683 allowed, setup +16.3 ps, hold +2.5 ps, worst transition 98.4 ps). The two SRAM write pins that run r25 left over 100 ps each have a repeater on their path round the macro row.
 - Release 1.0 (run r30): `make signoff` at the release, in the clone whose build run r29 had made from an empty folder (every stage up to date), ran every project check for A0 and B0 and a release sign-off run (`signoff run --release`) of all six configurations. SIGNOFF PASS on A0 of every level and on B0 of the band channel and the stitcher.
-- Full-netlist simulation (`make full_gatesim`, `make full_gatesim_b0`, r31 and r32): the top's twelve bench tests and a workload from a random state pass on the final netlists of the top and both partitions together, zero delay, for A0 and B0.
-- Hand-off views (`make handoff`): GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDCs of A0 and B0 at every level, with a manifest (partitions from runs r13, r25 and r28, top from runs r31 and r32, see the integration notes).
+- Full-netlist simulation (`make full_gatesim`, `make full_gatesim_b0`, r31 and r33): the top's twelve bench tests and a workload from a random state pass on the final netlists of the top and both partitions together, zero delay, for A0 and B0.
+- Hand-off views (`make handoff`): GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDCs of A0 and B0 at every level, with a manifest (partitions from runs r13, r25 and r28, top from runs r31 and r33, see the integration notes).
 - Project checks: loop latency (19 cycles, limit 24), four-state reset simulation, scan shift, floorplan and layout checks, cell mix (hold buffers and SLVT, A0 and B0 bounds), SRAM and partition places against A0, flat timing with its unclocked-register count and the boundary window, formal proofs that three surviving mutants change no output, and the loop model's lock condition with free tones, each with a target that fails on a damaged input.
 
 Open (listed in `signoff/pending` with its figure, or below):
 
-- B0 of `sbc_top` (run r32): SIGNOFF FAIL, 28 checks passing (DRC, LVS, IR drop 1.22%, the frozen clock tree, pins, outline and logic, `levels`, and equivalence with the synthesized netlist and the RTL, both proofs complete, among them), `goals` failed and `electrical` open. The run read the pending list before the row for the moved cells was written, so that item counted as a failure; both are now in `signoff/pending`. Two targets are missed, both for the same cause: the rebuilt top's remaining drivers each carry more wire, so B0's 100 ps transition needed 294 resized drivers where run r28 needed 134. 201 cells moved, all of them resized drivers pushed aside by a wider master among locked neighbours (median 0.54 um), against the goal of 190, 3% of the rebuilt top's 6,336 cells; and five data pins read 100.0 to 100.6 ps at SS (`wire12874/A` the worst), each under the limit in the slew round's estimate and over it once routed again. The remedy lies in A0's margins for B0 (drivers of the long hops sized toward 100 ps at global route, room beside them for a wider master), which the flow does not have yet. Flat timing, setup (+172.0 ps), hold (+5.05 ps), hold buffers (3.72%, under 8%) and the macros' places pass.
-- B0 of `sbc_top`, tool item: the clock pin `clkpad_017091/A` of the frozen A0 tree (119.9 ps at SS in run r32) is checked against B0's 100 ps data limit, because OpenSTA, which the sign-off command runs, takes the clock limits' `-clock_path` figure only for the pins of an ideal clock and holds a propagated tree to the `-data_path` figure, so B0's limit on data cannot be stated apart from A0's 150 ps on the tree. `make sbc_top.check_clock_slew_b0` stands in for that item: it holds every clock pin of the B0 top to 150 ps and every data pin to 100 ps at SS and FF; in run r32 it fails on the five data pins above, and the clock pins pass.
+- B0 of `sbc_top` (run r33): SIGNOFF OPEN, not signed off, with 29 checks passing (setup +162.9 ps at SS, hold +4.86 ps at FF, static drop 0.91%, DRC, LVS, the frozen clock tree, pins, outline and logic, `levels`, the moved-cell goal with 0 of 190 moved, and equivalence with the synthesized netlist and the RTL, both proofs complete, among them) and `electrical` open on one item, a tool item: the clock pin `clkpad_017091/A` of the frozen A0 tree (120.0 ps at SS) is checked against B0's 100 ps data limit, because OpenSTA, which the sign-off command runs, takes the clock limits' `-clock_path` figure only for the pins of an ideal clock and holds a propagated tree to the `-data_path` figure, so B0's limit on data cannot be stated apart from A0's 150 ps on the tree. `make sbc_top.check_clock_slew_b0` stands in for that item: it holds every clock pin of the B0 top to 150 ps and every data pin to 100 ps at SS and FF, and passes on run r33 (clock pins at most 120.0 ps, data pins at most 97.0 ps). Run r32 missed the moved-cell goal (201 of 190) and left five data pins at 100.0 to 100.6 ps; run r33 resizes a cell of A0 only where its wider master fits in place and puts a repeater beside a driver that has no room (`runs/r33_top_b0_in_place.rst`).
 - Release: release 1.0 (run r30) left B0 of `sbc_top` not signed off, for the tool item, and the boundary window open; the rebuilt top of runs r31 and r32 closes the window but is not yet in a release.
 - Phase-matching loop lock with free tones (r21): lock is specified only when the common signal exceeds the strongest free tone by at least 4.5 dB in each half of every crossover's pair, after the frame sum. Outside that it is not: with common tones of 1,000 and free tones of 3,000 (-7.1 and -6.6 dB) crossover 0 settles more than 1 degree off on 2 of 8 seeds as built and 6 of 8 at the latency budget, and from about -7.5 dB crossovers hold or slip (review row S6).
 - Weaknesses found and not yet mended: the band channel's mutant #11 and the stitcher's #12 and #108 survive, each proved unable to change an output under the specified operating conditions (`make mutant_proofs`) but not caught by a run. The loop latency script has run on the RTL only; the final netlists carry it by the equivalence proofs of each level, and `make full_gatesim` runs the top's bench on the three final netlists together, though without delays and in two-state logic, so that it sees no unknown value. `make LEVEL.scan_shift` runs in Verilator and takes an unknown bit to be one where runs from all zeros, all ones and a random start disagree; a bit that the start state reaches through masking logic and that comes out equal in all three would be taken as known, where Icarus showed X. The top's route stage plans its third balance round toward 20 ps even where the window is already under it (28 moves in run r31), and its hold pass's handling of DRT-1231 repeats the B0 stage's.
 
 ## Targets and results
 
-A0 is signed off on the base figures; B0 raises hold uncertainty to 10 ps and cuts maximum data transition to 100 ps, as an ECO on A0's routed databases. A0 figures come from the whole sign-off runs of r13 (partitions, repeated on the same layouts) and r31 (top); B0 figures from the runs named in the last column (the band channel's from r25, the stitcher's from r28, the top's from r32).
+A0 is signed off on the base figures; B0 raises hold uncertainty to 10 ps and cuts maximum data transition to 100 ps, as an ECO on A0's routed databases. A0 figures come from the whole sign-off runs of r13 (partitions, repeated on the same layouts) and r31 (top); B0 figures from the runs named in the last column (the band channel's from r25, the stitcher's from r28, the top's from r33).
 
 | target | specification | band channel A0 | band channel B0 | stitcher A0 | stitcher B0 | top A0 | top B0 | runs |
 |---|---|---|---|---|---|---|---|---|
-| setup at SS, 1.0 ns, 5% OCV, 30 ps uncertainty | slack >= 0 | +42.6 ps | +42.7 ps | +14.1 ps | +16.3 ps | +155.9 ps | +172.0 ps | r13, r25, r28, r31, r32 |
-| hold at SS and FF | slack >= 0 (5 ps A0, 10 ps B0 uncertainty) | +5.0 ps | +1.6 ps | +4.0 ps | +2.5 ps | +5.0 ps | +5.1 ps | r13, r25, r28, r31, r32 |
-| data transition | 150 ps A0, 100 ps B0 | met | met (worst 98.2 ps) | met | met (worst 98.4 ps) | met | **missed**: five data pins at 100.0 to 100.6 ps; one clock pin of the frozen tree at 119.9 ps, which OpenSTA holds to the data figure (see Open) | r25, r28, r32, `make sbc_top.check_clock_slew_b0` |
-| flat setup and hold, every register timed | slack >= 0, both modes | | | | | setup +14.2 ps, hold +2.01 ps | setup +16.3 ps, hold +1.90 ps | r31, r32, `make flat_timing`, `make flat_timing_b0` |
+| setup at SS, 1.0 ns, 5% OCV, 30 ps uncertainty | slack >= 0 | +42.6 ps | +42.7 ps | +14.1 ps | +16.3 ps | +155.9 ps | +162.9 ps | r13, r25, r28, r31, r33 |
+| hold at SS and FF | slack >= 0 (5 ps A0, 10 ps B0 uncertainty) | +5.0 ps | +1.6 ps | +4.0 ps | +2.5 ps | +5.0 ps | +4.9 ps | r13, r25, r28, r31, r33 |
+| data transition | 150 ps A0, 100 ps B0 | met | met (worst 98.2 ps) | met | met (worst 98.4 ps) | met | data met (worst 97.0 ps); one clock pin of the frozen tree at 120.0 ps, which OpenSTA holds to the data figure, open as a tool item (see Open) | r25, r28, r33, `make sbc_top.check_clock_slew_b0` |
+| flat setup and hold, every register timed | slack >= 0, both modes | | | | | setup +14.2 ps, hold +2.01 ps | setup +16.3 ps, hold +1.82 ps | r31, r33, `make flat_timing`, `make flat_timing_b0` |
 | outline | locked outline goals | 71.28 x 142.56 um, 53.6% | same | 170.1 x 113.4 um, 51.8% | same | 504.414 x 165.78 um die | same | r13, r31 |
 | SLVT share | at most 28% of cells | 0.09% | 0.50% | 0.34% | 1.07% | 0% | 0% | `make check_cells`, `check_cells_b0` |
-| hold buffers | under 6% (A0), 8% (B0) of cell area | 1.27% | 1.43% | 0.69% | 0.80% | 2.84% | 3.72% | `make check_cells`, `check_cells_b0` |
-| cells moved by the ECO | at most 3% of A0's standard cells | | 1 of 1,095 | | 48 of 1,683 | | **missed**: 201 of 190 | r25, r28, r32 |
-| boundary registers | within 25 ps at SS and FF | | | | | 20.7 ps SS, 20.9 ps FF | 18.4 ps SS, 22.0 ps FF | r31, r32, `make flat_timing`, `make flat_timing_b0` |
-| static IR drop | 1% per partition, 2% top | 0.58% | 0.58% | 0.26% | 0.26% | 0.98% | 1.22% | r13, r25, r28, r31, r32 |
+| hold buffers | under 6% (A0), 8% (B0) of cell area | 1.27% | 1.43% | 0.69% | 0.80% | 2.84% | 3.75% | `make check_cells`, `check_cells_b0` |
+| cells moved by the ECO | at most 3% of A0's standard cells | | 1 of 1,095 | | 48 of 1,683 | | 0 of 190 | r25, r28, r33 |
+| boundary registers | within 25 ps at SS and FF | | | | | 20.7 ps SS, 20.9 ps FF | 19.9 ps SS, 23.2 ps FF | r31, r33, `make flat_timing`, `make flat_timing_b0` |
+| static IR drop | 1% per partition, 2% top | 0.58% | 0.58% | 0.26% | 0.26% | 0.98% | 0.91% | r13, r25, r28, r31, r33 |
 | loop latency | at most 24 cycles | | | | | 19 cycles | | `make loop_latency` |
 | throughput | 1.0 complex sample per cycle | | | | | 1.000 | | bench, test=workload |
-| DRC | no class beyond a stock block's | pass | pass | pass | pass | pass | pass | r13, r25, r28, r31, r32 |
+| DRC | no class beyond a stock block's | pass | pass | pass | pass | pass | pass | r13, r25, r28, r31, r33 |
 | coverage | 90% of lines and branches | 99.75% / 99.81% | | 100% / 99.81% | | 99.85% / 99.52% | | r13, r31 |
 | mutants | 85% over all, 70% in control | 96.7% / 100% | | 96.7% / 95% | | 100% / 100% | | r13, r31 |
-| cells | estimates 25,000 / 19,000 / 9,000 after synthesis | 35,104 synthesized, 36,504 routed | 36,908 | 53,158 synthesized, 56,100 routed | 56,864 | 2,044 own synthesized, 6,336 routed | 6,497 | r11, r13, r25, r28, r31, r32 |
+| cells | estimates 25,000 / 19,000 / 9,000 after synthesis | 35,104 synthesized, 36,504 routed | 36,908 | 53,158 synthesized, 56,100 routed | 56,864 | 2,044 own synthesized, 6,336 routed | 6,718 | r11, r13, r25, r28, r31, r33 |
 
 ## Test command
 
