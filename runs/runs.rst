@@ -436,3 +436,13 @@ Every run that decided something, in order. Setup is the worst slack at SS and h
      - 0
      - 1,073.6
      - :doc:`r33_top_b0_in_place`
+   * - r34
+     - all levels, A0 and B0
+     - release 1.1 from a fresh clone with every stage up to date: the project's checks for A0 and B0 pass, and release sign-off runs give SIGNOFF PASS on A0 of every level and on B0 of the band channel and the stitcher; B0 of the top fails on the tool item alone
+     - +155.9 (top A0), +162.9 (top B0)
+     - 0
+     - +5.0, +4.9
+     -
+     - 0
+     -
+     - :doc:`r34_release_1_1`

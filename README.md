@@ -8,7 +8,7 @@ The picture is the routed top (504.414 x 165.78 um) from run r31: the top's own 
 
 ## Status
 
-The RTL is frozen at commit `4eb1bb5`. Release 1.0 is the commit tagged `release-1.0`; its release run is r30 (`runs/r30_release_1_0.rst`), on the layouts of runs r13, r23, r25 and r28. Since the release the top has been rebuilt: run r31 is `make sbc_top.final` at commit `7803e9e`, with the runs of repeaters that legalization stacked in the channels thinned at placement and the boundary balance planned over every group at SS and FF at once, and it closes the boundary window of review row R9. Run r32 is the top's B0 ECO on it at the same commit, with the B0 stage unchanged, and misses two B0 targets that run r28 met on the older top (see Open). The figures below come from runs r13 (partitions, A0), r25 and r28 (partitions, B0), r31 (top, A0) and r32 (top, B0), each followed by a whole sign-off run; the partitions' stages are all up to date in the committed flow. The top's rebuild has not yet been through a release run from a fresh clone.
+The RTL is frozen at commit `4eb1bb5`. Release 1.1 is the commit tagged `release-1.1`; its release run is r34 (`runs/r34_release_1_1.rst`), in a fresh clone with every stage up to date, on the layouts of runs r13 (partitions, A0), r25 and r28 (partitions, B0), r31 (top, A0) and r33 (top, B0). Release 1.0 (tag `release-1.0`, run r30) was on the older top of runs r23 and r28. Run r31 is `make sbc_top.final` at commit `7803e9e`, with the runs of repeaters that legalization stacked in the channels thinned at placement and the boundary balance planned over every group at SS and FF at once, and it closes the boundary window of review row R9. Run r33 is the top's B0 ECO on it at commit `d31b89e`, which resizes a cell of A0 only where its wider master fits in place and moves none. The figures below come from runs r13, r25, r28, r31 and r33, each followed by a whole sign-off run, and from the checks of run r34; every stage is up to date in the committed flow.
 
 Closed:
 
@@ -18,7 +18,7 @@ Closed:
 - Flat timing of the whole design (`make flat_timing`, r31): setup and hold pass in both modes at SS and FF (worst hold +2.01 ps at FF), with every register of every level clocked and constrained in both modes, and the boundary registers arrive within 20.7 ps at SS and 20.9 ps at FF, inside the plan's 25 ps window (review row R9). Under the B0 constraints (`make flat_timing_b0`, r33) setup +16.34 ps, hold +1.82 ps and the window 19.9 ps at SS and 23.2 ps at FF.
 - B0 of `band_channel` (run r25): SIGNOFF PASS, also with `--release` (r27 and, from a fresh clone, r29 and r30), and again in r28 on the same layout written anew (404 cells added, 143 resized, 1 moved, setup +42.7 ps, hold +1.55 ps, worst transition 98.2 ps).
 - B0 of `stitcher` (run r28): SIGNOFF PASS, 29 checks, also with `--release` from a fresh clone (r29, r30) (764 cells added, 431 resized, 48 moved of 1,683 allowed, setup +16.3 ps, hold +2.5 ps, worst transition 98.4 ps). The two SRAM write pins that run r25 left over 100 ps each have a repeater on their path round the macro row.
-- Release 1.0 (run r30): `make signoff` at the release, in the clone whose build run r29 had made from an empty folder (every stage up to date), ran every project check for A0 and B0 and a release sign-off run (`signoff run --release`) of all six configurations. SIGNOFF PASS on A0 of every level and on B0 of the band channel and the stitcher.
+- Release 1.1 (run r34): `make signoff` in a fresh clone at the release (every stage up to date) ran every project check for A0 and B0 and a release sign-off run (`signoff run --release`) of all six configurations. SIGNOFF PASS on A0 of every level and on B0 of the band channel and the stitcher; B0 of the top fails the release bar on the tool item alone (see Open). Release 1.0 (run r30) gave the same verdicts on the older top.
 - Full-netlist simulation (`make full_gatesim`, `make full_gatesim_b0`, r31 and r33): the top's twelve bench tests and a workload from a random state pass on the final netlists of the top and both partitions together, zero delay, for A0 and B0.
 - Hand-off views (`make handoff`): GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDCs of A0 and B0 at every level, with a manifest (partitions from runs r13, r25 and r28, top from runs r31 and r33, see the integration notes).
 - Project checks: loop latency (19 cycles, limit 24), four-state reset simulation, scan shift, floorplan and layout checks, cell mix (hold buffers and SLVT, A0 and B0 bounds), SRAM and partition places against A0, flat timing with its unclocked-register count and the boundary window, formal proofs that three surviving mutants change no output, and the loop model's lock condition with free tones, each with a target that fails on a damaged input.
@@ -26,9 +26,9 @@ Closed:
 Open (listed in `signoff/pending` with its figure, or below):
 
 - B0 of `sbc_top` (run r33): SIGNOFF OPEN, not signed off, with 29 checks passing (setup +162.9 ps at SS, hold +4.86 ps at FF, static drop 0.91%, DRC, LVS, the frozen clock tree, pins, outline and logic, `levels`, the moved-cell goal with 0 of 190 moved, and equivalence with the synthesized netlist and the RTL, both proofs complete, among them) and `electrical` open on one item, a tool item: the clock pin `clkpad_017091/A` of the frozen A0 tree (120.0 ps at SS) is checked against B0's 100 ps data limit, because OpenSTA, which the sign-off command runs, takes the clock limits' `-clock_path` figure only for the pins of an ideal clock and holds a propagated tree to the `-data_path` figure, so B0's limit on data cannot be stated apart from A0's 150 ps on the tree. `make sbc_top.check_clock_slew_b0` stands in for that item: it holds every clock pin of the B0 top to 150 ps and every data pin to 100 ps at SS and FF, and passes on run r33 (clock pins at most 120.0 ps, data pins at most 97.0 ps). Run r32 missed the moved-cell goal (201 of 190) and left five data pins at 100.0 to 100.6 ps; run r33 resizes a cell of A0 only where its wider master fits in place and puts a repeater beside a driver that has no room (`runs/r33_top_b0_in_place.rst`).
-- Release: release 1.0 (run r30) left B0 of `sbc_top` not signed off, for the tool item, and the boundary window open; the rebuilt top of runs r31 and r32 closes the window but is not yet in a release.
+- Release: release 1.1 (run r34) leaves B0 of `sbc_top` not signed off, for the tool item alone. The item could be removed by design: the frozen tree's only clock pin over 100 ps is `clkpad_017091/A`, at the end of a 161 um M6 leg from a BUFx12 (`clknet_1_0_1_clk_sample`, 124.7 ps on A0's parasitics under the B0 constraints); a BUFx24 there still gives 114.4 ps, so the A0 tree needs a buffer on that leg. The committed flow has no such step yet.
 - Phase-matching loop lock with free tones (r21): lock is specified only when the common signal exceeds the strongest free tone by at least 4.5 dB in each half of every crossover's pair, after the frame sum. Outside that it is not: with common tones of 1,000 and free tones of 3,000 (-7.1 and -6.6 dB) crossover 0 settles more than 1 degree off on 2 of 8 seeds as built and 6 of 8 at the latency budget, and from about -7.5 dB crossovers hold or slip (review row S6).
-- Weaknesses found and not yet mended: the band channel's mutant #11 and the stitcher's #12 and #108 survive, each proved unable to change an output under the specified operating conditions (`make mutant_proofs`) but not caught by a run. The loop latency script has run on the RTL only; the final netlists carry it by the equivalence proofs of each level, and `make full_gatesim` runs the top's bench on the three final netlists together, though without delays and in two-state logic, so that it sees no unknown value. `make LEVEL.scan_shift` runs in Verilator and takes an unknown bit to be one where runs from all zeros, all ones and a random start disagree; a bit that the start state reaches through masking logic and that comes out equal in all three would be taken as known, where Icarus showed X. The top's route stage plans its third balance round toward 20 ps even where the window is already under it (28 moves in run r31), and its hold pass's handling of DRT-1231 repeats the B0 stage's.
+- Weaknesses found and not yet mended: the band channel's mutant #11 and the stitcher's #12 and #108 survive, each proved unable to change an output under the specified operating conditions (`make mutant_proofs`) but not caught by a run. The loop latency script has run on the RTL only; the final netlists carry it by the equivalence proofs of each level, and `make full_gatesim` runs the top's bench on the three final netlists together, though without delays and in two-state logic, so that it sees no unknown value. `make LEVEL.scan_shift` runs in Verilator and takes an unknown bit to be one where runs from all zeros, all ones and a random start disagree; a bit that the start state reaches through masking logic and that comes out equal in all three would be taken as known, where Icarus showed X. The top's third balance round made 28 moves for 0.9 ps in run r31 (20.7 to a planned 19.8 ps at SS), with the window already inside the plan's 25 ps. Only the hold pass of the top's route stage restarts the detailed route on DRT-1231; its balance rounds, its ECO pass and the flat hold stage stop on it, as a trial build of the top with a buffer on that clock leg did in its first balance round, and the B0 stage has a routine of its own for it.
 
 ## Targets and results
 
