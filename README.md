@@ -8,7 +8,7 @@ The picture is the routed top (504.414 x 165.78 um) from run r31: the top's own 
 
 ## Status
 
-The RTL is frozen at commit `4eb1bb5`. Release 1.1 is the commit tagged `release-1.1`; its release run is r34 (`runs/r34_release_1_1.rst`), in a fresh clone with every stage up to date, on the layouts of runs r13 (partitions, A0), r25 and r28 (partitions, B0), r31 (top, A0) and r33 (top, B0). Release 1.0 (tag `release-1.0`, run r30) was on the older top of runs r23 and r28. Run r31 is `make sbc_top.final` at commit `7803e9e`, with the runs of repeaters that legalization stacked in the channels thinned at placement and the boundary balance planned over every group at SS and FF at once, and it closes the boundary window of review row R9. Run r33 is the top's B0 ECO on it at commit `d31b89e`, which resizes a cell of A0 only where its wider master fits in place and moves none. The figures below come from runs r13, r25, r28, r31 and r33, each followed by a whole sign-off run, and from the checks of run r34; every stage is up to date in the committed flow.
+The RTL is frozen at commit `4eb1bb5`. Release 1.1 is the commit tagged `release-1.1`; its release run is r34 (`runs/r34_release_1_1.rst`), in a fresh clone with copies of the stage folders, every stage up to date, on the layouts of runs r13 (partitions, A0), r25 and r28 (partitions, B0), r31 (top, A0) and r33 (top, B0). Release 1.0 (tag `release-1.0`, run r30) was on the older top of runs r23 and r28. Run r31 is `make sbc_top.final` at commit `7803e9e`, with the runs of repeaters that legalization stacked in the channels thinned at placement and the boundary balance planned over every group at SS and FF at once, and it closes the boundary window of review row R9. Run r33 is the top's B0 ECO on it at commit `d31b89e`, which resizes a cell of A0 only where its wider master fits in place and moves none. The figures below come from runs r13, r25, r28, r31 and r33, each followed by a whole sign-off run, and from the checks of run r34; every stage is up to date in the committed flow.
 
 Closed:
 
@@ -18,7 +18,7 @@ Closed:
 - Flat timing of the whole design (`make flat_timing`, r31): setup and hold pass in both modes at SS and FF (worst hold +2.01 ps at FF), with every register of every level clocked and constrained in both modes, and the boundary registers arrive within 20.7 ps at SS and 20.9 ps at FF, inside the plan's 25 ps window (review row R9). Under the B0 constraints (`make flat_timing_b0`, r33) setup +16.34 ps, hold +1.82 ps and the window 19.9 ps at SS and 23.2 ps at FF.
 - B0 of `band_channel` (run r25): SIGNOFF PASS, also with `--release` (r27 and, from a fresh clone, r29 and r30), and again in r28 on the same layout written anew (404 cells added, 143 resized, 1 moved, setup +42.7 ps, hold +1.55 ps, worst transition 98.2 ps).
 - B0 of `stitcher` (run r28): SIGNOFF PASS, 29 checks, also with `--release` from a fresh clone (r29, r30) (764 cells added, 431 resized, 48 moved of 1,683 allowed, setup +16.3 ps, hold +2.5 ps, worst transition 98.4 ps). The two SRAM write pins that run r25 left over 100 ps each have a repeater on their path round the macro row.
-- Release 1.1 (run r34): `make signoff` in a fresh clone at the release (every stage up to date) ran every project check for A0 and B0 and a release sign-off run (`signoff run --release`) of all six configurations. SIGNOFF PASS on A0 of every level and on B0 of the band channel and the stitcher; B0 of the top fails the release bar on the tool item alone (see Open). Release 1.0 (run r30) gave the same verdicts on the older top.
+- Release 1.1 (run r34): the parts of `make signoff`, as separate make calls in a fresh clone whose `build/` held copies of those runs' stage folders (every stage up to date), ran every project check for A0 and B0 and a release sign-off run (`signoff run --release`) of all six configurations. SIGNOFF PASS on A0 of every level and on B0 of the band channel and the stitcher; B0 of the top fails the release bar on the tool item alone (see Open). Release 1.0 (run r30) gave the same verdicts on the older top.
 - Full-netlist simulation (`make full_gatesim`, `make full_gatesim_b0`, r31 and r33): the top's twelve bench tests and a workload from a random state pass on the final netlists of the top and both partitions together, zero delay, for A0 and B0.
 - Hand-off views (`make handoff`): GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDCs of A0 and B0 at every level, with a manifest (partitions from runs r13, r25 and r28, top from runs r31 and r33, see the integration notes).
 - Project checks: loop latency (19 cycles, limit 24), four-state reset simulation, scan shift, floorplan and layout checks, cell mix (hold buffers and SLVT, A0 and B0 bounds), SRAM and partition places against A0, flat timing with its unclocked-register count and the boundary window, formal proofs that three surviving mutants change no output, and the loop model's lock condition with free tones, each with a target that fails on a damaged input.
