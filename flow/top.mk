@@ -134,7 +134,7 @@ top_balance_round = $(call top_flat_arrivals,$(1),$(2)) && \
   $(TOP_OPENROAD_DRT) flow/top_route_balance.tcl
 
 sbc_top.route: sbc_top.grt
-	$(call run_stage,sbc_top,route,$(TOP_DIR)/grt.odb flow/top_drt.tcl flow/top_route_balance.tcl flow/top_route_hold.tcl flow/top_slew.tcl flow/top_routing.tcl flow/top_clock.tcl scripts/flat_timing scripts/flat_timing.tcl scripts/balance_plan.py $(TOP_FLAT_PARTITIONS) $(TOP_COMMON),\
+	$(call run_stage,sbc_top,route,$(TOP_DIR)/grt.odb flow/top_drt.tcl flow/top_route_balance.tcl flow/top_route_hold.tcl flow/top_route_retry.tcl flow/top_slew.tcl flow/top_routing.tcl flow/top_clock.tcl scripts/flat_timing scripts/flat_timing.tcl scripts/balance_plan.py $(TOP_FLAT_PARTITIONS) $(TOP_COMMON),\
 	  $(TOP_DIR)/route.odb,\
 	  rm -f $(TOP_DIR)/route.odb && $(TOP_ENV) $(TOP_OPENROAD_DRT) flow/top_drt.tcl && \
 	  $(call top_balance_round,drt,balance1) && \
@@ -146,7 +146,7 @@ sbc_top.route: sbc_top.grt
 # Routed ECO: nets still over the slew limit on the extracted wires, and nets that the router
 # left with a marker, are mended and routed again alone (flow/top_route_eco.tcl).
 sbc_top.eco: sbc_top.route
-	$(call run_stage,sbc_top,eco,$(TOP_DIR)/route.odb $(TOP_DIR)/route.spef flow/top_route_eco.tcl flow/top_slew.tcl flow/top_routing.tcl flow/top_clock.tcl $(TOP_COMMON),\
+	$(call run_stage,sbc_top,eco,$(TOP_DIR)/route.odb $(TOP_DIR)/route.spef flow/top_route_eco.tcl flow/top_route_retry.tcl flow/top_slew.tcl flow/top_routing.tcl flow/top_clock.tcl $(TOP_COMMON),\
 	  $(TOP_DIR)/eco.odb,\
 	  rm -f $(TOP_DIR)/eco.odb && $(TOP_ENV) $(TOP_OPENROAD_DRT) flow/top_route_eco.tcl)
 
@@ -170,7 +170,7 @@ top_flat_points = { $(foreach mode,func shift,$(top_flat_points_env) POINTS_CORN
   $(foreach mode,func shift,grep -q '^END ' $(TOP_DIR)/reports/$(2)_$(mode).points &&) true
 
 sbc_top.flathold: sbc_top.eco
-	$(call run_stage,sbc_top,flathold,$(TOP_DIR)/eco.odb $(TOP_DIR)/eco.spef flow/top_flat_hold.tcl flow/top_flat_points.tcl $(TOP_FLAT_PARTITIONS) $(TOP_COMMON),\
+	$(call run_stage,sbc_top,flathold,$(TOP_DIR)/eco.odb $(TOP_DIR)/eco.spef flow/top_flat_hold.tcl flow/top_flat_points.tcl flow/top_route_retry.tcl flow/top_routing.tcl flow/top_clock.tcl $(TOP_FLAT_PARTITIONS) $(TOP_COMMON),\
 	  $(TOP_DIR)/flathold.odb,\
 	  rm -f $(TOP_DIR)/flathold.odb && \
 	  $(TOP_ENV) FLAT_HOLD_STEP=netlist FLAT_HOLD_INPUT=eco FLAT_HOLD_OUTPUT=flathold $(TOP_OPENROAD) flow/top_flat_hold.tcl && \

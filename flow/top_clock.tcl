@@ -518,3 +518,55 @@ proc clock_outside_point {x y boxes pins core margin} {
   }
   return $best
 }
+
+# CLOCK LEGS
+# B0 holds every pin to 100 ps at SS, the frozen tree's too. A tree net whose far loads read more
+# than the target at SS gets a buffer halfway to them, so that no clock pin of A0 is left over
+# B0's figure (run r31's clknet_1_0_1_clk_sample runs 161 um on M6 from its BUFx12 to a pad
+# 123 um away, 124.7 ps at SS; a BUFx24 there still gives 114.4 ps). Returns the number of
+# buffers.
+proc split_clock_legs {target_ps {rounds 2}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inserted 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_parasitics -placement
+    set legs {}
+    foreach pin [get_pins -hierarchical *] {
+      if {[get_property $pin direction] ne "input"} continue
+      if {![sta::is_clock $pin]} continue
+      set slew [get_property $pin slew_max]
+      if {$slew eq "" || $slew <= $target_ps} continue
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL"} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} continue
+      dict lappend legs [$net getName] [list $pin $iterm $driver]
+    }
+    if {![dict size $legs]} break
+    dict for {name loads} $legs {
+      set pins {}
+      set x 0.0
+      set y 0.0
+      foreach load $loads {
+        lassign $load pin iterm driver
+        lappend pins $pin
+        lassign [$iterm getAvgXY] found px py
+        set x [expr {$x + $px}]
+        set y [expr {$y + $py}]
+      }
+      set x [expr {$x / [llength $loads]}]
+      set y [expr {$y / [llength $loads]}]
+      lassign [$driver getAvgXY] found dx dy
+      set location [list [expr {($x + $dx) / 2.0 / $dbu}] [expr {($y + $dy) / 2.0 / $dbu}]]
+      puts "clock leg: $name, [llength $pins] loads over $target_ps ps, buffer at $location"
+      insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pins -location $location \
+        -buffer_name clkbuf_leg_$inserted -net_name clknet_leg_$inserted
+      incr inserted
+    }
+    detailed_placement -max_displacement 40
+  }
+  return $inserted
+}

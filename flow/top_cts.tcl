@@ -27,6 +27,7 @@ detailed_placement -max_displacement 40
 # register-bus registers are brought within a few picoseconds of the latest of them here, at SS
 # and FF, ahead of timing repair. The padding buffers are kept from repair.
 set_propagated_clock [all_clocks]
+puts "clock legs split: [split_clock_legs 70.0]"
 estimate_parasitics -placement
 report_boundary_arrivals $reports/cts_boundary_tree.rpt
 balance_clock_sinks clk_sample 8 5.0 1.6

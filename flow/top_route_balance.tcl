@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/top_setup.tcl
 source $::env(FLOW_DIR)/top_clock.tcl
 source $::env(FLOW_DIR)/top_routing.tcl
+source $::env(FLOW_DIR)/top_route_retry.tcl
 set input $::env(BALANCE_INPUT)
 set output $::env(BALANCE_OUTPUT)
 read_db $::env(TOP_DIR)/$input.odb
@@ -422,7 +423,7 @@ global_connect
 set channel [open $reports/${output}.rpt w]
 puts $channel "nets routed again [dict size $touched]"
 if {[dict size $touched]} {
-  detailed_route -output_drc $reports/${output}_drc.rpt -droute_end_iter 64 -verbose 1
+  route_with_access_retry $reports/$output
   set violations 0
   set drc [open $reports/${output}_drc.rpt]
   foreach line [split [read $drc] \n] {

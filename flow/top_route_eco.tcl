@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/top_setup.tcl
 source $::env(FLOW_DIR)/top_clock.tcl
 source $::env(FLOW_DIR)/top_routing.tcl
+source $::env(FLOW_DIR)/top_route_retry.tcl
 source $::env(FLOW_DIR)/top_slew.tcl
 read_db $::env(TOP_DIR)/route.odb
 set ::clock_tree_built 1
@@ -196,7 +197,7 @@ global_connect
 set channel [open $reports/route_eco.rpt w]
 puts $channel "nets routed again [dict size $marked] ($slew_nets over $limit_ps ps, drivers resized $resized, buffers added $buffered)"
 if {[dict size $marked]} {
-  detailed_route -output_drc $reports/route_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  route_with_access_retry $reports/route_eco
   set violations 0
   set drc [open $reports/route_eco_drc.rpt]
   foreach line [split [read $drc] \n] {
