@@ -50,12 +50,13 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
 # PARTITIONS
 # Each partition brings VDD and VSS on its M5 straps, which the top's M6 straps cross and join.
 # The halo keeps the top's M5 straps 1 um from a partition's edge. Above and below the stitcher
-# it is 0.5 um: the row next to each of those edges ends 1 um from it with a VDD rail, and with
-# the full halo pdngen gave that rail no via to the M5 strap segments there, so it was fed only
-# from the channel west of the stitcher (13.9% drop in the wideband port row above it in run
-# r14, 6.8% in the row below it in run r15).
+# and above the band channels it is 0.5 um: the row next to each of those edges ends 1 um from it
+# with a VDD rail, and with the full halo pdngen gave that rail no via to the M5 strap segments
+# there. The rail was then fed only from the channels beside the partition: 13.9% drop in the
+# wideband port row above the stitcher in run r14, 6.8% in the row below it in run r15, and
+# 2.9% at a clock buffer in the row above band 1 in run r35.
 define_pdn_grid -macro -cells band_channel -name bands -voltage_domains CORE \
-  -halo {1.0 1.0 1.0 1.0}
+  -halo {1.0 1.0 1.0 0.5}
 add_pdn_connect -grid bands -layers {M5 M6}
 define_pdn_grid -macro -cells stitcher -name stitcher -voltage_domains CORE \
   -halo {1.0 0.5 1.0 0.5}
