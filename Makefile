@@ -194,6 +194,30 @@ $(eval $(call scan_shift_rules,band_channel,band_channel.final,1))
 $(eval $(call scan_shift_rules,stitcher,stitcher.final,1))
 $(eval $(call scan_shift_rules,sbc_top,sbc_top.final,21))
 
+# Four-state shift in Icarus, every flop starting at X
+define scan_shift4_rules
+.PHONY: $(1).scan_shift4 $(1).scan_shift4_bad
+$(1).scan_shift4: $(2)
+	python3 scripts/scan_shift $(1) --simulator icarus --levels-from $(BUILD) --build $(BUILD)/scan_shift4
+
+# The four-state shift must fail on a copy of the netlist with one mid-chain scan input ORed with an
+# unknown, which turns every 0 shifted through it into X.
+$(1).scan_shift4_bad: $(2)
+	@mkdir -p $(BUILD)/scan_shift4
+	@python3 scripts/scan_shift $(1) --simulator icarus --damage unknown --chain $(3) --levels-from $(BUILD) \
+	  --build $(BUILD)/scan_shift4 > $(BUILD)/scan_shift4/$(1)_bad.log 2>&1; \
+	if grep -q '^chain $(3) length [0-9]* FAIL.* unknown bits after the chain filled' $(BUILD)/scan_shift4/$(1)_bad.log && \
+	   grep -q '^SCAN SHIFT FAIL $(1)$$$$' $(BUILD)/scan_shift4/$(1)_bad.log; then \
+	  echo "four-state scan_shift failed on an unknown scan input, as it must"; \
+	else \
+	  tail -n 20 $(BUILD)/scan_shift4/$(1)_bad.log; \
+	  echo "four-state scan_shift did not fail on an unknown scan input"; exit 1; \
+	fi
+endef
+$(eval $(call scan_shift4_rules,band_channel,band_channel.final,1))
+$(eval $(call scan_shift4_rules,stitcher,stitcher.final,1))
+$(eval $(call scan_shift4_rules,sbc_top,sbc_top.final,21))
+
 # FULL GATE SIMULATION
 # The top's bench on the final netlists of the top and both partitions together. The targets
 # read the final netlists as they are and never start the flow that writes them.
