@@ -243,6 +243,34 @@ full_gatesim_bad:
 	  echo "full_gatesim did not fail on swapped band output bits"; exit 1; \
 	fi
 
+# The same netlists in Icarus with the kit's cell models, every flop and SRAM word starting at X. A
+# run fails on any X or Z at an output of the top that the bench reads. A whole test takes hours in
+# Icarus, so each run ends after the reset and the first FOUR_STATE_OUTPUTS valid outputs.
+FOUR_STATE_OUTPUTS ?= 6000
+.PHONY: full_gatesim4 full_gatesim4_b0 full_gatesim4_bad
+full_gatesim4:
+	python3 scripts/full_gatesim --simulator icarus --rev A0 --tests resets,workload --outputs $(FOUR_STATE_OUTPUTS) \
+	  --levels-from $(BUILD) --build $(BUILD)/checks/full_gatesim4
+
+full_gatesim4_b0:
+	python3 scripts/full_gatesim --simulator icarus --rev B0 --tests resets,workload --outputs $(FOUR_STATE_OUTPUTS) \
+	  --levels-from $(BUILD) --build $(BUILD)/checks/full_gatesim4_b0
+
+# The workload run must fail on an X at wb_i with a copy of the band netlist in which the flop
+# behind band_i[3] has its D pin open.
+full_gatesim4_bad:
+	@mkdir -p $(BUILD)/checks
+	@python3 scripts/full_gatesim --simulator icarus --rev A0 --hold-x band_channel band_i 3 --tests workload --outputs 20 \
+	  --levels-from $(BUILD) --build $(BUILD)/checks/full_gatesim4_bad > $(BUILD)/checks/full_gatesim4_bad.log 2>&1; \
+	if grep -q '^damaged copy: D pin of .* behind band_i\[3\] left open' $(BUILD)/checks/full_gatesim4_bad.log && \
+	   grep -q '^FAIL  A0 test=workload four-state.* unknown outputs, first UNKNOWN [0-9.]* ns: valid output' $(BUILD)/checks/full_gatesim4_bad.log && \
+	   grep -q '^FULL GATESIM FOUR-STATE FAIL A0$$' $(BUILD)/checks/full_gatesim4_bad.log; then \
+	  echo "full_gatesim four-state run failed on an unknown band output bit, as it must"; \
+	else \
+	  tail -n 20 $(BUILD)/checks/full_gatesim4_bad.log; \
+	  echo "full_gatesim four-state run did not fail on an unknown band output bit"; exit 1; \
+	fi
+
 # CLOCK BRANCHES
 # A report, not a check: each boundary clock branch of the top split into cell and wire delay,
 # at the global-route stage (estimates) and the final stage (extraction). BRANCH_DETAIL, a glob
