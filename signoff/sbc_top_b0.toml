@@ -132,8 +132,8 @@ reason = "the tester holds the scan inputs in functional mode and drives them on
 start = "build/sbc_top/final.odb"
 keep = ["clock_tree", "pins", "pin_order", "outline", "logic"]
 
-# At most 3% of A0's standard cells may move: 6,336 of the top's own cells in A0's final
-# database (run r31), without taps, fill, decaps and the partitions.
+# At most 3% of A0's standard cells may move: 6,280 of the top's own cells in A0's final
+# database (run r35), without taps, fill, decaps and the partitions.
 [[goal]]
 figure = "cells_moved"
-max = 190
+max = 188
