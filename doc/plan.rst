@@ -45,12 +45,12 @@ so it takes no instance parameter and every difference between bands is a regist
      -
      - 9,000 of its own
      - 2,044 of its own
-     - 6,336 of its own
+     - 6,280 of its own
      - 504.414 x 165.78 um, channels of at most 12 um
      - M1 to M7
 
 Cell counts are standard cells without taps, fill, decap and macros. The partitions' figures are
-measured on the final databases of run r13 and the top's on that of run r31. No logic was
+measured on the final databases of run r13 and the top's on that of run r35. No logic was
 padded or cut to move a count toward its estimate.
 
 - The band channel's trial synthesis gave 27,436 cells (run r01). The flow maps for delay, which
@@ -60,10 +60,10 @@ padded or cut to move a count toward its estimate.
   mapping, the pipelining for 1.0 GHz and the frame-summed pairs brought it to 53,158.
 - The top synthesizes to far fewer cells than its estimate, 2,044 with 717 registers, because
   the registers live in the partitions. The routed top has
-  6,336 cells. Of these 3,565 are buffers, mostly repeaters and drivers of the long nets over
-  the partitions, 398 are clock-tree cells and 390 are hold buffers. Run r23's top had 9,284,
-  6,579 of them buffers, before the runs of repeaters that legalization stacks in the channels
-  were thinned at placement (run r31).
+  6,280 cells (run r35). Of these 3,570 are buffers, mostly repeaters and drivers of the long
+  nets over the partitions, 373 are clock-tree cells and 354 are hold buffers. Run r23's top had
+  9,284, 6,579 of them buffers, before the runs of repeaters that legalization stacks in the
+  channels were thinned at placement (run r31).
 - Routing adds the clock trees, repair buffers and hold buffers to the partitions, 1,400 cells
   in the band channel (820 hold buffers) and 2,942 in the stitcher (719 hold buffers).
 
@@ -906,7 +906,7 @@ stitcher's west edge.
 
 The top's own cells were planned at about 9,000 x 0.13 x 1.15 = 1,346 um2, against about
 6,550 um2 under the stitcher (130.3 x 50.3 um) and 3,970 um2 in the north channel (334.1 x 11.88
-um). The routed top of run r31 has 1,001.8 um2 of its own standard cells. The top is limited by
+um). The routed top of run r35 has 992.9 um2 of its own standard cells. The top is limited by
 routing, not area.
 
 Pin plans
@@ -984,6 +984,15 @@ the width of the die, and its route to the stitcher is short.
   clock pins, so each needs hold delay close to its tree latency. We count those buffers in the
   top's hold-buffer share at first route.
 
+B0 holds every pin to 100 ps at SS, and OpenSTA checks the pins of a propagated tree against
+that data limit, so the frozen A0 tree must meet it too. A branch buffer at the median of its
+loads can leave one long M6 run to a far group: in run r31 band 0's padding buffers hung 161 um
+from their BUFx12 and read 124.7 ps under the B0 constraints, which no larger driver mends. Once
+the padding buffers are placed, every clock net whose far loads read over 70 ps at SS on the
+placement estimate gets a BUFx12 halfway to them. The estimate reads these runs low, so the
+target is set well under 100 ps. With eight such legs the worst clock pin reads 85.2 ps on the
+final parasitics (run r35).
+
 The views of run r13 give these latencies, each the mean of the minimum and maximum clock-tree
 path of the view.
 
@@ -1041,9 +1050,10 @@ Power grid and IR
   keep-out only M6 and M7 are used. The M6 pairs (5.4 um pitch) are set so that one pair runs
   over the wideband port rows between the stitcher's halo and the core's north edge, the only
   way up for those rows' rails. The top's M5 straps keep 1 um from a partition's edge, except
-  0.5 um above and below the stitcher: the row next to each of those edges ends with a VDD rail
-  1 um from it, and at the full distance pdngen gave that rail no via, so it was fed only from
-  the channel west of the stitcher (13.9% drop above it in run r14, 6.8% below it in r15).
+  0.5 um above and below the stitcher and above the band channels: the row next to each of those
+  edges ends with a VDD rail about 1 um from it, and at the full distance pdngen gave that rail
+  no via, so it was fed only from the channels beside the partition (13.9% drop above the
+  stitcher in run r14, 6.8% below it in r15, 2.9% above band 1 in the first build of run r35).
 - Static drop is shared out because the drops of the levels add.
 
 .. list-table::
@@ -1098,9 +1108,9 @@ fill, decap and macros:
      - r13
      - 1,683
    * - top
-     - 6,336
-     - r31
-     - 190
+     - 6,280
+     - r35
+     - 188
 
 The scan ports carry data only in mode ``shift``, at the 10 ns clock. In mode ``func`` the top
 keeps their half-period delays for hold and for the port budgets but does not check their setup,

@@ -446,3 +446,13 @@ Every run that decided something, in order. Setup is the worst slack at SS and h
      - 0
      -
      - :doc:`r34_release_1_1`
+   * - r35
+     - top
+     - rebuilt from the grid with a buffer on every clock leg over 70 ps and the band channels' grid halo at 0.5 um on their north edge, under make to GDS, whole sign-off (SIGNOFF PASS); worst clock pin under the B0 constraints 85.2 ps; flat timing passes with the window at 20.3 ps SS and 19.5 ps FF. The first build without the halo change failed sign-off's IR check at 2.9%
+     - +192.9
+     - 0
+     - +5.3
+     -
+     - 0
+     - 992.9
+     - :doc:`r35_top_clock_legs`
