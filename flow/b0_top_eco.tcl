@@ -359,6 +359,68 @@ proc channel_repeaters {target_ps buffer_cell} {
   return $inserted
 }
 
+# NEIGHBOURS
+# The incremental detailed route finds pin access only for the nets that it routes, yet it rips
+# up other nets to mend markers beside them. Where such a net has no access point it stops with
+# DRT-1231, or leaves the net broken and stops with DRT-0206: run r36's first functional pass
+# broke adc3_data[9] between its port and its input buffer, among the hold buffers added at the
+# converter ports beside it. Every net with a pin within the distance of a new, resized or moved
+# cell is therefore routed again too, clock nets aside. Returns a dict from net name to net.
+proc neighbour_nets {changed touched clock_nets distance} {
+  set block [ord::get_db_block]
+  set reach [ord::microns_to_dbu $distance]
+  set boxes {}
+  foreach inst $changed {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach}]
+    set y0 [expr {[$box yMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set y1 [expr {[$box yMax] + $reach}]
+    for {set column [expr {$x0 / $reach}]} {$column <= $x1 / $reach} {incr column} {
+      for {set row [expr {$y0 / $reach}]} {$row <= $y1 / $reach} {incr row} {
+        dict lappend boxes "$column $row" [list $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+  set found {}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial] || [dict exists $clock_nets $name] || [dict exists $touched $name]} continue
+    foreach point [net_pin_points $net] {
+      lassign $point x y
+      set key "[expr {$x / $reach}] [expr {$y / $reach}]"
+      if {![dict exists $boxes $key]} continue
+      foreach box [dict get $boxes $key] {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+          dict set found $name $net
+          break
+        }
+      }
+      if {[dict exists $found $name]} break
+    }
+  }
+  return $found
+}
+
+proc net_pin_points {net} {
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend points [list $x $y]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  return $points
+}
+
 # HOPS ON M6 AND M7
 # A hop is a two-pin net whose driver and load stand on either side of a partition, so that
 # neither L-shaped path between them stays in the channels. No repeater can stand over the
@@ -520,10 +582,12 @@ check_placement -verbose
 # ROUTING
 # Every net on a new, resized or moved cell is routed again, clock nets aside.
 set touched {}
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $placed $name] && \
       [dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+  lappend changed $inst
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial] || [dict exists $clock_nets [$net getName]]} continue
@@ -534,6 +598,15 @@ foreach inst [$block getInsts] {
 # on M6 and M7 by guides of their own; the others take guides from their old routes as well.
 set hops [hop_nets $touched 97.0]
 set touched [dict merge $touched $hops]
+# The slew rounds and the shift pass change a tenth as many cells, and routing their neighbours
+# again took pins back over the limit in every round (135, 48 and 39 pins over 100 ps after the
+# functional pass and the first two rounds of run r36's second attempt), so only the functional
+# pass routes them.
+set neighbours {}
+if {$mode eq "func"} {
+  set neighbours [neighbour_nets $changed $touched $clock_nets 1.0]
+}
+set touched [dict merge $touched $neighbours]
 set old_routes [old_route_boxes [dict values $touched] [ord::microns_to_dbu 1.0]]
 dict for {name net} $touched {
   set wire [$net getWire]
@@ -548,7 +621,7 @@ global_connect
 set channel [open $reports/b0_$label.rpt w]
 puts $channel "slew drivers resized $resized, channel repeaters $repeaters"
 puts $channel "drivers without room to grow [dict size $::blocked_drivers], A0 cells moved [a0_cells_moved $block]"
-puts $channel "nets routed again [dict size $touched], guides from their old routes $old_guides"
+puts $channel "nets routed again [dict size $touched] ([dict size $neighbours] beside the others), guides from their old routes $old_guides"
 puts $channel "hops on M6 and M7 [dict size $hops], their guides $hop_guide_count"
 if {[dict size $touched]} {
   set drc_report $reports/b0_${label}_drc.rpt

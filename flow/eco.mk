@@ -63,7 +63,7 @@ top_b0_reports = $(foreach mode,func shift,&& $(TOP_B0_ENV) REPORT_STAGE=final R
 
 # Slew rounds after the functional pass: each resizes the drivers of the pins still over the
 # limit on the extracted wires and routes what changed again.
-TOP_B0_SLEW_ROUNDS ?= 3
+TOP_B0_SLEW_ROUNDS ?= 4
 
 .PHONY: sbc_top.b0
 sbc_top.b0:
