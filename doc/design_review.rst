@@ -126,9 +126,10 @@ model and the workload run, and row S7 from the bench's calibration restart run.
        partitions' insertion delays.
      - ``make flat_timing`` at RTL freeze reports the arrival at every boundary register and
        the top's hold-buffer area at SS and FF, beside the port skew of the sign-off. The
-       window is met in run r31: 20.7 ps at SS and 20.9 ps at FF, with flat setup and hold
-       passing in both modes; under the B0 constraints it is 19.9 ps at SS and 23.2 ps at FF
-       (run r33). Runs r14, r16 to r18 and r23 left it at 54 to 56 ps at SS: the balance
+       window is met in run r31 (20.7 ps at SS and 20.9 ps at FF) and in run r35, whose tree
+       has a buffer on each long clock leg (20.3 ps at SS and 19.5 ps at FF), with flat setup
+       and hold passing in both modes; under the B0 constraints it is 19.9 ps at SS and
+       23.2 ps at FF (run r33). Runs r14, r16 to r18 and r23 left it at 54 to 56 ps at SS: the balance
        after detailed routing could not pad the early groups at band 0
        without taking the long hops to the stitcher below their setup, and those hops spent
        most of their period in runs of repeaters that legalization had stacked in the
@@ -166,6 +167,9 @@ model and the workload run, and row S7 from the bench's calibration restart run.
        has no room: 0 cells moved, 208 resized and 382 added (162 of them hold buffers), with
        no data pin over 100 ps. The top's A0 still leaves no room beside its hop drivers, so
        B0 meets this row by added cells rather than by the A0 margins that the row asks for.
+       On the rebuilt top of run r35 (188 moves allowed) the B0 stage moved no cell either
+       and left no pin over 100 ps, but stopped in its flat hold stage (run r36); its B0
+       sign-off is still to be run.
    * - S1
      - The fix of R6 as planned, a sticky pending bit sent by toggle. A fabric reset clears the
        fabric status bit while the pending bit stays set, so the source never toggles again

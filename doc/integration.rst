@@ -11,6 +11,11 @@ interface document, and the floorplan, pin plans and clocking in the Hamster-SBC
 Hand-off views
 ==============
 
+The top's views below are those of runs r31 (A0) and r33 (B0). The top's A0 has since been
+rebuilt (run r35, signed off, same outline and pins), its B0 on that database has not finished
+(run r36), and ``make handoff`` has not been run again, so the views in ``build/`` are those of
+the older top.
+
 Every level is handed off for A0 and for B0. ``make handoff`` puts the views of each level into
 ``build/handoff/LEVEL/REV`` (``a0``, ``b0``), and ``make handoff.LEVEL.REV`` does one of them.
 The rules read finished files only and never start a flow stage. A missing input, a partition

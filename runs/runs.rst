@@ -456,3 +456,13 @@ Every run that decided something, in order. Setup is the worst slack at SS and h
      - 0
      - 992.9
      - :doc:`r35_top_clock_legs`
+   * - r36
+     - top
+     - B0 ECO on r35 under make, three attempts: the flow of r33 stopped in its functional pass with DRT-1231 and then DRT-0206; with the neighbours of changed cells routed again in every pass the slew rounds left 39 pins over 100 ps; with them in the functional pass only, every pass routed clean and left no pin over 100 ps (clock pins at most 76.4 ps), and the flat hold stage then stopped on the reset synchronizer's removal points of mode shift. No B0 sign-off run
+     - +172.9
+     - 0
+     - +5.1
+     -
+     - 0
+     -
+     - :doc:`r36_top_b0_on_r35`

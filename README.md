@@ -4,54 +4,54 @@ Hamster-SBC is the subband combiner of a four-converter direct-RF receiver. Four
 
 ![Routed top](doc/figures/sbc_top.png)
 
-The picture is the routed top (504.414 x 165.78 um) from run r31: the top's own wiring on M2 to M7 over the four band channels (west), the stitcher (north-east) and the PLL keep-out (south-east, hatched), with the top's logic under the stitcher. The partitions' pictures are `doc/figures/band_channel.png` and `doc/figures/stitcher.png` (run r13). The B0 layouts are `doc/figures/sbc_top_b0.png` (run r33) and `doc/figures/stitcher_b0.png` (run r28).
+The picture is the routed top (504.414 x 165.78 um) from run r35: the top's own wiring on M2 to M7 over the four band channels (west), the stitcher (north-east) and the PLL keep-out (south-east, hatched), with the top's logic under the stitcher. The partitions' pictures are `doc/figures/band_channel.png` and `doc/figures/stitcher.png` (run r13). The B0 layouts are `doc/figures/sbc_top_b0.png` (run r33) and `doc/figures/stitcher_b0.png` (run r28).
 
 ## Status
 
-The RTL is frozen at commit `4eb1bb5`. Release 1.1 is the commit tagged `release-1.1`; its release run is r34 (`runs/r34_release_1_1.rst`), in a fresh clone with copies of the stage folders, every stage up to date, on the layouts of runs r13 (partitions, A0), r25 and r28 (partitions, B0), r31 (top, A0) and r33 (top, B0). Release 1.0 (tag `release-1.0`, run r30) was on the older top of runs r23 and r28. Run r31 is `make sbc_top.final` at commit `7803e9e`, with the runs of repeaters that legalization stacked in the channels thinned at placement and the boundary balance planned over every group at SS and FF at once, and it closes the boundary window of review row R9. Run r33 is the top's B0 ECO on it at commit `d31b89e`, which resizes a cell of A0 only where its wider master fits in place and moves none. The figures below come from runs r13, r25, r28, r31 and r33, each followed by a whole sign-off run, and from the checks of run r34; every stage is up to date in the committed flow.
+The RTL is frozen at commit `4eb1bb5`. Release 1.1 is the commit tagged `release-1.1`; its release run is r34 (`runs/r34_release_1_1.rst`), on the layouts of runs r13 (partitions, A0), r25 and r28 (partitions, B0), r31 (top, A0) and r33 (top, B0). Release 1.0 (tag `release-1.0`, run r30) was on the older top of runs r23 and r28. Since release 1.1 the top's A0 has been rebuilt (run r35, `make sbc_top.final` at commit `6444ba4`) with a buffer on every long clock leg, so that the frozen tree meets B0's 100 ps, and with the grid fed above the band channels; it is signed off. The top's B0 ECO on it (run r36, flow of commit `5588c76`) routed clean and left no pin over 100 ps, but stopped in its flat hold stage, so the top has no B0 database on run r35 yet and its B0 is not signed off. The A0 figures of the top below come from run r35, the B0 figures of the top from run r33 (on run r31's A0, superseded in `build/` by run r35), and the partitions' from runs r13, r25 and r28; each of those runs was followed by a whole sign-off run. The A0 stages of every level and the partitions' B0 stages are up to date in the committed flow; the top's B0 stage is not, and `make handoff` has not been run since run r35.
 
 Closed:
 
 - RTL, reference model and testbench of all three levels, at full size. All twelve bench runs pass, including the loop run compared bit for bit with the loops closed.
 - A0, `band_channel` and `stitcher`: SIGNOFF PASS (runs r13, sign-off repeated on them with the outline goals, and with `--release` in r27 and, rebuilt from a fresh clone, in r29 and r30; figures in `runs/signoff.csv`).
-- A0, `sbc_top` (run r31): SIGNOFF PASS, 29 checks passing (setup +155.9 ps at SS, hold +5.01 ps at FF, static drop 0.98%, DRC, LVS, electrical, clocks, routing, crossings, equivalence with the RTL, bench, mutants and coverage among them). The top has 6,336 cells, 2,948 fewer than in run r23, with the same RTL.
-- Flat timing of the whole design (`make flat_timing`, r31): setup and hold pass in both modes at SS and FF (worst hold +2.01 ps at FF), with every register of every level clocked and constrained in both modes, and the boundary registers arrive within 20.7 ps at SS and 20.9 ps at FF, inside the plan's 25 ps window (review row R9). Under the B0 constraints (`make flat_timing_b0`, r33) setup +16.34 ps, hold +1.82 ps and the window 19.9 ps at SS and 23.2 ps at FF.
+- A0, `sbc_top` (run r35): SIGNOFF PASS, 29 checks passing (setup +192.9 ps at SS, hold +5.30 ps at FF, static drop 0.76%, DRC, LVS, electrical, clocks, routing, crossings, equivalence with the RTL, bench, mutants and coverage among them). The top has 6,280 cells. Its clock tree has a buffer on each of eight long legs, so that no clock pin reads over 85.2 ps at SS under the B0 constraints (124.7 ps in run r31), and the grid feeds the row above the band channels from every strap (`runs/r35_top_clock_legs.rst`).
+- Flat timing of the whole design (`make flat_timing`, r35): setup and hold pass in both modes at SS and FF (setup +14.15 ps, worst hold +1.64 ps at FF), with every register of every level clocked and constrained in both modes, and the boundary registers arrive within 20.3 ps at SS and 19.5 ps at FF, inside the plan's 25 ps window (review row R9). Under the B0 constraints (`make flat_timing_b0`, r33) setup +16.34 ps, hold +1.82 ps and the window 19.9 ps at SS and 23.2 ps at FF.
 - B0 of `band_channel` (run r25): SIGNOFF PASS, also with `--release` (r27 and, from a fresh clone, r29 and r30), and again in r28 on the same layout written anew (404 cells added, 143 resized, 1 moved, setup +42.7 ps, hold +1.55 ps, worst transition 98.2 ps).
 - B0 of `stitcher` (run r28): SIGNOFF PASS, 29 checks, also with `--release` from a fresh clone (r29, r30) (764 cells added, 431 resized, 48 moved of 1,683 allowed, setup +16.3 ps, hold +2.5 ps, worst transition 98.4 ps). The two SRAM write pins that run r25 left over 100 ps each have a repeater on their path round the macro row.
 - Release 1.1 (run r34): the parts of `make signoff`, as separate make calls in a fresh clone whose `build/` held copies of those runs' stage folders (every stage up to date), ran every project check for A0 and B0 and a release sign-off run (`signoff run --release`) of all six configurations. SIGNOFF PASS on A0 of every level and on B0 of the band channel and the stitcher; B0 of the top fails the release bar on the tool item alone (see Open). Release 1.0 (run r30) gave the same verdicts on the older top.
-- Full-netlist simulation (`make full_gatesim`, `make full_gatesim_b0`, r31 and r33): the top's twelve bench tests and a workload from a random state pass on the final netlists of the top and both partitions together, zero delay, for A0 and B0.
-- Hand-off views (`make handoff`): GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDCs of A0 and B0 at every level, with a manifest (partitions from runs r13, r25 and r28, top from runs r31 and r33, see the integration notes).
-- Project checks: loop latency (19 cycles, limit 24), four-state reset simulation, scan shift, floorplan and layout checks, cell mix (hold buffers and SLVT, A0 and B0 bounds), SRAM and partition places against A0, flat timing with its unclocked-register count and the boundary window, formal proofs that three surviving mutants change no output, and the loop model's lock condition with free tones, each with a target that fails on a damaged input.
+- Full-netlist simulation (`make full_gatesim` on run r35, `make full_gatesim_b0` on run r33): the top's twelve bench tests and a workload from a random state pass on the final netlists of the top and both partitions together, zero delay, for A0 and B0. Four-state runs in Icarus (`make full_gatesim4`, `full_gatesim4_b0`, on runs r31 and r33) saw no unknown output (see the weaknesses below for what they cover).
+- Hand-off views (`make handoff`): GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDCs of A0 and B0 at every level, with a manifest (partitions from runs r13, r25 and r28, top from runs r31 and r33, see the integration notes). They were made before run r35 and have not been made again on it.
+- Project checks: loop latency (19 cycles, limit 24), four-state reset simulation, scan shift (also four-state in Icarus, `make LEVEL.scan_shift4`, every chain of the A0 and B0 netlists of runs r13, r25, r28, r31 and r33), floorplan and layout checks, cell mix (hold buffers and SLVT, A0 and B0 bounds), SRAM and partition places against A0, flat timing with its unclocked-register count and the boundary window, formal proofs that three surviving mutants change no output, and the loop model's lock condition with free tones, each with a target that fails on a damaged input.
 
 Open (listed in `signoff/pending` with its figure, or below):
 
-- B0 of `sbc_top` (run r33): SIGNOFF OPEN, not signed off, with 29 checks passing (setup +162.9 ps at SS, hold +4.86 ps at FF, static drop 0.91%, DRC, LVS, the frozen clock tree, pins, outline and logic, `levels`, the moved-cell goal with 0 of 190 moved, and equivalence with the synthesized netlist and the RTL, both proofs complete, among them) and `electrical` open on one item, a tool item: the clock pin `clkpad_017091/A` of the frozen A0 tree (120.0 ps at SS) is checked against B0's 100 ps data limit, because OpenSTA, which the sign-off command runs, takes the clock limits' `-clock_path` figure only for the pins of an ideal clock and holds a propagated tree to the `-data_path` figure, so B0's limit on data cannot be stated apart from A0's 150 ps on the tree. `make sbc_top.check_clock_slew_b0` stands in for that item: it holds every clock pin of the B0 top to 150 ps and every data pin to 100 ps at SS and FF, and passes on run r33 (clock pins at most 120.0 ps, data pins at most 97.0 ps). Run r32 missed the moved-cell goal (201 of 190) and left five data pins at 100.0 to 100.6 ps; run r33 resizes a cell of A0 only where its wider master fits in place and puts a repeater beside a driver that has no room (`runs/r33_top_b0_in_place.rst`).
-- Release: release 1.1 (run r34) leaves B0 of `sbc_top` not signed off, for the tool item alone. The item could be removed by design: the frozen tree's only clock pin over 100 ps is `clkpad_017091/A`, at the end of a 161 um M6 leg from a BUFx12 (`clknet_1_0_1_clk_sample`, 124.7 ps on A0's parasitics under the B0 constraints); a BUFx24 there still gives 114.4 ps, so the A0 tree needs a buffer on that leg. The committed flow has no such step yet.
+- B0 of `sbc_top`: not signed off. On run r35's A0 the B0 stage (run r36) has not finished: after a functional pass that routes again the neighbours of every changed cell (run r33's flow stopped there with DRT-1231 and then DRT-0206 on this database) and three slew rounds, every pass routed to no marker, no A0 cell moved, and every pin of the B0 top reads under 100 ps at SS (clock pins at most 76.4 ps, data pins at most 97.3 ps), but the flat hold stage stopped on the reset synchronizer's removal checks, which only mode `shift` times (-4.54 ps flat at FF). Its repair step times every point with the functional constraints, where those pins have no hold check; it needs a session with the shift constraints, on flat points taken after the functional repair (`runs/r36_top_b0_on_r35.rst`). That script serves the A0 top's flat hold stage as well, so the change rebuilds the A0 top's last stages. No B0 sign-off run has been made on run r35. The last B0 top, run r33 on run r31's A0, was SIGNOFF OPEN on one item, a tool item that stays in `signoff/pending`: OpenSTA holds the pins of a propagated clock tree to the data limit, and that tree's clock pin `clkpad_017091/A` read 120.0 ps against B0's 100 ps (`make sbc_top.check_clock_slew_b0` stood in for it and passed). Run r35's tree leaves no clock pin over 85.2 ps, so the row is expected to go with the B0 top on it.
+- Release: release 1.1 (run r34) leaves B0 of `sbc_top` not signed off, for the tool item alone. No release has been made since run r35.
 - Phase-matching loop lock with free tones (r21): lock is specified only when the common signal exceeds the strongest free tone by at least 4.5 dB in each half of every crossover's pair, after the frame sum. Outside that it is not: with common tones of 1,000 and free tones of 3,000 (-7.1 and -6.6 dB) crossover 0 settles more than 1 degree off on 2 of 8 seeds as built and 6 of 8 at the latency budget, and from about -7.5 dB crossovers hold or slip (review row S6).
-- Weaknesses found and not yet mended: the band channel's mutant #11 and the stitcher's #12 and #108 survive, each proved unable to change an output under the specified operating conditions (`make mutant_proofs`) but not caught by a run. The loop latency script has run on the RTL only; the final netlists carry it by the equivalence proofs of each level, and `make full_gatesim` runs the top's bench on the three final netlists together, though without delays and in two-state logic, so that it sees no unknown value. `make LEVEL.scan_shift` runs in Verilator and takes an unknown bit to be one where runs from all zeros, all ones and a random start disagree; a bit that the start state reaches through masking logic and that comes out equal in all three would be taken as known, where Icarus showed X. The top's third balance round made 28 moves for 0.9 ps in run r31 (20.7 to a planned 19.8 ps at SS), with the window already inside the plan's 25 ps. Only the hold pass of the top's route stage restarts the detailed route on DRT-1231; its balance rounds, its ECO pass and the flat hold stage stop on it, as a trial build of the top with a buffer on that clock leg did in its first balance round, and the B0 stage has a routine of its own for it.
+- Weaknesses found and not yet mended: the band channel's mutant #11 and the stitcher's #12 and #108 survive, each proved unable to change an output under the specified operating conditions (`make mutant_proofs`) but not caught by a run. The loop latency script has run on the RTL only; the final netlists carry it by the equivalence proofs of each level. `make full_gatesim` runs the top's bench on the three final netlists together without delays in two-state logic. `make full_gatesim4` and `full_gatesim4_b0` run them in Icarus in four-state logic, every flop, clock-gate latch and SRAM word starting unknown, and saw no unknown output, but Icarus needs 0.2 to 0.4 s a cycle, so they run only the reset and the first 6,000 valid outputs of the tests resets and workload; one whole A0 workload run passed (12,640 cycles, 89 minutes), while the later resets of that test, its determinism runs and the other ten tests have not been run in four-state logic, and none of these runs has delays. `make LEVEL.scan_shift` runs in Verilator, where an unknown bit shows only as a difference between runs from all zeros, all ones and a random start; `make LEVEL.scan_shift4` flushes the same chains four-state in Icarus, and every chain of the three levels' A0 and B0 netlists (run r31's top) passes with no unknown bit once filled, the top in about an hour. Neither four-state target is part of `make signoff` or CI, for their run time. The boundary balance plans for 20 ps even where the window is already narrower (run r31's third round made 28 moves for 0.9 ps; in run r35 the later rounds found nothing to gain). The top's flow runs no IR analysis of its own, so the grid fault above the band channels was seen only by sign-off (run r35's first build).
 
 ## Targets and results
 
-A0 is signed off on the base figures; B0 raises hold uncertainty to 10 ps and cuts maximum data transition to 100 ps, as an ECO on A0's routed databases. A0 figures come from the whole sign-off runs of r13 (partitions, repeated on the same layouts) and r31 (top); B0 figures from the runs named in the last column (the band channel's from r25, the stitcher's from r28, the top's from r33).
+A0 is signed off on the base figures; B0 raises hold uncertainty to 10 ps and cuts maximum data transition to 100 ps, as an ECO on A0's routed databases. A0 figures come from the whole sign-off runs of r13 (partitions, repeated on the same layouts) and r35 (top); B0 figures from the runs named in the last column (the band channel's from r25, the stitcher's from r28, the top's from r33, which was on run r31's A0 and is superseded by run r35; the top's B0 on run r35 has not finished).
 
 | target | specification | band channel A0 | band channel B0 | stitcher A0 | stitcher B0 | top A0 | top B0 | runs |
 |---|---|---|---|---|---|---|---|---|
-| setup at SS, 1.0 ns, 5% OCV, 30 ps uncertainty | slack >= 0 | +42.6 ps | +42.7 ps | +14.1 ps | +16.3 ps | +155.9 ps | +162.9 ps | r13, r25, r28, r31, r33 |
-| hold at SS and FF | slack >= 0 (5 ps A0, 10 ps B0 uncertainty) | +5.0 ps | +1.6 ps | +4.0 ps | +2.5 ps | +5.0 ps | +4.9 ps | r13, r25, r28, r31, r33 |
-| data transition | 150 ps A0, 100 ps B0 | met | met (worst 98.2 ps) | met | met (worst 98.4 ps) | met | data met (worst 97.0 ps); one clock pin of the frozen tree at 120.0 ps, which OpenSTA holds to the data figure, open as a tool item (see Open) | r25, r28, r33, `make sbc_top.check_clock_slew_b0` |
-| flat setup and hold, every register timed | slack >= 0, both modes | | | | | setup +14.2 ps, hold +2.01 ps | setup +16.3 ps, hold +1.82 ps | r31, r33, `make flat_timing`, `make flat_timing_b0` |
-| outline | locked outline goals | 71.28 x 142.56 um, 53.6% | same | 170.1 x 113.4 um, 51.8% | same | 504.414 x 165.78 um die | same | r13, r31 |
-| SLVT share | at most 28% of cells | 0.09% | 0.50% | 0.34% | 1.07% | 0% | 0% | `make check_cells`, `check_cells_b0` |
-| hold buffers | under 6% (A0), 8% (B0) of cell area | 1.27% | 1.43% | 0.69% | 0.80% | 2.84% | 3.75% | `make check_cells`, `check_cells_b0` |
+| setup at SS, 1.0 ns, 5% OCV, 30 ps uncertainty | slack >= 0 | +42.6 ps | +42.7 ps | +14.1 ps | +16.3 ps | +192.9 ps | +162.9 ps | r13, r25, r28, r35, r33 |
+| hold at SS and FF | slack >= 0 (5 ps A0, 10 ps B0 uncertainty) | +5.0 ps | +1.6 ps | +4.0 ps | +2.5 ps | +5.3 ps | +4.9 ps | r13, r25, r28, r35, r33 |
+| data transition | 150 ps A0, 100 ps B0 | met | met (worst 98.2 ps) | met | met (worst 98.4 ps) | met (clock pins at most 85.2 ps under the B0 constraints) | data met (worst 97.0 ps); one clock pin of run r31's frozen tree at 120.0 ps, which OpenSTA holds to the data figure, open as a tool item (see Open) | r25, r28, r35, r33, `make sbc_top.check_clock_slew_b0` |
+| flat setup and hold, every register timed | slack >= 0, both modes | | | | | setup +14.2 ps, hold +1.64 ps | setup +16.3 ps, hold +1.82 ps | r35, r33, `make flat_timing`, `make flat_timing_b0` |
+| outline | locked outline goals | 71.28 x 142.56 um, 53.6% | same | 170.1 x 113.4 um, 51.8% | same | 504.414 x 165.78 um die | same | r13, r35 |
+| SLVT share | at most 28% of cells | 0.09% | 0.50% | 0.34% | 1.07% | 0% | 0% | `make check_cells` (r35), `check_cells_b0` |
+| hold buffers | under 6% (A0), 8% (B0) of cell area | 1.27% | 1.43% | 0.69% | 0.80% | 2.60% | 3.75% | `make check_cells` (r35), `check_cells_b0` |
 | cells moved by the ECO | at most 3% of A0's standard cells | | 1 of 1,095 | | 48 of 1,683 | | 0 of 190 | r25, r28, r33 |
-| boundary registers | within 25 ps at SS and FF | | | | | 20.7 ps SS, 20.9 ps FF | 19.9 ps SS, 23.2 ps FF | r31, r33, `make flat_timing`, `make flat_timing_b0` |
-| static IR drop | 1% per partition, 2% top | 0.58% | 0.58% | 0.26% | 0.26% | 0.98% | 0.91% | r13, r25, r28, r31, r33 |
+| boundary registers | within 25 ps at SS and FF | | | | | 20.3 ps SS, 19.5 ps FF | 19.9 ps SS, 23.2 ps FF | r35, r33, `make flat_timing`, `make flat_timing_b0` |
+| static IR drop | 1% per partition, 2% top | 0.58% | 0.58% | 0.26% | 0.26% | 0.76% | 0.91% | r13, r25, r28, r35, r33 |
 | loop latency | at most 24 cycles | | | | | 19 cycles | | `make loop_latency` |
 | throughput | 1.0 complex sample per cycle | | | | | 1.000 | | bench, test=workload |
-| DRC | no class beyond a stock block's | pass | pass | pass | pass | pass | pass | r13, r25, r28, r31, r33 |
-| coverage | 90% of lines and branches | 99.75% / 99.81% | | 100% / 99.81% | | 99.85% / 99.52% | | r13, r31 |
-| mutants | 85% over all, 70% in control | 96.7% / 100% | | 96.7% / 95% | | 100% / 100% | | r13, r31 |
-| cells | estimates 25,000 / 19,000 / 9,000 after synthesis | 35,104 synthesized, 36,504 routed | 36,908 | 53,158 synthesized, 56,100 routed | 56,864 | 2,044 own synthesized, 6,336 routed | 6,718 | r11, r13, r25, r28, r31, r33 |
+| DRC | no class beyond a stock block's | pass | pass | pass | pass | pass | pass | r13, r25, r28, r35, r33 |
+| coverage | 90% of lines and branches | 99.75% / 99.81% | | 100% / 99.81% | | 99.85% / 99.52% | | r13, r35 |
+| mutants | 85% over all, 70% in control | 96.7% / 100% | | 96.7% / 95% | | 100% / 100% | | r13, r35 |
+| cells | estimates 25,000 / 19,000 / 9,000 after synthesis | 35,104 synthesized, 36,504 routed | 36,908 | 53,158 synthesized, 56,100 routed | 56,864 | 2,044 own synthesized, 6,280 routed | 6,718 | r11, r13, r25, r28, r35, r33 |
 
 ## Test command
 
@@ -80,7 +80,7 @@ make signoff                 # A0 and B0 of every level from its sources, the pr
 
 `make -j3 signoff SIGNOFF_RECORD=--release` makes the release runs instead, side by side; recording runs write `runs/signoff.csv` and follow one another. In run r29, beside other work on 15 cores, the A0 build took 59 minutes for the partitions side by side and 71 for the top, the B0 stages 97 minutes, the B0 checks 8 minutes, and each of the top's two gate-level scan shifts among the A0 checks about an hour.
 
-Other targets: `LEVEL.check_floorplan`, `sbc_top.check_layout`, `LEVEL.gate`, `LEVEL.scan_shift`, `flat_timing`, `flat_timing_b0`, `b0_preview`, `check_cells`, `check_cells_b0`, `LEVEL.check_macros_b0`, `sbc_top.check_clock_slew_b0`, `full_gatesim`, `full_gatesim_b0`, `mutant_proofs`, `loop_latency`, `reset_sim`, `model_test`, and a `_bad` twin of each project check that must fail on a damaged input. No RTL or test change was needed for B0, so the ECO carries no RTL patch.
+Other targets: `LEVEL.check_floorplan`, `sbc_top.check_layout`, `LEVEL.gate`, `LEVEL.scan_shift`, `LEVEL.scan_shift4`, `flat_timing`, `flat_timing_b0`, `b0_preview`, `check_cells`, `check_cells_b0`, `LEVEL.check_macros_b0`, `sbc_top.check_clock_slew_b0`, `full_gatesim`, `full_gatesim_b0`, `full_gatesim4`, `full_gatesim4_b0`, `mutant_proofs`, `loop_latency`, `reset_sim`, `model_test`, and a `_bad` twin of each project check that must fail on a damaged input. No RTL or test change was needed for B0, so the ECO carries no RTL patch.
 
 ## Repository
 
