@@ -84,11 +84,19 @@ sbc_top.b0:
 	  $(TOP_B0_ENV) B0_MODE=shift $(TOP_B0_OPENROAD) flow/b0_top_eco.tcl && \
 	  $(TOP_B0_ENV) FLAT_HOLD_STEP=netlist FLAT_HOLD_INPUT=eco FLAT_HOLD_OUTPUT=flathold $(TOP_B0_OPENROAD) flow/top_flat_hold.tcl && \
 	  $(call top_b0_flat_points,eco,flathold_in) && \
-	  $(TOP_B0_ENV) FLAT_HOLD_STEP=repair FLAT_HOLD_INPUT=eco FLAT_HOLD_OUTPUT=flathold \
+	  $(TOP_B0_ENV) FLAT_HOLD_STEP=repair FLAT_HOLD_MODE=func FLAT_HOLD_INPUT=eco FLAT_HOLD_OUTPUT=flathold_func \
 	    FLAT_HOLD_TARGET_PS=$(TOP_FLAT_HOLD_TARGET_PS) FLAT_HOLD_SETUP_FLOOR_PS=$(TOP_FLAT_HOLD_SETUP_FLOOR_PS) \
-	    FLAT_HOLD_BUFFER=BUFx2_ASAP7_75t_L \
+	    FLAT_HOLD_BUFFER=BUFx2_ASAP7_75t_L FLAT_HOLD_DEFERRED=$(TOP_B0_DIR)/reports/flathold_deferred.points \
 	    FLAT_HOLD_POINTS="$(TOP_B0_DIR)/reports/flathold_in_func.points $(TOP_B0_DIR)/reports/flathold_in_shift.points" \
 	    $(TOP_B0_OPENROAD) flow/top_flat_hold.tcl && \
+	  if grep -q '^POINT' $(TOP_B0_DIR)/reports/flathold_deferred.points; then \
+	    $(TOP_B0_ENV) FLAT_HOLD_STEP=repair FLAT_HOLD_MODE=shift FLAT_HOLD_INPUT=flathold_func FLAT_HOLD_OUTPUT=flathold \
+	      FLAT_HOLD_TARGET_PS=$(TOP_FLAT_HOLD_TARGET_PS) FLAT_HOLD_SETUP_FLOOR_PS=$(TOP_FLAT_HOLD_SETUP_FLOOR_PS) \
+	      FLAT_HOLD_BUFFER=BUFx2_ASAP7_75t_L FLAT_HOLD_DEFERRED=$(TOP_B0_DIR)/reports/flathold_deferred_shift.points \
+	      FLAT_HOLD_POINTS=$(TOP_B0_DIR)/reports/flathold_deferred.points $(TOP_B0_OPENROAD) flow/top_flat_hold.tcl; \
+	  else \
+	    for kind in odb spef v; do cp $(TOP_B0_DIR)/flathold_func.$$kind $(TOP_B0_DIR)/flathold.$$kind; done; \
+	  fi && \
 	  $(call top_b0_flat_points,flathold,flathold_out) && \
 	  $(TOP_B0_ENV) PARTITION_GDS="$(TOP_B0_PARTITION_GDS)" $(TOP_B0_OPENROAD) flow/top_finish.tcl $(call top_b0_reports))
 

@@ -175,11 +175,19 @@ sbc_top.flathold: sbc_top.eco
 	  rm -f $(TOP_DIR)/flathold.odb && \
 	  $(TOP_ENV) FLAT_HOLD_STEP=netlist FLAT_HOLD_INPUT=eco FLAT_HOLD_OUTPUT=flathold $(TOP_OPENROAD) flow/top_flat_hold.tcl && \
 	  $(call top_flat_points,eco,flathold_in) && \
-	  $(TOP_ENV) FLAT_HOLD_STEP=repair FLAT_HOLD_INPUT=eco FLAT_HOLD_OUTPUT=flathold \
+	  $(TOP_ENV) FLAT_HOLD_STEP=repair FLAT_HOLD_MODE=func FLAT_HOLD_INPUT=eco FLAT_HOLD_OUTPUT=flathold_func \
 	    FLAT_HOLD_TARGET_PS=$(TOP_FLAT_HOLD_TARGET_PS) FLAT_HOLD_SETUP_FLOOR_PS=$(TOP_FLAT_HOLD_SETUP_FLOOR_PS) \
-	    FLAT_HOLD_BUFFER=BUFx2_ASAP7_75t_L \
+	    FLAT_HOLD_BUFFER=BUFx2_ASAP7_75t_L FLAT_HOLD_DEFERRED=$(TOP_DIR)/reports/flathold_deferred.points \
 	    FLAT_HOLD_POINTS="$(TOP_DIR)/reports/flathold_in_func.points $(TOP_DIR)/reports/flathold_in_shift.points" \
 	    $(TOP_OPENROAD_DRT) flow/top_flat_hold.tcl && \
+	  if grep -q '^POINT' $(TOP_DIR)/reports/flathold_deferred.points; then \
+	    $(TOP_ENV) FLAT_HOLD_STEP=repair FLAT_HOLD_MODE=shift FLAT_HOLD_INPUT=flathold_func FLAT_HOLD_OUTPUT=flathold \
+	      FLAT_HOLD_TARGET_PS=$(TOP_FLAT_HOLD_TARGET_PS) FLAT_HOLD_SETUP_FLOOR_PS=$(TOP_FLAT_HOLD_SETUP_FLOOR_PS) \
+	      FLAT_HOLD_BUFFER=BUFx2_ASAP7_75t_L FLAT_HOLD_DEFERRED=$(TOP_DIR)/reports/flathold_deferred_shift.points \
+	      FLAT_HOLD_POINTS=$(TOP_DIR)/reports/flathold_deferred.points $(TOP_OPENROAD_DRT) flow/top_flat_hold.tcl; \
+	  else \
+	    for kind in odb spef v; do cp $(TOP_DIR)/flathold_func.$$kind $(TOP_DIR)/flathold.$$kind; done; \
+	  fi && \
 	  $(call top_flat_points,flathold,flathold_out))
 
 # The partitions' GDS files are merged in where they exist.

@@ -24,8 +24,12 @@ if {$::env(FLAT_HOLD_STEP) eq "netlist"} {
   exit
 }
 
+# The repair runs with the functional constraints first. A point that they do not time, such as
+# a removal check of the reset synchronizer that only mode shift makes (run r36), is deferred to
+# a second run with the shift constraints on the first run's result.
 set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
+set mode $::env(FLAT_HOLD_MODE)
+read_sdc $::env([string toupper $mode]_SDC)
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 set_top_wire_rc
@@ -89,6 +93,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 set report [open $reports/${output}.rpt w]
+set deferred {}
 puts $report [format "%-52s %7s %7s %7s %7s %s" pin need added setup0 setup buffers]
 set added_total 0
 set unmet {}
@@ -105,6 +110,13 @@ foreach pin [lsort -command {apply {{a b} {
     error "no pin $pin in the top"
   }
   set hold0 [pin_slack $object min]
+  if {![string is double -strict $hold0] || abs($hold0) > 1e6} {
+    if {$mode ne "func"} {
+      error "no hold check at $pin in mode $mode"
+    }
+    dict set deferred $pin $need
+    continue
+  }
   set setup0 [pin_slack $object max]
   set rise 0.0
   set buffers 0
@@ -125,6 +137,13 @@ foreach pin [lsort -command {apply {{a b} {
   puts $report [format "%-52s %7.2f %7.2f %7.2f %7.2f %d" $pin $need $rise $setup0 [pin_slack $object max] $buffers]
 }
 puts $report "buffers added $added_total"
+set channel [open $::env(FLAT_HOLD_DEFERRED) w]
+dict for {pin need} $deferred {
+  puts $channel [format "POINT %.2f %s %s" [expr {$target - $need}] $pin $pin]
+  puts $report [format "deferred %s, no hold check in mode %s" $pin $mode]
+}
+puts $channel "END [dict size $deferred]"
+close $channel
 dict for {pin short} $unmet {
   puts $report [format "unmet %s short by %.2f ps" $pin $short]
 }
