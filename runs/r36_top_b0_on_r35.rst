@@ -115,8 +115,10 @@ constraints, where ``rst_sample_n`` has a false path for hold, so those pins rea
 hold slack, and the rise of slack that the step measures for each buffer became ``Inf - Inf``.
 The A0 top had no such point. The step needs to time the shift points with the shift
 constraints, from flat points taken after the functional repair, so that a pin listed in both
-modes is not padded twice. That change also reaches the A0 flat hold stage, which uses the same
-script, and was not made in this session. A trial of the repair step by hand, on the database
+modes is not padded twice. The flow now does so for the points that the functional run cannot time (commit ``524646c``):
+they are written to a deferred list and repaired in a second run with the shift constraints.
+The A0 top defers nothing, and its flat hold stage rebuilt to the same database with the
+change. A trial of the repair step by hand, on the database
 after the shift pass with the shift constraints and the two removal points alone, added one
 BUFx2 on each (9.4 and 9.6 ps, for needs of 6.5 and 6.4 ps) and routed them to no marker.
 

@@ -8,7 +8,7 @@ The picture is the routed top (504.414 x 165.78 um) from run r35: the top's own 
 
 ## Status
 
-The RTL is frozen at commit `4eb1bb5`. Release 1.1 is the commit tagged `release-1.1`; its release run is r34 (`runs/r34_release_1_1.rst`), on the layouts of runs r13 (partitions, A0), r25 and r28 (partitions, B0), r31 (top, A0) and r33 (top, B0). Release 1.0 (tag `release-1.0`, run r30) was on the older top of runs r23 and r28. Since release 1.1 the top's A0 has been rebuilt (run r35, `make sbc_top.final` at commit `6444ba4`) with a buffer on every long clock leg, so that the frozen tree meets B0's 100 ps, and with the grid fed above the band channels; it is signed off. The top's B0 ECO on it (run r36, flow of commit `5588c76`) routed clean and left no pin over 100 ps, but stopped in its flat hold stage, so the top has no B0 database on run r35 yet and its B0 is not signed off. The A0 figures of the top below come from run r35, the B0 figures of the top from run r33 (on run r31's A0, superseded in `build/` by run r35), and the partitions' from runs r13, r25 and r28; each of those runs was followed by a whole sign-off run. The A0 stages of every level and the partitions' B0 stages are up to date in the committed flow; the top's B0 stage is not, and `make handoff` has not been run since run r35.
+The RTL is frozen at commit `4eb1bb5`. Release 1.1 is the commit tagged `release-1.1`; its release run is r34 (`runs/r34_release_1_1.rst`), on the layouts of runs r13 (partitions, A0), r25 and r28 (partitions, B0), r31 (top, A0) and r33 (top, B0). Release 1.0 (tag `release-1.0`, run r30) was on the older top of runs r23 and r28. Since release 1.1 the top's A0 has been rebuilt (run r35, `make sbc_top.final` at commit `6444ba4`) with a buffer on every long clock leg, so that the frozen tree meets B0's 100 ps, and with the grid fed above the band channels; it is signed off. The top's B0 ECO on it (run r36, flow of commit `5588c76`) routed clean and left no pin over 100 ps, but stopped in its flat hold stage, so the top has no B0 database on run r35 yet and its B0 is not signed off. The A0 figures of the top below come from run r35, the B0 figures of the top from run r33 (on run r31's A0, superseded in `build/` by run r35), and the partitions' from runs r13, r25 and r28; each of those runs was followed by a whole sign-off run. The A0 stages of every level and the partitions' B0 stages are up to date in the committed flow (the top's A0 flat hold stage rebuilt unchanged at commit `524646c`); the top's B0 stage is not, and `make handoff` has not been run since run r35. CI passed at commit `524646c`.
 
 Closed:
 
@@ -25,7 +25,7 @@ Closed:
 
 Open (listed in `signoff/pending` with its figure, or below):
 
-- B0 of `sbc_top`: not signed off. On run r35's A0 the B0 stage (run r36) has not finished: after a functional pass that routes again the neighbours of every changed cell (run r33's flow stopped there with DRT-1231 and then DRT-0206 on this database) and three slew rounds, every pass routed to no marker, no A0 cell moved, and every pin of the B0 top reads under 100 ps at SS (clock pins at most 76.4 ps, data pins at most 97.3 ps), but the flat hold stage stopped on the reset synchronizer's removal checks, which only mode `shift` times (-4.54 ps flat at FF). Its repair step times every point with the functional constraints, where those pins have no hold check; it needs a session with the shift constraints, on flat points taken after the functional repair (`runs/r36_top_b0_on_r35.rst`). That script serves the A0 top's flat hold stage as well, so the change rebuilds the A0 top's last stages. No B0 sign-off run has been made on run r35. The last B0 top, run r33 on run r31's A0, was SIGNOFF OPEN on one item, a tool item that stays in `signoff/pending`: OpenSTA holds the pins of a propagated clock tree to the data limit, and that tree's clock pin `clkpad_017091/A` read 120.0 ps against B0's 100 ps (`make sbc_top.check_clock_slew_b0` stood in for it and passed). Run r35's tree leaves no clock pin over 85.2 ps, so the row is expected to go with the B0 top on it.
+- B0 of `sbc_top`: not signed off. On run r35's A0 the B0 stage (run r36) has not finished: after a functional pass that routes again the neighbours of every changed cell (run r33's flow stopped there with DRT-1231 and then DRT-0206 on this database) and three slew rounds, every pass routed to no marker, no A0 cell moved, and every pin of the B0 top reads under 100 ps at SS (clock pins at most 76.4 ps, data pins at most 97.3 ps), but the flat hold stage stopped on the reset synchronizer's removal checks, which only mode `shift` times (-4.54 ps flat at FF). Its repair step timed every point with the functional constraints, where those pins have no hold check. The stage now defers such points to a second repair with the shift constraints (commit `524646c`; a trial by hand mended both pins with one buffer each), and the A0 top, which defers none, rebuilt to the same database with it; the B0 stage has not yet run to its end with it (`runs/r36_top_b0_on_r35.rst`). No B0 sign-off run has been made on run r35. The last B0 top, run r33 on run r31's A0, was SIGNOFF OPEN on one item, a tool item that stays in `signoff/pending`: OpenSTA holds the pins of a propagated clock tree to the data limit, and that tree's clock pin `clkpad_017091/A` read 120.0 ps against B0's 100 ps (`make sbc_top.check_clock_slew_b0` stood in for it and passed). Run r35's tree leaves no clock pin over 85.2 ps, so the row is expected to go with the B0 top on it.
 - Release: release 1.1 (run r34) leaves B0 of `sbc_top` not signed off, for the tool item alone. No release has been made since run r35.
 - Phase-matching loop lock with free tones (r21): lock is specified only when the common signal exceeds the strongest free tone by at least 4.5 dB in each half of every crossover's pair, after the frame sum. Outside that it is not: with common tones of 1,000 and free tones of 3,000 (-7.1 and -6.6 dB) crossover 0 settles more than 1 degree off on 2 of 8 seeds as built and 6 of 8 at the latency budget, and from about -7.5 dB crossovers hold or slip (review row S6).
 - Weaknesses found and not yet mended: the band channel's mutant #11 and the stitcher's #12 and #108 survive, each proved unable to change an output under the specified operating conditions (`make mutant_proofs`) but not caught by a run. The loop latency script has run on the RTL only; the final netlists carry it by the equivalence proofs of each level. `make full_gatesim` runs the top's bench on the three final netlists together without delays in two-state logic. `make full_gatesim4` and `full_gatesim4_b0` run them in Icarus in four-state logic, every flop, clock-gate latch and SRAM word starting unknown, and saw no unknown output, but Icarus needs 0.2 to 0.4 s a cycle, so they run only the reset and the first 6,000 valid outputs of the tests resets and workload; one whole A0 workload run passed (12,640 cycles, 89 minutes), while the later resets of that test, its determinism runs and the other ten tests have not been run in four-state logic, and none of these runs has delays. `make LEVEL.scan_shift` runs in Verilator, where an unknown bit shows only as a difference between runs from all zeros, all ones and a random start; `make LEVEL.scan_shift4` flushes the same chains four-state in Icarus, and every chain of the three levels' A0 and B0 netlists (run r31's top) passes with no unknown bit once filled, the top in about an hour. Neither four-state target is part of `make signoff` or CI, for their run time. The boundary balance plans for 20 ps even where the window is already narrower (run r31's third round made 28 moves for 0.9 ps; in run r35 the later rounds found nothing to gain). The top's flow runs no IR analysis of its own, so the grid fault above the band channels was seen only by sign-off (run r35's first build).
