@@ -126,7 +126,10 @@ Not done
 --------
 
 - The B0 top of run r36 has no final database, GDS or views, and no B0 sign-off run was made
-  on it. ``build/sbc_top/b0`` holds the database after the shift pass.
+  on it. A fourth attempt with the flat hold change repeated the functional pass and the first
+  two slew rounds to the same figures and was stopped in its third slew round, before its
+  flat hold stage, so that stage has not yet run with the change; ``build/sbc_top/b0`` holds
+  that attempt's partial state.
 - The B0 checks (``flat_timing_b0``, ``check_cells_b0``, ``sbc_top.check_macros_b0``,
   ``full_gatesim_b0``, ``sbc_top.check_clock_slew_b0``) and ``make handoff`` were not run on
   run r35 and r36.
