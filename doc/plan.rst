@@ -993,6 +993,15 @@ placement estimate gets a BUFx12 halfway to them. The estimate reads these runs 
 target is set well under 100 ps. With eight such legs the worst clock pin reads 85.2 ps on the
 final parasitics (run r35).
 
+The top's clock nets carry a spacing rule of their own: twice the minimum spacing on M4 to M7,
+where their branches run, with the minimum width. With the default rule a signal wire may take
+the track beside a branch for tens of microns and carry up to 9 fF of its coupling, which
+OpenSTA counts as load. The B0 ECO routes again every net beside its new cells, and on run r35's
+top, routed without the rule, those routes took coupling off some branches and put it on others,
+moving the boundary registers' arrivals by up to 17 ps and the window from 20 to 50 ps at SS
+with no clock wire changed (run r37). The rule is set before the global route, and the padding
+buffers of the balancing rounds take it from the nets that they split.
+
 The views of run r13 give these latencies, each the mean of the minimum and maximum clock-tree
 path of the view.
 

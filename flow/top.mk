@@ -115,7 +115,7 @@ sbc_top.cts: sbc_top.place
 	  $(TOP_ENV) HOLD_ODB=$(TOP_DIR)/cts.odb $(TOP_OPENROAD) flow/top_shift_hold.tcl $(call top_reports,cts))
 
 sbc_top.grt: sbc_top.cts
-	$(call run_stage,sbc_top,grt,$(TOP_DIR)/cts.odb flow/top_grt.tcl flow/top_slew.tcl flow/top_routing.tcl flow/top_clock.tcl $(TOP_COMMON),\
+	$(call run_stage,sbc_top,grt,$(TOP_DIR)/cts.odb flow/top_grt.tcl flow/top_slew.tcl flow/top_routing.tcl flow/top_clock_spacing.tcl flow/top_clock.tcl $(TOP_COMMON),\
 	  $(TOP_DIR)/grt.odb,\
 	  rm -f $(TOP_DIR)/grt.odb && $(TOP_ENV) $(TOP_OPENROAD) flow/top_grt.tcl $(call top_reports,grt))
 
@@ -134,7 +134,7 @@ top_balance_round = $(call top_flat_arrivals,$(1),$(2)) && \
   $(TOP_OPENROAD_DRT) flow/top_route_balance.tcl
 
 sbc_top.route: sbc_top.grt
-	$(call run_stage,sbc_top,route,$(TOP_DIR)/grt.odb flow/top_drt.tcl flow/top_route_balance.tcl flow/top_route_hold.tcl flow/top_route_retry.tcl flow/top_slew.tcl flow/top_routing.tcl flow/top_clock.tcl scripts/flat_timing scripts/flat_timing.tcl scripts/balance_plan.py $(TOP_FLAT_PARTITIONS) $(TOP_COMMON),\
+	$(call run_stage,sbc_top,route,$(TOP_DIR)/grt.odb flow/top_drt.tcl flow/top_route_balance.tcl flow/top_route_hold.tcl flow/top_route_retry.tcl flow/top_slew.tcl flow/top_routing.tcl flow/top_clock_spacing.tcl flow/top_clock.tcl scripts/flat_timing scripts/flat_timing.tcl scripts/balance_plan.py $(TOP_FLAT_PARTITIONS) $(TOP_COMMON),\
 	  $(TOP_DIR)/route.odb,\
 	  rm -f $(TOP_DIR)/route.odb && $(TOP_ENV) $(TOP_OPENROAD_DRT) flow/top_drt.tcl && \
 	  $(call top_balance_round,drt,balance1) && \

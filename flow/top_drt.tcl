@@ -23,6 +23,7 @@ if {![grt::have_routes]} {
 # back on long detours over the slew limit.
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FLOW_DIR)/top_routing.tcl
+source $::env(FLOW_DIR)/top_clock_spacing.tcl
 set_top_global_routing
 estimate_parasitics -global_routing
 refer_ports_to_fast_mean
@@ -35,6 +36,8 @@ global_connect
 
 # DETAILED ROUTE
 # The keep-out's obstructions keep M1 to M5 out of it, and the router stays within M2 to M7.
+# The padding buffers of the global-route balancing get the clock spacing here.
+puts "clock nets with double spacing: [apply_clock_spacing]"
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -output_drc $reports/drt_drc.rpt -droute_end_iter 64 -verbose 1
 

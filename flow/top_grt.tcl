@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/top_setup.tcl
 source $::env(FLOW_DIR)/top_clock.tcl
 source $::env(FLOW_DIR)/top_routing.tcl
+source $::env(FLOW_DIR)/top_clock_spacing.tcl
 source $::env(FLOW_DIR)/top_slew.tcl
 read_db $::env(TOP_DIR)/cts.odb
 set ::clock_tree_built 1
@@ -55,6 +56,7 @@ foreach name $clustered {
 puts "clustered repeaters removed: [llength $clustered]"
 
 # GLOBAL ROUTE
+puts "clock nets with double spacing: [apply_clock_spacing]"
 utl::teeFileBegin $reports/grt_congestion.rpt
 global_route -congestion_iterations 30 -verbose -congestion_report_file $reports/grt_congestion_map.rpt
 utl::teeFileEnd

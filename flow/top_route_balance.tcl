@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/top_setup.tcl
 source $::env(FLOW_DIR)/top_clock.tcl
 source $::env(FLOW_DIR)/top_routing.tcl
+source $::env(FLOW_DIR)/top_clock_spacing.tcl
 source $::env(FLOW_DIR)/top_route_retry.tcl
 set input $::env(BALANCE_INPUT)
 set output $::env(BALANCE_OUTPUT)
@@ -416,6 +417,7 @@ foreach name [dict keys $touched] {
     odb::dbWire_destroy $wire
   }
 }
+puts "clock nets with double spacing: [apply_clock_spacing]"
 global_route -end_incremental
 check_placement -verbose
 global_connect
