@@ -284,6 +284,42 @@ proc balance_clock_sinks {clock rounds tolerance ratio {parasitics placement}} {
   return $inserted
 }
 
+# CLOCK PIN SLEW FLOOR
+# Sign-off holds every register clock pin to 60 ps at TT. The trim and the balance size a padding
+# buffer by its delay alone, and a trim round of run r38 took a buffer driving 21 transport
+# registers from BUFx5 down to BUFx3, whose pins read 66.6 ps at TT (91.8 ps at SS). A padding
+# buffer that is made smaller is stepped back up its ladder until the slowest pin it drives reads
+# at most the target at SS on the session's parasitics; 75 ps at SS is about 54 ps at TT for these
+# nets (the ratio of the two corners on that net is 1.38). Returns the steps taken back.
+set ::clock_pin_slew_target_ps 75.0
+proc clock_load_slew {inst} {
+  set worst 0.0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      set pin [sta::find_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+      if {$pin eq "NULL" || $pin eq ""} continue
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+
+proc clock_slew_floor {inst ladder} {
+  set steps 0
+  while {[clock_load_slew $inst] > $::clock_pin_slew_target_ps} {
+    set index [lsearch -exact $ladder [[$inst getMaster] getName]]
+    if {$index < 0 || $index >= [llength $ladder] - 1} break
+    replace_cell [get_cells [$inst getName]] [lindex $ladder [expr {$index + 1}]]
+    incr steps
+  }
+  return $steps
+}
+
 # Fine trim of the balance: the last padding buffer of each group is resized one or more steps
 # along a ladder from slow to fast, toward the latest group that has no padding, or toward the
 # median group where every group has some.
@@ -316,6 +352,7 @@ proc trim_clock_sinks {clock rounds tolerance ratio {parasitics placement}} {
       set target [tcl::mathfunc::max {*}$free]
     }
     set changed 0
+    set floored 0
     dict for {key entry} $padded {
       lassign $entry driver blended
       set error [expr {$blended - $target}]
@@ -328,9 +365,13 @@ proc trim_clock_sinks {clock rounds tolerance ratio {parasitics placement}} {
       if {$cell eq [[$driver getMaster] getName]} continue
       replace_cell [get_cells [$driver getName]] $cell
       incr changed
+      if {$error < 0} {
+        incr floored [clock_slew_floor $driver $ladder]
+      }
     }
     clock_round_end $parasitics
-    puts [format "trim round %d: target %.1f ps, %d padding buffers resized" $round $target $changed]
+    puts [format "trim round %d: target %.1f ps, %d padding buffers resized, %d steps back for the clock pin slew" \
+      $round $target $changed $floored]
     if {!$changed} break
   }
 }

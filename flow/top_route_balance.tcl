@@ -311,6 +311,10 @@ set untouched {}
 set heads {}
 set count [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] clkpad_bal_*]]
 set resized {}
+# A swap that leaves a clock pin over the slew floor steps back up this ladder (flow/top_clock.tcl).
+set swap_ladder {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L
+                 BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L
+                 BUFx16f_ASAP7_75t_L}
 foreach move $moves {
   lassign $move key kind what
   if {$kind eq "swap"} {
@@ -318,9 +322,10 @@ foreach move $moves {
     set inst [$block findInst $name]
     unset_dont_touch [sta::find_instance $name]
     replace_cell [get_cells $name] $cell
+    set floor [clock_slew_floor $inst $swap_ladder]
     set_dont_touch [sta::find_instance $name]
     dict set resized $name 1
-    puts "balance: $name swapped to $cell for $key"
+    puts "balance: $name swapped to $cell for $key[expr {$floor ? ", $floor steps back up for the clock pin slew" : ""}]"
     continue
   }
   lassign [dict get $handles $key] handle object
