@@ -255,7 +255,12 @@ proc upsize_to_target {limit_ps target_ps} {
 # north channel above it cut the partition's corner, and 21 scan-enable pins of the band 1
 # transport stayed at up to 121 ps); the midpoint is taken along that path. Behind a driver that
 # had no room to grow in place, it stands beside the driver, hop or not, and takes the driver's
-# place on the long wire; a later round may size it up, since a cell added in B0 may move.
+# place on the long wire; a later round may size it up, since a cell added in B0 may move. Behind
+# a partition's output it stands beside the pin, in the channel, for the same reason: the
+# partition's driver is frozen, and in the first B0 stage on the top with the clock spacing rule
+# (run r41) two band channel outputs on the north edge (band 1's reg_rdata[21], band 2's
+# scan_out[0]) drove 36 to 40 um of channel wire to a buffer beside the next partition and read
+# 102 to 109 ps there after four rounds.
 # Returns the number of repeaters.
 proc channel_path_corner {x1 y1 x2 y2 boxes} {
   foreach corner [list [list $x2 $y1] [list $x1 $y2]] {
@@ -299,9 +304,9 @@ proc channel_repeaters {target_ps buffer_cell} {
     }
     if {$driver eq ""} continue
     set master [[$driver getInst] getMaster]
-    if {[$master isBlock] || [[$driver getInst] isDoNotTouch]} continue
+    if {[[$driver getInst] isDoNotTouch]} continue
     set name [$master getName]
-    if {[dict exists $::blocked_drivers [[$driver getInst] getName]]} {
+    if {[$master isBlock] || [dict exists $::blocked_drivers [[$driver getInst] getName]]} {
       set place beside
     } elseif {$name in $last_sizes} {
       set place middle

@@ -496,3 +496,13 @@ Every run that decided something, in order. Setup is the worst slack at SS and h
      -
      - 1,006.6
      - :doc:`r39_top_clock_slew_floor_trial`
+   * - r40
+     - top
+     - the spacing rule and slew floor of r39 in the committed flow; r39's databases are up to date under make; whole A0 sign-off: SIGNOFF PASS, 29 checks (worst clock pin 51.6 ps at TT, static drop 0.765%); flat timing passes with the window at 20.3 ps SS and 20.2 ps FF; the A0 checks that read the top pass, the top's scan shift among them
+     - +181.2
+     - 0
+     - +5.02
+     - 0
+     - 0
+     - 1,006.6
+     - :doc:`r40_top_clock_spacing_signed_off`

@@ -29,19 +29,19 @@ band_channel_b0,timed_endpoints,14564
 band_channel_b0,wire_length_um,129844
 sbc_top,bench_cycles,12589
 sbc_top,bench_wb_samples_per_cycle,1
-sbc_top,cell_area_um2,992.927
+sbc_top,cell_area_um2,1006.65
 sbc_top,core_area_um2,83278
 sbc_top,die_area_um2,83621.8
 sbc_top,excepted_endpoints,400
 sbc_top,exceptions,16
-sbc_top,hold_slack_ns,0.005295
+sbc_top,hold_slack_ns,0.00502
 sbc_top,max_delays_ns,11
 sbc_top,period_ns,1
-sbc_top,power_mw,153.448
-sbc_top,setup_slack_ns,0.192888
+sbc_top,power_mw,153.62
+sbc_top,setup_slack_ns,0.181237
 sbc_top,synth_cells,2044
 sbc_top,timed_endpoints,4081
-sbc_top,wire_length_um,258048
+sbc_top,wire_length_um,261434
 sbc_top_b0,bench_cycles,12589
 sbc_top_b0,bench_wb_samples_per_cycle,1
 sbc_top_b0,cell_area_um2,1105.08
