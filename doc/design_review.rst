@@ -126,15 +126,16 @@ model and the workload run, and row S7 from the bench's calibration restart run.
        partitions' insertion delays.
      - ``make flat_timing`` at RTL freeze reports the arrival at every boundary register and
        the top's hold-buffer area at SS and FF, beside the port skew of the sign-off. The
-       window is met in run r31 (20.7 ps at SS and 20.9 ps at FF) and in run r35, whose tree
-       has a buffer on each long clock leg (20.3 ps at SS and 19.5 ps at FF), with flat setup
-       and hold passing in both modes; under the B0 constraints it was 19.9 ps at SS and
-       23.2 ps at FF on run r31's top (run r33), and is 49.8 ps at SS and 32.1 ps at FF on run
-       r35's (run r37, a miss): the B0 stage routed again the nets beside its new cells, and
-       their coupling to the top's clock branches, which are routed with the default rule,
-       moved without any clock wire changing. A trial with twice the minimum spacing on the
-       clock nets brought it to 25.8 ps at SS and 19.8 ps at FF (run r38) and is not yet in
-       the flow. Runs r14, r16 to r18 and r23 left it at 54 to 56 ps at SS: the balance
+       window is met in run r31 (20.7 ps at SS and 20.9 ps at FF), in run r35, whose tree
+       has a buffer on each long clock leg (20.3 ps at SS and 19.5 ps at FF), and in run r40,
+       whose clock nets also carry twice the minimum spacing on M4 to M7 (20.3 ps at SS and
+       20.2 ps at FF), with flat setup and hold passing in both modes. Under the B0
+       constraints it was 19.9 ps at SS and 23.2 ps at FF on run r31's top (run r33) and
+       49.8 ps at SS and 32.1 ps at FF on run r35's (run r37, a miss): the B0 stage routed
+       again the nets beside its new cells, and their coupling to the top's clock branches,
+       then routed with the default rule, moved without any clock wire changing. With the
+       spacing rule it is 23.6 ps at SS and 19.9 ps at FF on run r40's top (run r41), with
+       flat setup and hold passing. Runs r14, r16 to r18 and r23 left it at 54 to 56 ps at SS: the balance
        after detailed routing could not pad the early groups at band 0
        without taking the long hops to the stitcher below their setup, and those hops spent
        most of their period in runs of repeaters that legalization had stacked in the
@@ -142,7 +143,7 @@ model and the workload run, and row S7 from the bench's calibration restart run.
        at placement, which leaves the hops over 300 ps of setup slack at global route, and
        plans the balance over every group at SS and FF at once (``scripts/balance_plan.py``),
        with buffer swaps of 3 to 9 ps besides new padding buffers, in three rounds. The top's
-       hold buffers are 2.60% of its cell area in run r35 (5.15% in B0, run r37).
+       hold buffers are 2.52% of its cell area in run r40 (3.20% in B0, run r41).
    * - R10
      - 3,250 um2 of cells plus 449 um2 of SRAM in a 59 x 118 um core is already 53.1%. Tree,
        repair and hold cells (8 to 24% growth) end the band channel at 57 to 64% and the
@@ -174,7 +175,8 @@ model and the workload run, and row S7 from the bench's calibration restart run.
        B0 meets this row by added cells rather than by the A0 margins that the row asks for.
        On the rebuilt top of run r35 (188 moves allowed) the B0 stage moved no cell either,
        added 723 (427 hold buffers) and resized 266, left no pin over 100 ps and signed off
-       (run r37).
+       (run r37). On run r40's top, with the spacing rule on its clock nets, it moved none
+       again, added 418 cells and left no pin over 100 ps (run r41).
    * - S1
      - The fix of R6 as planned, a sticky pending bit sent by toggle. A fabric reset clears the
        fabric status bit while the pending bit stays set, so the source never toggles again

@@ -4,16 +4,17 @@ Hamster-SBC integration notes
 
 Hamster-SBC is delivered as one hard block, ``sbc_top``, in ASAP7, with the four band channels
 and the stitcher placed inside it. The die is 504.414 x 165.78 um and the core 503.982 x 165.24
-um (run r35). It takes four converter streams at 1.0 GS/s on its south edge, gives one complex
+um (run r40). It takes four converter streams at 1.0 GS/s on its south edge, gives one complex
 16-bit stream on its north edge and is programmed over AHB-Lite on its west edge. The ports and registers are specified in the Hamster-SBC
 interface document, and the floorplan, pin plans and clocking in the Hamster-SBC plan.
 
 Hand-off views
 ==============
 
-The top's views below are those of runs r35 (A0) and r37 (B0), both signed off. Under the B0
-constraints the B0 top's boundary registers spread over 49.8 ps at SS, against the plan's
-25 ps window (see the README's open items); flat setup and hold pass.
+The top's views below are those of runs r40 (A0, signed off) and r41 (B0). Flat timing passes
+on both with the boundary registers inside the plan's 25 ps window. The B0 top of run r41 is not
+signed off: its sign-off run fails the routing check on one M5 spacing marker between a top net
+and the stitcher's abstract at (336.9, 50.2) um (see the README's open items).
 
 Every level is handed off for A0 and for B0. ``make handoff`` puts the views of each level into
 ``build/handoff/LEVEL/REV`` (``a0``, ``b0``), and ``make handoff.LEVEL.REV`` does one of them.
@@ -58,7 +59,7 @@ rewrites it.
      - revision
      - layout, netlist, parasitics
      - abstract and timing views
-     - hand-off (``make handoff``; runs r35 and r37 for the top's A0 and B0, runs r22 and
+     - hand-off (``make handoff``; runs r40 and r41 for the top's A0 and B0, runs r22 and
        r28 for the partitions)
    * - ``band_channel``
      - A0
@@ -72,7 +73,8 @@ rewrites it.
      - done, and the sign-off run read the same GDS
    * - ``sbc_top``
      - A0
-     - run r35, the top's rebuild with a buffer on every long clock leg
+     - run r40, the top with a buffer on every long clock leg and twice the minimum spacing
+       on its clock nets
      - ``make handoff`` on that database
      - done, and the sign-off run read the same GDS (SIGNOFF PASS)
    * - ``band_channel``
@@ -87,10 +89,10 @@ rewrites it.
      - done, and the B0 sign-off run read the same GDS (SIGNOFF PASS)
    * - ``sbc_top``
      - B0
-     - B0 ECO, run r37 on run r35's top, on the partitions' B0 views of runs r25 (band
+     - B0 ECO, run r41 on run r40's top, on the partitions' B0 views of runs r25 (band
        channel, written again unchanged in r28) and r28 (stitcher)
      - ``make handoff`` on that database
-     - done, and the B0 sign-off run read the same GDS (SIGNOFF PASS)
+     - done, and the B0 sign-off run read the same GDS (SIGNOFF FAIL on routing)
 
 Notes on the views:
 
@@ -135,15 +137,15 @@ is the plan's figure, so each is an estimate.
    * - setup slack at SS (estimate)
      - +42.6 ps
      - +14.1 ps
-     - +192.9 ps
+     - +181.2 ps
    * - hold slack at FF (estimate)
      - +5.0 ps
      - +4.0 ps
-     - +5.3 ps
+     - +5.0 ps
    * - power in the workload run (estimate)
      - 23.5 mW
      - 55.3 mW
-     - 153.4 mW
+     - 153.6 mW
    * - static drop, worst rail (estimate)
      - 0.58%
      - 0.26%
@@ -151,7 +153,7 @@ is the plan's figure, so each is an estimate.
    * - run
      - r13
      - r13
-     - r35
+     - r40
 
 Clocks
 ======
@@ -187,7 +189,7 @@ PLL keep-out
 ============
 
 The south-east corner of the block is a 40 x 40 um keep-out for the sample-clock PLL, from
-(464.414, 0) to (504.414, 40) um in block coordinates (run r35). The block has no cells, rails or routing
+(464.414, 0) to (504.414, 40) um in block coordinates (run r40). The block has no cells, rails or routing
 below M6 there, and its M6 and M7 straps may cross it. The PLL is placed into this corner at chip
 level, and its output reaches ``clk_sample`` over a few microns.
 
@@ -237,14 +239,14 @@ ways:
 
 - Each level's final netlist is proved equal to its RTL and to its synthesized netlist, every
   output and every register's next state, clock and reset, with ``scan_en`` and ``test_mode``
-  at 0 (partitions in run r13, top in run r35, and the B0 netlists in runs r25, r28 and r37). A register-for-register proof keeps every
+  at 0 (partitions in run r13, top in run r40, and the B0 netlists in runs r25, r28 and r41). A register-for-register proof keeps every
   cycle count.
 - The bench, its closed-loop run compared bit for bit with the reference model among them,
   passes on each level's synthesized and final netlist from three random starts and from all
   ones, without cell delays. Each run puts one level's netlist among the RTL of the others.
   ``make full_gatesim`` (and ``full_gatesim_b0``) runs the same bench, the closed-loop run
   among its twelve tests, on the final netlists of the top and both partitions together, also
-  without cell delays and in two-state logic; it passes for A0 and B0 (runs r35 and r37).
+  without cell delays and in two-state logic; it passes for A0 and B0 (runs r40 and r41).
 
 Start-up programming
 ====================

@@ -1002,6 +1002,14 @@ moving the boundary registers' arrivals by up to 17 ps and the window from 20 to
 with no clock wire changed (run r37). The rule is set before the global route, and the padding
 buffers of the balancing rounds take it from the nets that they split.
 
+The rule moves the branches' delays, so the trim rounds of the global-route stage size the
+padding buffers again, and one of them took a buffer of 21 transport registers down to BUFx3,
+whose clock pins then read 66.6 ps at TT against sign-off's 60 ps (run r38). A padding buffer
+therefore has a slew floor: after a trim round or a balance swap, a buffer whose slowest register
+clock pin reads over 75 ps at SS on the session's parasitics steps back up its ladder until it
+does not. On that net SS read 1.38 times TT, so 75 ps at SS is about 54 ps at TT. With the rule
+and the floor the worst clock pin reads 51.6 ps at TT (run r40).
+
 The views of run r13 give these latencies, each the mean of the minimum and maximum clock-tree
 path of the view.
 
@@ -1151,4 +1159,6 @@ size gets a repeater beside it. Run r32, which let the legalizer set wider maste
 repeaters) and 208 resized. On run r35's top, whose tree meets 100 ps, run r37 moved none of the
 188 allowed, for 723 added cells (427 hold buffers and 296 repeaters) and 266 resized, and signed
 off; the re-routed neighbours of its new cells moved the boundary window from 20 to 50 ps at SS
-through their coupling to the clock branches.
+through their coupling to the clock branches. With the clock spacing rule (run r41 on run r40's
+top) the window stays at 23.6 ps at SS, and a pin behind a partition output that stays over the
+limit gets a repeater beside the partition's pin, since the partition's driver is frozen.

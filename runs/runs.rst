@@ -506,3 +506,13 @@ Every run that decided something, in order. Setup is the worst slack at SS and h
      - 0
      - 1,006.6
      - :doc:`r40_top_clock_spacing_signed_off`
+   * - r41
+     - top
+     - B0 ECO on r40 under make, twice: the first left three data pins at 102 to 109 ps behind two band channel outputs (flat timing under B0 passed, window 24.2 ps SS, 19.5 ps FF); with a channel repeater beside a partition output, the second left no pin over 100 ps, passes flat timing under B0 with the window at 23.6 ps SS and 19.9 ps FF and the B0 checks, but its whole B0 sign-off fails on one M5 spacing marker between a top net and the stitcher's abstract (SIGNOFF FAIL, 29 checks passed); a trial mending stage did not remove it
+     - +203.3
+     - 0
+     - +5.37
+     - 0
+     - 1
+     - 1,093.0
+     - :doc:`r41_top_b0_clock_spacing`
