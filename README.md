@@ -8,7 +8,7 @@ The picture is the routed top (504.414 x 165.78 um) from run r40: the top's own 
 
 ## Status
 
-The RTL is frozen at commit `4eb1bb5`. Release 1.1 is the commit tagged `release-1.1`; its release run is r34 (`runs/r34_release_1_1.rst`), on the layouts of runs r13 (partitions, A0), r25 and r28 (partitions, B0), r31 (top, A0) and r33 (top, B0). Since release 1.1 the top's clock nets are routed with twice the minimum spacing on M4 to M7 and its padding buffers have a slew floor (commits `178703f` and `0421974`). The committed flow builds the top's A0 of run r40, which has SIGNOFF PASS from its recorded whole sign-off run, and the top's B0 of run r41 (commit `0c88b8e`), which passes flat timing under the B0 constraints with the boundary window at 23.6 ps but fails its whole sign-off run on one router marker (see Open). The partitions' A0 (run r13) and B0 (runs r25 and r28) are signed off. So every level and revision has SIGNOFF PASS except the top's B0. No release has been made on runs r40 and r41: in a fresh clone at commit `0c88b8e` with every stage up to date, the project's A0 and B0 checks passed and release sign-off runs gave SIGNOFF PASS on A0 of all three levels and on B0 of both partitions; the top's B0 release run was not made. Every stage of A0 and B0 at every level is up to date in the committed flow, and `make handoff` was run on those databases. CI passed at commit `10df54a` (13.5 minutes); the commit after it changes the README only.
+The RTL is frozen at commit `4eb1bb5`. Release 1.1 is the commit tagged `release-1.1`; its release run is r34 (`runs/r34_release_1_1.rst`), on the layouts of runs r13 (partitions, A0), r25 and r28 (partitions, B0), r31 (top, A0) and r33 (top, B0). Since release 1.1 the top's clock nets are routed with twice the minimum spacing on M4 to M7 and its padding buffers have a slew floor (commits `178703f` and `0421974`). The committed flow builds the top's A0 of run r40, which has SIGNOFF PASS from its recorded whole sign-off run, and the top's B0 of run r41 (commit `0c88b8e`), which passes flat timing under the B0 constraints with the boundary window at 23.6 ps but fails its whole sign-off run on one router marker (see Open). The partitions' A0 (run r13) and B0 (runs r25 and r28) are signed off. So every level and revision has SIGNOFF PASS except the top's B0. No release has been made on runs r40 and r41: in a fresh clone at commit `0c88b8e` with every stage up to date, the project's A0 and B0 checks passed and release sign-off runs gave SIGNOFF PASS on A0 of all three levels and on B0 of both partitions; the top's B0 release run was not made. Every stage of A0 and B0 at every level is up to date in the committed flow, and `make handoff` was run on those databases. CI passed at commit `10df54a` (13.5 minutes); the commits after it change the README only.
 
 Closed:
 
@@ -26,7 +26,7 @@ Closed:
 
 Open (`signoff/pending` is empty; each item is listed here with its figure):
 
-- B0 of `sbc_top` is not signed off (run r41): sign-off's routing check fails on one M5 spacing marker between the top's `net10447` and the stitcher's abstract at (336.9, 50.2) um, where the net's M5 wire ends 61 nm below the stitcher's south edge; the router kept it in every pass of the B0 stage. The floorplan's edge strips keep M1 to M3 off the partitions' edges, not M4 and M5. A trial mending stage that routes the marker's nets again, with a temporary strip on M5 outside the edge, left the marker in place after three rounds (branch `b0-marker-mend`, not in the flow). Every other check of the B0 top passes.
+- B0 of `sbc_top` is not signed off (run r41): sign-off's routing check fails on one M5 spacing marker between the top's `net10447` and the stitcher's abstract at (336.9, 50.2) um, where the net's M5 wire ends 61 nm below the stitcher's south edge; the router kept it in every pass of the B0 stage. The floorplan's edge strips keep M1 to M3 off the partitions' edges, not M4 and M5. A trial mending stage that routes the marker's nets again, with a temporary strip on M5 outside the edge, left the marker in place after three rounds (branch `b0-marker-mend`, not in the flow). The first B0 attempt of run r41, without repeaters behind partition outputs, had no router marker in any pass; a change that keeps those repeaters to the slew rounds, so that the functional pass routes as that attempt did, is on the branch `b0-partition-repeaters-slew` and has not been run. Every other check of the B0 top passes.
 - Release: release 1.1 (run r34) leaves B0 of `sbc_top` not signed off. No release has been made on runs r40 and r41; it waits for the marker above.
 - Phase-matching loop lock with free tones (r21): lock is specified only when the common signal exceeds the strongest free tone by at least 4.5 dB in each half of every crossover's pair, after the frame sum. Outside that it is not: with common tones of 1,000 and free tones of 3,000 (-7.1 and -6.6 dB) crossover 0 settles more than 1 degree off on 2 of 8 seeds as built and 6 of 8 at the latency budget, and from about -7.5 dB crossovers hold or slip (review row S6).
 - Weaknesses found and not yet mended: the band channel's mutant #11 and the stitcher's #12 and #108 survive, each proved unable to change an output under the specified operating conditions (`make mutant_proofs`) but not caught by a run. The loop latency script has run on the RTL only; the final netlists carry it by the equivalence proofs of each level. `make full_gatesim` runs the top's bench on the three final netlists together without delays in two-state logic. `make full_gatesim4` and `full_gatesim4_b0` run them in Icarus in four-state logic, every flop, clock-gate latch and SRAM word starting unknown, and saw no unknown output, but Icarus needs 0.2 to 0.4 s a cycle, so they run only the reset and the first 6,000 valid outputs of the tests resets and workload; one whole A0 workload run passed (12,640 cycles, 89 minutes), while the later resets of that test, its determinism runs and the other ten tests have not been run in four-state logic, and none of these runs has delays. `make LEVEL.scan_shift` runs in Verilator, where an unknown bit shows only as a difference between runs from all zeros, all ones and a random start; `make LEVEL.scan_shift4` flushes the same chains four-state in Icarus, and every chain of the three levels' A0 and B0 netlists (run r31's top) passes with no unknown bit once filled, the top in about an hour. Neither four-state target is part of `make signoff` or CI, for their run time. The boundary balance plans for 20 ps even where the window is already narrower (run r31's third round made 28 moves for 0.9 ps; in run r35 the later rounds found nothing to gain). The top's flow runs no IR analysis of its own, so the grid fault above the band channels was seen only by sign-off (run r35's first build).
