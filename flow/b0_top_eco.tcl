@@ -260,7 +260,10 @@ proc upsize_to_target {limit_ps target_ps} {
 # partition's driver is frozen, and in the first B0 stage on the top with the clock spacing rule
 # (run r41) two band channel outputs on the north edge (band 1's reg_rdata[21], band 2's
 # scan_out[0]) drove 36 to 40 um of channel wire to a buffer beside the next partition and read
-# 102 to 109 ps there after four rounds.
+# 102 to 109 ps there after four rounds. Only the slew rounds put repeaters behind a partition:
+# with them in the functional pass too (run r41's second attempt) the pass routed the corner
+# under the stitcher's south edge differently and left an M5 spacing marker there in every pass,
+# which the first attempt did not have.
 # Returns the number of repeaters.
 proc channel_path_corner {x1 y1 x2 y2 boxes} {
   foreach corner [list [list $x2 $y1] [list $x1 $y2]] {
@@ -306,7 +309,9 @@ proc channel_repeaters {target_ps buffer_cell} {
     set master [[$driver getInst] getMaster]
     if {[[$driver getInst] isDoNotTouch]} continue
     set name [$master getName]
-    if {[$master isBlock] || [dict exists $::blocked_drivers [[$driver getInst] getName]]} {
+    if {[$master isBlock] && $::env(B0_MODE) ne "slew"} {
+      continue
+    } elseif {[$master isBlock] || [dict exists $::blocked_drivers [[$driver getInst] getName]]} {
       set place beside
     } elseif {$name in $last_sizes} {
       set place middle
