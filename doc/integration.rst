@@ -11,10 +11,8 @@ interface document, and the floorplan, pin plans and clocking in the Hamster-SBC
 Hand-off views
 ==============
 
-The top's views below are those of runs r40 (A0, signed off) and r41 (B0). Flat timing passes
-on both with the boundary registers inside the plan's 25 ps window. The B0 top of run r41 is not
-signed off: its sign-off run fails the routing check on one M5 spacing marker between a top net
-and the stitcher's abstract at (336.9, 50.2) um (see the README's open items).
+The top's views below are those of runs r40 (A0) and r42 (B0), both signed off. Flat timing
+passes on both with the boundary registers inside the plan's 25 ps window.
 
 Every level is handed off for A0 and for B0. ``make handoff`` puts the views of each level into
 ``build/handoff/LEVEL/REV`` (``a0``, ``b0``), and ``make handoff.LEVEL.REV`` does one of them.
@@ -59,7 +57,7 @@ rewrites it.
      - revision
      - layout, netlist, parasitics
      - abstract and timing views
-     - hand-off (``make handoff``; runs r40 and r41 for the top's A0 and B0, runs r22 and
+     - hand-off (``make handoff``; runs r40 and r42 for the top's A0 and B0, runs r22 and
        r28 for the partitions)
    * - ``band_channel``
      - A0
@@ -89,10 +87,10 @@ rewrites it.
      - done, and the B0 sign-off run read the same GDS (SIGNOFF PASS)
    * - ``sbc_top``
      - B0
-     - B0 ECO, run r41 on run r40's top, on the partitions' B0 views of runs r25 (band
+     - B0 ECO, run r42 on run r40's top, on the partitions' B0 views of runs r25 (band
        channel, written again unchanged in r28) and r28 (stitcher)
      - ``make handoff`` on that database
-     - done, and the B0 sign-off run read the same GDS (SIGNOFF FAIL on routing)
+     - done, and the B0 sign-off run read the same GDS (SIGNOFF PASS)
 
 Notes on the views:
 
@@ -239,14 +237,14 @@ ways:
 
 - Each level's final netlist is proved equal to its RTL and to its synthesized netlist, every
   output and every register's next state, clock and reset, with ``scan_en`` and ``test_mode``
-  at 0 (partitions in run r13, top in run r40, and the B0 netlists in runs r25, r28 and r41). A register-for-register proof keeps every
+  at 0 (partitions in run r13, top in run r40, and the B0 netlists in runs r25, r28 and r42). A register-for-register proof keeps every
   cycle count.
 - The bench, its closed-loop run compared bit for bit with the reference model among them,
   passes on each level's synthesized and final netlist from three random starts and from all
   ones, without cell delays. Each run puts one level's netlist among the RTL of the others.
   ``make full_gatesim`` (and ``full_gatesim_b0``) runs the same bench, the closed-loop run
   among its twelve tests, on the final netlists of the top and both partitions together, also
-  without cell delays and in two-state logic; it passes for A0 and B0 (runs r40 and r41).
+  without cell delays and in two-state logic; it passes for A0 and B0 (runs r40 and r42).
 
 Start-up programming
 ====================

@@ -1159,6 +1159,8 @@ size gets a repeater beside it. Run r32, which let the legalizer set wider maste
 repeaters) and 208 resized. On run r35's top, whose tree meets 100 ps, run r37 moved none of the
 188 allowed, for 723 added cells (427 hold buffers and 296 repeaters) and 266 resized, and signed
 off; the re-routed neighbours of its new cells moved the boundary window from 20 to 50 ps at SS
-through their coupling to the clock branches. With the clock spacing rule (run r41 on run r40's
-top) the window stays at 23.6 ps at SS, and a pin behind a partition output that stays over the
-limit gets a repeater beside the partition's pin, since the partition's driver is frozen.
+through their coupling to the clock branches. With the clock spacing rule (run r42 on run r40's
+top) the window stays at 24.4 ps at SS, and a pin behind a partition output that stays over the
+limit after the functional pass gets a repeater beside the partition's pin in the slew rounds,
+since the partition's driver is frozen. In the functional pass such repeaters changed the
+routes under the stitcher's south edge and left a spacing marker there (run r41).

@@ -205,3 +205,6 @@ Not done
   stage up to date from copies of the stage folders), the project's A0 checks and B0 checks
   all passed and release sign-off runs (``--release``) gave SIGNOFF PASS on A0 of all three
   levels and on B0 of the band channel and the stitcher; the B0 top's release run was not made.
+
+Run r42 (:doc:`r42_top_b0_signed_off`) keeps the repeater beside a partition output to the slew
+rounds; its functional pass is this run's first attempt to the figure, and its sign-off passes.

@@ -516,3 +516,13 @@ Every run that decided something, in order. Setup is the worst slack at SS and h
      - 1
      - 1,093.0
      - :doc:`r41_top_b0_clock_spacing`
+   * - r42
+     - top
+     - B0 ECO on r40 under make with the partition-output repeaters of r41 kept to the slew rounds: the functional pass is r41's first attempt to the figure (no router marker), round 3 leaves no pin over 100 ps; flat timing under B0 passes with the window at 24.4 ps SS and 19.5 ps FF; the B0 checks pass; whole B0 sign-off: SIGNOFF PASS, 30 checks (431 cells added, 0 moved, worst transition 96.8 ps)
+     - +206.8
+     - 0
+     - +5.22
+     - 0
+     - 0
+     - 1,094.0
+     - :doc:`r42_top_b0_signed_off`

@@ -44,19 +44,19 @@ sbc_top,timed_endpoints,4081
 sbc_top,wire_length_um,261434
 sbc_top_b0,bench_cycles,12589
 sbc_top_b0,bench_wb_samples_per_cycle,1
-sbc_top_b0,cell_area_um2,1093.05
+sbc_top_b0,cell_area_um2,1094.02
 sbc_top_b0,core_area_um2,83278
 sbc_top_b0,die_area_um2,83621.8
 sbc_top_b0,excepted_endpoints,400
 sbc_top_b0,exceptions,16
-sbc_top_b0,hold_slack_ns,0.005372
+sbc_top_b0,hold_slack_ns,0.005223
 sbc_top_b0,max_delays_ns,11
 sbc_top_b0,period_ns,1
 sbc_top_b0,power_mw,154.34
-sbc_top_b0,setup_slack_ns,0.203329
+sbc_top_b0,setup_slack_ns,0.206775
 sbc_top_b0,synth_cells,2044
 sbc_top_b0,timed_endpoints,4081
-sbc_top_b0,wire_length_um,263946
+sbc_top_b0,wire_length_um,263891
 stitcher,bench_cycles,12589
 stitcher,bench_wb_samples_per_cycle,1
 stitcher,cell_area_um2,7485.39

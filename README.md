@@ -4,55 +4,54 @@ Hamster-SBC is the subband combiner of a four-converter direct-RF receiver. Four
 
 ![Routed top](doc/figures/sbc_top.png)
 
-The picture is the routed top (504.414 x 165.78 um) from run r40: the top's own wiring on M2 to M7 over the four band channels (west), the stitcher (north-east) and the PLL keep-out (south-east, hatched), with the top's logic under the stitcher. The partitions' pictures are `doc/figures/band_channel.png` and `doc/figures/stitcher.png` (run r13). The B0 layouts are `doc/figures/sbc_top_b0.png` (run r41) and `doc/figures/stitcher_b0.png` (run r28).
+The picture is the routed top (504.414 x 165.78 um) from run r40: the top's own wiring on M2 to M7 over the four band channels (west), the stitcher (north-east) and the PLL keep-out (south-east, hatched), with the top's logic under the stitcher. The partitions' pictures are `doc/figures/band_channel.png` and `doc/figures/stitcher.png` (run r13). The B0 layouts are `doc/figures/sbc_top_b0.png` (run r42) and `doc/figures/stitcher_b0.png` (run r28).
 
 ## Status
 
-The RTL is frozen at commit `4eb1bb5`. Release 1.1 is the commit tagged `release-1.1`; its release run is r34 (`runs/r34_release_1_1.rst`), on the layouts of runs r13 (partitions, A0), r25 and r28 (partitions, B0), r31 (top, A0) and r33 (top, B0). Since release 1.1 the top's clock nets are routed with twice the minimum spacing on M4 to M7 and its padding buffers have a slew floor (commits `178703f` and `0421974`). The committed flow builds the top's A0 of run r40, which has SIGNOFF PASS from its recorded whole sign-off run, and the top's B0 of run r41 (commit `0c88b8e`), which passes flat timing under the B0 constraints with the boundary window at 23.6 ps but fails its whole sign-off run on one router marker (see Open). The partitions' A0 (run r13) and B0 (runs r25 and r28) are signed off. So every level and revision has SIGNOFF PASS except the top's B0. No release has been made on runs r40 and r41: in a fresh clone at commit `0c88b8e` with every stage up to date, the project's A0 and B0 checks passed and release sign-off runs gave SIGNOFF PASS on A0 of all three levels and on B0 of both partitions; the top's B0 release run was not made. Every stage of A0 and B0 at every level is up to date in the committed flow, and `make handoff` was run on those databases. CI passed at commit `10df54a` (13.5 minutes); the commits after it change the README only.
+The RTL is frozen at commit `4eb1bb5`. Release 1.1 is the commit tagged `release-1.1`; its release run is r34 (`runs/r34_release_1_1.rst`), on the layouts of runs r13 (partitions, A0), r25 and r28 (partitions, B0), r31 (top, A0) and r33 (top, B0). Since release 1.1 the top's clock nets are routed with twice the minimum spacing on M4 to M7, its padding buffers have a slew floor (commits `178703f` and `0421974`), and the top's B0 stage puts a repeater beside a partition output that stays over the transition limit, in its slew rounds only (commits `0c88b8e` and `4a51134`). The committed flow builds the top's A0 of run r40 and the top's B0 of run r42, and both have SIGNOFF PASS from their recorded whole sign-off runs; the partitions' A0 (run r13) and B0 (runs r25 and r28) are signed off. So every level and revision has SIGNOFF PASS on databases that the committed flow rebuilds. No release has been made on runs r40 and r42 yet (see Open). Every stage of A0 and B0 at every level is up to date in the committed flow, and `make handoff` was run on those databases. CI passed at commit `4a51134` (15.1 minutes); the commits after it change records and documents only.
 
 Closed:
 
 - RTL, reference model and testbench of all three levels, at full size. All twelve bench runs pass, including the loop run compared bit for bit with the loops closed.
 - A0, `band_channel` and `stitcher`: SIGNOFF PASS (runs r13, sign-off repeated on them with the outline goals, and with `--release` in r27 and, rebuilt from a fresh clone, in r29 and r30; figures in `runs/signoff.csv`).
 - A0, `sbc_top` (run r40): SIGNOFF PASS, 29 checks passing (setup +181.2 ps at SS, hold +5.02 ps at FF, static drop 0.765%, worst register clock pin 51.6 ps at TT, DRC, LVS, electrical, clocks, routing, crossings, equivalence with the RTL, bench, mutants and coverage among them), also with `--release` in a fresh clone. The top has 6,341 cells. Its clock tree has a buffer on each long leg (run r35), its clock nets are routed with twice the minimum spacing on M4 to M7 so that an ECO's routes cannot move their coupling, and its padding buffers have a slew floor of 75 ps at SS (`runs/r40_top_clock_spacing_signed_off.rst`).
-- Flat timing of the whole design (`make flat_timing`, r40): setup and hold pass in both modes at SS and FF (setup +14.15 ps, worst hold +3.32 ps at FF), with every register of every level clocked and constrained in both modes, and the boundary registers arrive within 20.3 ps at SS and 20.2 ps at FF, inside the plan's 25 ps window (review row R9). Under the B0 constraints (`make flat_timing_b0`, r41) setup +16.34 ps and hold +2.00 ps pass in both modes with every register timed, and the boundary registers arrive within 23.6 ps at SS and 19.9 ps at FF (run r37, before the spacing rule, read 49.8 ps at SS).
+- Flat timing of the whole design (`make flat_timing`, r40): setup and hold pass in both modes at SS and FF (setup +14.15 ps, worst hold +3.32 ps at FF), with every register of every level clocked and constrained in both modes, and the boundary registers arrive within 20.3 ps at SS and 20.2 ps at FF, inside the plan's 25 ps window (review row R9). Under the B0 constraints (`make flat_timing_b0`, r42) setup +16.34 ps and hold +1.98 ps pass in both modes with every register timed, and the boundary registers arrive within 24.4 ps at SS and 19.5 ps at FF (run r37, before the spacing rule, read 49.8 ps at SS).
 - B0 of `band_channel` (run r25): SIGNOFF PASS, also with `--release` (r27 and, from a fresh clone, r29 and r30), and again in r28 on the same layout written anew (404 cells added, 143 resized, 1 moved, setup +42.7 ps, hold +1.55 ps, worst transition 98.2 ps).
-- B0 of `sbc_top`, all but one check (run r41): 29 of 30 checks pass, among them electrical with every pin under 100 ps (worst 98.4 ps at SS), the frozen check (no change to tree, pins, pin order, outline or logic), DRC and both equivalence proofs complete: 418 cells added, 0 moved of 188 allowed, setup +203.3 ps, hold +5.37 ps, hold buffers 3.20% of the top's cell area. The routing check fails (see Open). Run r37's B0 top, on the earlier A0 of run r35, had SIGNOFF PASS but missed the boundary window; the committed flow no longer builds it.
+- B0 of `sbc_top` (run r42): SIGNOFF PASS, 30 checks passing, among them electrical with every pin under 100 ps (worst 96.8 ps at SS), the frozen check (no change to tree, pins, pin order, outline or logic), routing with no marker, DRC and both equivalence proofs complete: 431 cells added, 262 resized, 0 moved of 188 allowed, setup +206.8 ps, hold +5.22 ps, hold buffers 3.29% of the top's cell area (`runs/r42_top_b0_signed_off.rst`). Run r41's B0 on the same A0, which put the partition-output repeaters into the functional pass too, failed the routing check on one M5 spacing marker under the stitcher's south edge; run r37's B0, on the earlier A0 of run r35, had SIGNOFF PASS but missed the boundary window. The committed flow builds neither.
 - B0 of `stitcher` (run r28): SIGNOFF PASS, 29 checks, also with `--release` from a fresh clone (r29, r30) (764 cells added, 431 resized, 48 moved of 1,683 allowed, setup +16.3 ps, hold +2.5 ps, worst transition 98.4 ps). The two SRAM write pins that run r25 left over 100 ps each have a repeater on their path round the macro row.
-- Release 1.1 (run r34): the parts of `make signoff`, as separate make calls in a fresh clone whose `build/` held copies of those runs' stage folders (every stage up to date), ran every project check for A0 and B0 and a release sign-off run (`signoff run --release`) of all six configurations. SIGNOFF PASS on A0 of every level and on B0 of the band channel and the stitcher; B0 of the top fails the release bar on the tool item alone (see Open). Release 1.0 (run r30) gave the same verdicts on the older top.
-- Full-netlist simulation (`make full_gatesim` on run r40, `make full_gatesim_b0` on run r41): the top's twelve bench tests and a workload from a random state pass on the final netlists of the top and both partitions together, zero delay, for A0 and B0. Four-state runs in Icarus (`make full_gatesim4`, `full_gatesim4_b0`, on runs r31 and r33) saw no unknown output (see the weaknesses below for what they cover).
-- Hand-off views (`make handoff`): GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDCs of A0 and B0 at every level, with a manifest (partitions from runs r13, r25 and r28, top from runs r40 and r41, see the integration notes; the top's B0 manifest names its failing sign-off run).
+- Release 1.1 (run r34): the parts of `make signoff`, as separate make calls in a fresh clone whose `build/` held copies of those runs' stage folders (every stage up to date), ran every project check for A0 and B0 and a release sign-off run (`signoff run --release`) of all six configurations. SIGNOFF PASS on A0 of every level and on B0 of the band channel and the stitcher; B0 of the top failed the release bar on a tool item of that time (`runs/r34_release_1_1.rst`). Release 1.0 (run r30) gave the same verdicts on the older top.
+- Full-netlist simulation (`make full_gatesim` on run r40, `make full_gatesim_b0` on run r42): the top's twelve bench tests and a workload from a random state pass on the final netlists of the top and both partitions together, zero delay, for A0 and B0. Four-state runs in Icarus (`make full_gatesim4`, `full_gatesim4_b0`, on runs r31 and r33) saw no unknown output (see the weaknesses below for what they cover).
+- Hand-off views (`make handoff`): GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDCs of A0 and B0 at every level, with a manifest (partitions from runs r13, r25 and r28, top from runs r40 and r42, see the integration notes).
 - Project checks: loop latency (19 cycles, limit 24), four-state reset simulation, scan shift (also four-state in Icarus, `make LEVEL.scan_shift4`, every chain of the A0 and B0 netlists of runs r13, r25, r28, r31 and r33), floorplan and layout checks, cell mix (hold buffers and SLVT, A0 and B0 bounds), SRAM and partition places against A0, flat timing with its unclocked-register count and the boundary window, formal proofs that three surviving mutants change no output, and the loop model's lock condition with free tones, each with a target that fails on a damaged input. `make sbc_top.check_clock_slew_b0`, which stood in for sign-off's electrical check while that held the frozen tree to the data limit as a tool item, was taken out once sign-off judged the B0 top's clock pins itself (run r37).
 
 Open (`signoff/pending` is empty; each item is listed here with its figure):
 
-- B0 of `sbc_top` is not signed off (run r41): sign-off's routing check fails on one M5 spacing marker between the top's `net10447` and the stitcher's abstract at (336.9, 50.2) um, where the net's M5 wire ends 61 nm below the stitcher's south edge; the router kept it in every pass of the B0 stage. The floorplan's edge strips keep M1 to M3 off the partitions' edges, not M4 and M5. A trial mending stage that routes the marker's nets again, with a temporary strip on M5 outside the edge, left the marker in place after three rounds (branch `b0-marker-mend`, not in the flow). The first B0 attempt of run r41, without repeaters behind partition outputs, had no router marker in any pass; a change that keeps those repeaters to the slew rounds, so that the functional pass routes as that attempt did, is on the branch `b0-partition-repeaters-slew` and has not been run. Every other check of the B0 top passes.
-- Release: release 1.1 (run r34) leaves B0 of `sbc_top` not signed off. No release has been made on runs r40 and r41; it waits for the marker above.
+- Release: release 1.1 (run r34) leaves B0 of `sbc_top` not signed off. No release has yet been made on runs r40 and r42, whose every level and revision has SIGNOFF PASS from its recorded run.
 - Phase-matching loop lock with free tones (r21): lock is specified only when the common signal exceeds the strongest free tone by at least 4.5 dB in each half of every crossover's pair, after the frame sum. Outside that it is not: with common tones of 1,000 and free tones of 3,000 (-7.1 and -6.6 dB) crossover 0 settles more than 1 degree off on 2 of 8 seeds as built and 6 of 8 at the latency budget, and from about -7.5 dB crossovers hold or slip (review row S6).
 - Weaknesses found and not yet mended: the band channel's mutant #11 and the stitcher's #12 and #108 survive, each proved unable to change an output under the specified operating conditions (`make mutant_proofs`) but not caught by a run. The loop latency script has run on the RTL only; the final netlists carry it by the equivalence proofs of each level. `make full_gatesim` runs the top's bench on the three final netlists together without delays in two-state logic. `make full_gatesim4` and `full_gatesim4_b0` run them in Icarus in four-state logic, every flop, clock-gate latch and SRAM word starting unknown, and saw no unknown output, but Icarus needs 0.2 to 0.4 s a cycle, so they run only the reset and the first 6,000 valid outputs of the tests resets and workload; one whole A0 workload run passed (12,640 cycles, 89 minutes), while the later resets of that test, its determinism runs and the other ten tests have not been run in four-state logic, and none of these runs has delays. `make LEVEL.scan_shift` runs in Verilator, where an unknown bit shows only as a difference between runs from all zeros, all ones and a random start; `make LEVEL.scan_shift4` flushes the same chains four-state in Icarus, and every chain of the three levels' A0 and B0 netlists (run r31's top) passes with no unknown bit once filled, the top in about an hour. Neither four-state target is part of `make signoff` or CI, for their run time. The boundary balance plans for 20 ps even where the window is already narrower (run r31's third round made 28 moves for 0.9 ps; in run r35 the later rounds found nothing to gain). The top's flow runs no IR analysis of its own, so the grid fault above the band channels was seen only by sign-off (run r35's first build).
 
 ## Targets and results
 
-A0 is signed off on the base figures; B0 raises hold uncertainty to 10 ps and cuts maximum data transition to 100 ps, as an ECO on A0's routed databases. A0 figures come from the whole sign-off runs of r13 (partitions, repeated on the same layouts) and r40 (top); B0 figures from the runs named in the last column (the band channel's from r25, the stitcher's from r28, the top's from r41 on run r40's A0, whose sign-off run fails the routing check alone).
+A0 is signed off on the base figures; B0 raises hold uncertainty to 10 ps and cuts maximum data transition to 100 ps, as an ECO on A0's routed databases. A0 figures come from the whole sign-off runs of r13 (partitions, repeated on the same layouts) and r40 (top); B0 figures from the runs named in the last column (the band channel's from r25, the stitcher's from r28, the top's from r42 on run r40's A0).
 
 | target | specification | band channel A0 | band channel B0 | stitcher A0 | stitcher B0 | top A0 | top B0 | runs |
 |---|---|---|---|---|---|---|---|---|
-| setup at SS, 1.0 ns, 5% OCV, 30 ps uncertainty | slack >= 0 | +42.6 ps | +42.7 ps | +14.1 ps | +16.3 ps | +181.2 ps | +203.3 ps | r13, r25, r28, r40, r41 |
-| hold at SS and FF | slack >= 0 (5 ps A0, 10 ps B0 uncertainty) | +5.0 ps | +1.6 ps | +4.0 ps | +2.5 ps | +5.0 ps | +5.37 ps | r13, r25, r28, r40, r41 |
-| data transition | 150 ps A0, 100 ps B0 | met | met (worst 98.2 ps) | met | met (worst 98.4 ps) | met (worst 142.5 ps) | met (worst 98.4 ps) | r25, r28, r40, r41 |
-| flat setup and hold, every register timed | slack >= 0, both modes | | | | | setup +14.2 ps, hold +3.32 ps | setup +16.3 ps, hold +2.00 ps | r40, r41, `make flat_timing`, `make flat_timing_b0` |
+| setup at SS, 1.0 ns, 5% OCV, 30 ps uncertainty | slack >= 0 | +42.6 ps | +42.7 ps | +14.1 ps | +16.3 ps | +181.2 ps | +206.8 ps | r13, r25, r28, r40, r42 |
+| hold at SS and FF | slack >= 0 (5 ps A0, 10 ps B0 uncertainty) | +5.0 ps | +1.6 ps | +4.0 ps | +2.5 ps | +5.0 ps | +5.22 ps | r13, r25, r28, r40, r42 |
+| data transition | 150 ps A0, 100 ps B0 | met | met (worst 98.2 ps) | met | met (worst 98.4 ps) | met (worst 142.5 ps) | met (worst 96.8 ps) | r25, r28, r40, r42 |
+| flat setup and hold, every register timed | slack >= 0, both modes | | | | | setup +14.2 ps, hold +3.32 ps | setup +16.3 ps, hold +1.98 ps | r40, r42, `make flat_timing`, `make flat_timing_b0` |
 | outline | locked outline goals | 71.28 x 142.56 um, 53.6% | same | 170.1 x 113.4 um, 51.8% | same | 504.414 x 165.78 um die | same | r13, r40 |
 | SLVT share | at most 28% of cells | 0.09% | 0.50% | 0.34% | 1.07% | 0% | 0% | `make check_cells` (r40), `check_cells_b0` |
-| hold buffers | under 6% (A0), 8% (B0) of cell area | 1.27% | 1.43% | 0.69% | 0.80% | 2.52% | 3.20% | `make check_cells` (r40), `check_cells_b0` (r41) |
-| cells moved by the ECO | at most 3% of A0's standard cells | | 1 of 1,095 | | 48 of 1,683 | | 0 of 188 | r25, r28, r41 |
-| boundary registers | within 25 ps at SS and FF | | | | | 20.3 ps SS, 20.2 ps FF | 23.6 ps SS, 19.9 ps FF | r40, r41, `make flat_timing`, `make flat_timing_b0` |
-| static IR drop | 1% per partition, 2% top | 0.58% | 0.58% | 0.26% | 0.26% | 0.77% | 0.77% | r13, r25, r28, r40, r41 |
+| hold buffers | under 6% (A0), 8% (B0) of cell area | 1.27% | 1.43% | 0.69% | 0.80% | 2.52% | 3.29% | `make check_cells` (r40), `check_cells_b0` (r42) |
+| cells moved by the ECO | at most 3% of A0's standard cells | | 1 of 1,095 | | 48 of 1,683 | | 0 of 188 | r25, r28, r42 |
+| boundary registers | within 25 ps at SS and FF | | | | | 20.3 ps SS, 20.2 ps FF | 24.4 ps SS, 19.5 ps FF | r40, r42, `make flat_timing`, `make flat_timing_b0` |
+| static IR drop | 1% per partition, 2% top | 0.58% | 0.58% | 0.26% | 0.26% | 0.77% | 0.77% | r13, r25, r28, r40, r42 |
 | loop latency | at most 24 cycles | | | | | 19 cycles | | `make loop_latency` |
 | throughput | 1.0 complex sample per cycle | | | | | 1.000 | | bench, test=workload |
-| DRC | no class beyond a stock block's | pass | pass | pass | pass | pass | pass (routing check: **1 M5 spacing marker**, not signed off) | r13, r25, r28, r40, r41 |
+| DRC | no class beyond a stock block's | pass | pass | pass | pass | pass | pass | r13, r25, r28, r40, r42 |
 | coverage | 90% of lines and branches | 99.75% / 99.81% | | 100% / 99.81% | | 99.85% / 99.52% | | r13, r40 |
 | mutants | 85% over all, 70% in control | 96.7% / 100% | | 96.7% / 95% | | 100% / 100% | | r13, r40 |
-| cells | estimates 25,000 / 19,000 / 9,000 after synthesis | 35,104 synthesized, 36,504 routed | 36,908 | 53,158 synthesized, 56,100 routed | 56,864 | 2,044 own synthesized, 6,341 routed | 6,759 | r11, r13, r25, r28, r40, r41 |
+| cells | estimates 25,000 / 19,000 / 9,000 after synthesis | 35,104 synthesized, 36,504 routed | 36,908 | 53,158 synthesized, 56,100 routed | 56,864 | 2,044 own synthesized, 6,341 routed | 6,772 | r11, r13, r25, r28, r40, r42 |
 
 ## Test command
 
