@@ -526,3 +526,13 @@ Every run that decided something, in order. Setup is the worst slack at SS and h
      - 0
      - 1,094.0
      - :doc:`r42_top_b0_signed_off`
+   * - r43
+     - all levels, A0 and B0
+     - release 1.2 from a fresh clone at commit 7709291 with every stage up to date (the stage folders of r13, r25, r28, r40 and r42): the project's checks for A0 and B0 pass, and release sign-off runs give SIGNOFF PASS on all six configurations
+     - +181.2 (top A0), +206.8 (top B0)
+     - 0
+     - +5.02, +5.22
+     -
+     - 0
+     -
+     - :doc:`r43_release_1_2`
