@@ -160,7 +160,10 @@ proofs were complete: ``equiv`` and ``rtl`` proved all 68 outputs, 717 registers
 clocks and resets and 575 macro inputs equal to the synthesized netlist and to the RTL.
 ``check_cells_b0`` passed at every level and its bad twin failed at 9.00%;
 ``check_macros_b0`` passed at every level and each bad twin failed on its moved macro;
-``full_gatesim_b0`` passed. The figures of this run are those in ``runs/signoff.csv``; the
+``full_gatesim_b0`` passed. After the release run (run r43), ``make full_gatesim4_b0`` (Icarus,
+four-state, every flop, latch and SRAM word starting unknown; the tests resets and workload up
+to their first 6,000 valid outputs) passed on this netlist with no unknown output, as
+``make full_gatesim4`` did on run r40's. The figures of this run are those in ``runs/signoff.csv``; the
 layout picture ``doc/figures/sbc_top_b0.png`` is this run's.
 
 With this run every level and revision has SIGNOFF PASS from a recorded whole sign-off run on
