@@ -163,7 +163,13 @@ clocks and resets and 575 macro inputs equal to the synthesized netlist and to t
 ``full_gatesim_b0`` passed. After the release run (run r43), ``make full_gatesim4_b0`` (Icarus,
 four-state, every flop, latch and SRAM word starting unknown; the tests resets and workload up
 to their first 6,000 valid outputs) passed on this netlist with no unknown output, as
-``make full_gatesim4`` did on run r40's. The figures of this run are those in ``runs/signoff.csv``; the
+``make full_gatesim4`` did on run r40's. The four-state scan shift of ``scripts/scan_shift``
+(Icarus, every flop starting unknown), run on this top's B0 netlist with the partitions' B0
+netlists of runs r25 and r28 inside it, flushed all 22 chains (111 to 1,800 bits) with no unknown
+bit once filled (``SCAN SHIFT PASS sbc_top``, 5,159 cycles, 86 minutes). It ran as ``python3
+scripts/scan_shift sbc_top --simulator icarus --levels-from DIR``, where ``DIR`` holds for each
+level a link to its ``b0/final.v`` and to A0's ``reports`` folder, whose chain report the ECO
+leaves valid since it only adds and resizes cells. The figures of this run are those in ``runs/signoff.csv``; the
 layout picture ``doc/figures/sbc_top_b0.png`` is this run's.
 
 With this run every level and revision has SIGNOFF PASS from a recorded whole sign-off run on

@@ -536,3 +536,13 @@ Every run that decided something, in order. Setup is the worst slack at SS and h
      - 0
      -
      - :doc:`r43_release_1_2`
+   * - r44
+     - all levels, A0 and B0
+     - release 1.3 from a fresh clone at commit 4cc23d2 with an empty build folder: the committed flow rebuilds every level and revision byte for byte to the databases of r13, r25, r28, r40 and r42 (GDS apart from its dates); the project's checks for A0 and B0 pass, and release sign-off runs give SIGNOFF PASS on all six configurations
+     - +181.2 (top A0), +206.8 (top B0)
+     - 0
+     - +5.02, +5.22
+     -
+     - 0
+     -
+     - :doc:`r44_release_1_3`

@@ -8,7 +8,7 @@ The picture is the routed top (504.414 x 165.78 um) from run r40: the top's own 
 
 ## Status
 
-The RTL is frozen at commit `4eb1bb5`. Release 1.2 is the commit tagged `release-1.2`; its release run is r43 (`runs/r43_release_1_2.rst`), on the layouts of runs r13 (partitions, A0), r25 and r28 (partitions, B0), r40 (top, A0) and r42 (top, B0), and it gives SIGNOFF PASS with `--release` on A0 and B0 of every level. Release 1.1 (tag `release-1.1`, run r34) had the top's B0 not signed off. Since release 1.1 the top's clock nets are routed with twice the minimum spacing on M4 to M7, its padding buffers have a slew floor (commits `178703f` and `0421974`), and the top's B0 stage puts a repeater beside a partition output that stays over the transition limit, in its slew rounds only (commits `0c88b8e` and `4a51134`). The committed flow builds the top's A0 of run r40 and the top's B0 of run r42, and both have SIGNOFF PASS from their recorded whole sign-off runs; the partitions' A0 (run r13) and B0 (runs r25 and r28) are signed off. So every level and revision has SIGNOFF PASS on databases that the committed flow rebuilds. Every stage of A0 and B0 at every level is up to date in the committed flow, and `make handoff` was run on those databases. CI passed at commit `4a51134` (15.1 minutes); the commits after it change records and documents only; the tag `release-1.2` is on one of them.
+The RTL is frozen at commit `4eb1bb5`. Release 1.3 is the commit tagged `release-1.3`; its release run is r44 (`runs/r44_release_1_3.rst`): from a fresh clone at commit `4cc23d2` with an empty `build/` folder, the committed flow rebuilt A0 and B0 of every level to the same databases as runs r13 (partitions, A0), r25 and r28 (partitions, B0), r40 (top, A0) and r42 (top, B0), byte for byte (GDS apart from its dates), the project's checks for A0 and B0 passed, and release sign-off runs gave SIGNOFF PASS with `--release` on A0 and B0 of every level. Release 1.2 (tag `release-1.2`, run r43) signed off the same layouts from copied stage folders. Release 1.1 (tag `release-1.1`, run r34) had the top's B0 not signed off. Since release 1.1 the top's clock nets are routed with twice the minimum spacing on M4 to M7, its padding buffers have a slew floor (commits `178703f` and `0421974`), and the top's B0 stage puts a repeater beside a partition output that stays over the transition limit, in its slew rounds only (commits `0c88b8e` and `4a51134`). The committed flow builds the top's A0 of run r40 and the top's B0 of run r42, and both have SIGNOFF PASS from their recorded whole sign-off runs; the partitions' A0 (run r13) and B0 (runs r25 and r28) are signed off. So every level and revision has SIGNOFF PASS on databases that the committed flow rebuilds. Every stage of A0 and B0 at every level is up to date in the committed flow, and `make handoff` was run on those databases. CI passed at commit `4a51134` (15.1 minutes); the commits after it change records and documents only; the tags `release-1.2` and `release-1.3` are on two of them.
 
 Closed:
 
@@ -19,16 +19,17 @@ Closed:
 - B0 of `band_channel` (run r25): SIGNOFF PASS, also with `--release` (r27 and, from a fresh clone, r29 and r30), and again in r28 on the same layout written anew (404 cells added, 143 resized, 1 moved, setup +42.7 ps, hold +1.55 ps, worst transition 98.2 ps).
 - B0 of `sbc_top` (run r42): SIGNOFF PASS, 30 checks passing, among them electrical with every pin under 100 ps (worst 96.8 ps at SS), the frozen check (no change to tree, pins, pin order, outline or logic), routing with no marker, DRC and both equivalence proofs complete: 431 cells added, 262 resized, 0 moved of 188 allowed, setup +206.8 ps, hold +5.22 ps, hold buffers 3.29% of the top's cell area (`runs/r42_top_b0_signed_off.rst`). Run r41's B0 on the same A0, which put the partition-output repeaters into the functional pass too, failed the routing check on one M5 spacing marker under the stitcher's south edge; run r37's B0, on the earlier A0 of run r35, had SIGNOFF PASS but missed the boundary window. The committed flow builds neither.
 - B0 of `stitcher` (run r28): SIGNOFF PASS, 29 checks, also with `--release` from a fresh clone (r29, r30) (764 cells added, 431 resized, 48 moved of 1,683 allowed, setup +16.3 ps, hold +2.5 ps, worst transition 98.4 ps). The two SRAM write pins that run r25 left over 100 ps each have a repeater on their path round the macro row.
+- Release 1.3 (run r44): in a fresh clone at commit `4cc23d2` with an empty `build/` folder, the parts of `make signoff`, as separate make calls side by side, rebuilt every level and revision in 4 hours 29 minutes beside other work; `final.odb`, `final.v`, `final.def` and the partitions' views came out byte for byte those of runs r13, r25, r28, r40 and r42, and each GDS the same apart from its dates. The project's checks for A0 and B0 passed, every damaged-input twin failing as it must, and release sign-off runs of all six configurations gave SIGNOFF PASS.
 - Release 1.2 (run r43): in a fresh clone at commit `7709291` whose `build/` held copies of the stage folders of those runs (every stage up to date), the project's checks for A0 and B0 (`make -k -j1 signoff_checks`) passed, every damaged-input twin failing as it must, and release sign-off runs (`signoff run --release`) of all six configurations gave SIGNOFF PASS: A0 and B0 of `band_channel`, `stitcher` and `sbc_top`. The stages were not rebuilt from an empty `build/` folder for this release.
 - Release 1.1 (run r34): the parts of `make signoff`, as separate make calls in a fresh clone whose `build/` held copies of those runs' stage folders (every stage up to date), ran every project check for A0 and B0 and a release sign-off run (`signoff run --release`) of all six configurations. SIGNOFF PASS on A0 of every level and on B0 of the band channel and the stitcher; B0 of the top failed the release bar on a tool item of that time (`runs/r34_release_1_1.rst`). Release 1.0 (run r30) gave the same verdicts on the older top.
-- Full-netlist simulation (`make full_gatesim` on run r40, `make full_gatesim_b0` on run r42): the top's twelve bench tests and a workload from a random state pass on the final netlists of the top and both partitions together, zero delay, for A0 and B0. Four-state runs in Icarus (`make full_gatesim4`, `full_gatesim4_b0`, on runs r31 and r33 and again on runs r40 and r42, 52 minutes each) saw no unknown output (see the weaknesses below for what they cover).
+- Full-netlist simulation (`make full_gatesim` on run r40, `make full_gatesim_b0` on run r42): the top's twelve bench tests and a workload from a random state pass on the final netlists of the top and both partitions together, zero delay, for A0 and B0. Four-state runs in Icarus (`make full_gatesim4`, `full_gatesim4_b0`, on runs r31 and r33 and again on runs r40 and r42, 52 minutes each) saw no unknown output, and neither did the same script's four-state runs of the other ten bench tests on run r40 (see the weaknesses below for what they cover).
 - Hand-off views (`make handoff`): GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDCs of A0 and B0 at every level, with a manifest (partitions from runs r13, r25 and r28, top from runs r40 and r42, see the integration notes).
-- Project checks: loop latency (19 cycles, limit 24), four-state reset simulation, scan shift (also four-state in Icarus, `make LEVEL.scan_shift4`, every chain of the A0 and B0 netlists of runs r13, r25, r28, r31 and r33, and of the A0 top of run r40), floorplan and layout checks, cell mix (hold buffers and SLVT, A0 and B0 bounds), SRAM and partition places against A0, flat timing with its unclocked-register count and the boundary window, formal proofs that three surviving mutants change no output, and the loop model's lock condition with free tones, each with a target that fails on a damaged input. `make sbc_top.check_clock_slew_b0`, which stood in for sign-off's electrical check while that held the frozen tree to the data limit as a tool item, was taken out once sign-off judged the B0 top's clock pins itself (run r37).
+- Project checks: loop latency (19 cycles, limit 24), four-state reset simulation, scan shift (also four-state in Icarus, `make LEVEL.scan_shift4`, every chain of the A0 and B0 netlists of runs r13, r25, r28, r31 and r33, of the A0 top of run r40 and of the B0 top of run r42), floorplan and layout checks, cell mix (hold buffers and SLVT, A0 and B0 bounds), SRAM and partition places against A0, flat timing with its unclocked-register count and the boundary window, formal proofs that three surviving mutants change no output, and the loop model's lock condition with free tones, each with a target that fails on a damaged input. `make sbc_top.check_clock_slew_b0`, which stood in for sign-off's electrical check while that held the frozen tree to the data limit as a tool item, was taken out once sign-off judged the B0 top's clock pins itself (run r37).
 
 Open (`signoff/pending` is empty; each item is listed here with its figure):
 
 - Phase-matching loop lock with free tones (r21): lock is specified only when the common signal exceeds the strongest free tone by at least 4.5 dB in each half of every crossover's pair, after the frame sum. Outside that it is not: with common tones of 1,000 and free tones of 3,000 (-7.1 and -6.6 dB) crossover 0 settles more than 1 degree off on 2 of 8 seeds as built and 6 of 8 at the latency budget, and from about -7.5 dB crossovers hold or slip (review row S6).
-- Weaknesses found and not yet mended: the band channel's mutant #11 and the stitcher's #12 and #108 survive, each proved unable to change an output under the specified operating conditions (`make mutant_proofs`) but not caught by a run. The loop latency script has run on the RTL only; the final netlists carry it by the equivalence proofs of each level. `make full_gatesim` runs the top's bench on the three final netlists together without delays in two-state logic. `make full_gatesim4` and `full_gatesim4_b0` run them in Icarus in four-state logic, every flop, clock-gate latch and SRAM word starting unknown, and saw no unknown output, but Icarus needs 0.2 to 0.4 s a cycle, so they run only the reset and the first 6,000 valid outputs of the tests resets and workload; one whole A0 workload run passed (12,640 cycles, 89 minutes), while the later resets of that test, its determinism runs and the other ten tests have not been run in four-state logic, and none of these runs has delays. `make LEVEL.scan_shift` runs in Verilator, where an unknown bit shows only as a difference between runs from all zeros, all ones and a random start; `make LEVEL.scan_shift4` flushes the same chains four-state in Icarus, and every chain of the three levels' A0 and B0 netlists (run r31's top) passes with no unknown bit once filled, the top in about an hour, as does the A0 top of run r40 (72 minutes); the B0 top of run r42 has not been flushed four-state. Neither four-state target is part of `make signoff` or CI, for their run time. The boundary balance plans for 20 ps even where the window is already narrower (run r31's third round made 28 moves for 0.9 ps; in run r35 the later rounds found nothing to gain). The top's flow runs no IR analysis of its own, so the grid fault above the band channels was seen only by sign-off (run r35's first build).
+- Weaknesses found and not yet mended: the band channel's mutant #11 and the stitcher's #12 and #108 survive, each proved unable to change an output under the specified operating conditions (`make mutant_proofs`) but not caught by a run. The loop latency script has run on the RTL only; the final netlists carry it by the equivalence proofs of each level. `make full_gatesim` runs the top's bench on the three final netlists together without delays in two-state logic. `make full_gatesim4` and `full_gatesim4_b0` run them in Icarus in four-state logic, every flop, clock-gate latch and SRAM word starting unknown, and saw no unknown output, but Icarus needs 0.2 to 0.4 s a cycle, so they run only the reset and the first 6,000 valid outputs of the tests resets and workload; one whole A0 workload run passed (12,640 cycles, 89 minutes). The other ten tests ran four-state on run r40's A0 netlists by the same script (`scripts/full_gatesim --simulator icarus --tests ...`, not a make target) to their first 6,000 valid outputs, taps and taps2 to their end, and saw no unknown output (`runs/r44_release_1_3.rst`); on run r42's B0 netlists the five shorter ones (registers, events, sweep, taps, taps2) did the same. The later resets of the workload test, its determinism runs, the rest of each longer test and, on B0, the tests loop, datapath, gaps, saturation and calibration have not been run in four-state logic, and none of these runs has delays. `make LEVEL.scan_shift` runs in Verilator, where an unknown bit shows only as a difference between runs from all zeros, all ones and a random start; `make LEVEL.scan_shift4` flushes the same chains four-state in Icarus, and every chain of the three levels' A0 and B0 netlists (run r31's top) passes with no unknown bit once filled, the top in about an hour, as do the A0 top of run r40 (72 minutes) and the B0 top of run r42 (86 minutes); B0 netlists run through `scripts/scan_shift --simulator icarus --levels-from` a folder that links each level's B0 netlist beside A0's chain report, which has no make target. Neither four-state target is part of `make signoff` or CI, for their run time. The boundary balance plans for 20 ps even where the window is already narrower (run r31's third round made 28 moves for 0.9 ps; in run r35 the later rounds found nothing to gain). The top's flow runs no IR analysis of its own, so the grid fault above the band channels was seen only by sign-off (run r35's first build).
 
 ## Targets and results
 
