@@ -8,7 +8,7 @@ The picture is the routed top (504.414 x 165.78 um) from run r40: the top's own 
 
 ## Status
 
-The RTL is frozen at commit `4eb1bb5`. Release 1.3 is the commit tagged `release-1.3`; its release run is r44 (`runs/r44_release_1_3.rst`): from a fresh clone at commit `4cc23d2` with an empty `build/` folder, the committed flow rebuilt A0 and B0 of every level to the same databases as runs r13 (partitions, A0), r25 and r28 (partitions, B0), r40 (top, A0) and r42 (top, B0), byte for byte (GDS apart from its dates), the project's checks for A0 and B0 passed, and release sign-off runs gave SIGNOFF PASS with `--release` on A0 and B0 of every level. Release 1.2 (tag `release-1.2`, run r43) signed off the same layouts from copied stage folders. Release 1.1 (tag `release-1.1`, run r34) had the top's B0 not signed off. Since release 1.1 the top's clock nets are routed with twice the minimum spacing on M4 to M7, its padding buffers have a slew floor (commits `178703f` and `0421974`), and the top's B0 stage puts a repeater beside a partition output that stays over the transition limit, in its slew rounds only (commits `0c88b8e` and `4a51134`). The committed flow builds the top's A0 of run r40 and the top's B0 of run r42, and both have SIGNOFF PASS from their recorded whole sign-off runs; the partitions' A0 (run r13) and B0 (runs r25 and r28) are signed off. So every level and revision has SIGNOFF PASS on databases that the committed flow rebuilds. Every stage of A0 and B0 at every level is up to date in the committed flow, and `make handoff` was run on those databases. CI passed at commit `4a51134` (15.1 minutes); the commits after it change records and documents only; the tags `release-1.2` and `release-1.3` are on two of them.
+The RTL is frozen at commit `4eb1bb5`. Release 1.3 is the commit tagged `release-1.3`; its release run is r44 (`runs/r44_release_1_3.rst`): from a fresh clone at commit `4cc23d2` with an empty `build/` folder, the committed flow rebuilt A0 and B0 of every level to the same databases as runs r13 (partitions, A0), r25 and r28 (partitions, B0), r40 (top, A0) and r42 (top, B0), byte for byte (GDS apart from its dates), the project's checks for A0 and B0 passed, and release sign-off runs gave SIGNOFF PASS with `--release` on A0 and B0 of every level. Release 1.2 (tag `release-1.2`, run r43) signed off the same layouts from copied stage folders. Release 1.1 (tag `release-1.1`, run r34) had the top's B0 not signed off. Since release 1.1 the top's clock nets are routed with twice the minimum spacing on M4 to M7, its padding buffers have a slew floor (commits `178703f` and `0421974`), and the top's B0 stage puts a repeater beside a partition output that stays over the transition limit, in its slew rounds only (commits `0c88b8e` and `4a51134`). The committed flow builds the top's A0 of run r40 and the top's B0 of run r42, and both have SIGNOFF PASS from their recorded whole sign-off runs; the partitions' A0 (run r13) and B0 (runs r25 and r28) are signed off. So every level and revision has SIGNOFF PASS on databases that the committed flow rebuilds. Every stage of A0 and B0 at every level is up to date in the committed flow, and `make handoff` was run on those databases. CI passed at commit `c5e0247`, tagged `release-1.3` (12.5 minutes in a fresh clone with an empty home folder), and before that at `4a51134` (15.1 minutes), the last commit to change a flow file; the commits between change records and documents only.
 
 Closed:
 
