@@ -49,7 +49,7 @@ define run_stage
 endef
 
 define partition_rules
-.PHONY: $(1) $(addprefix $(1).,$(STAGES)) $(1).check_floorplan $(1).check_floorplan_bad $(1).clean
+.PHONY: $(1) $(addprefix $(1).,$(STAGES)) $(1).check_floorplan $(1).check_floorplan_bad $(1).gate $(1).gate_bad $(1).clean
 $(1): $(1).place
 
 $(1).lib:
@@ -97,6 +97,20 @@ $(1).check_floorplan_bad: $(1).place
 # macros and every supply pin on its net.
 $(1).gate: $(1).place
 	LEVEL=$(1) OUT=$(BUILD)/$(1) $(OPENROAD) flow/gate.tcl
+
+# With scan_en held at 1 on its port in shift mode, no clock reaches the scan inputs of the
+# registers behind the clock gates, which are then unconstrained, and the gate must fail.
+$(1).gate_bad: $(1).place
+	@if GATE_EXTRA_SDC=tests/cases/scan_enable_port_held.sdc LEVEL=$(1) OUT=$(BUILD)/$(1) \
+	    $(OPENROAD) flow/gate.tcl > $(BUILD)/$(1)/gate_bad.log 2>&1; then \
+	  echo "gate passed with scan_en held at its port"; exit 1; \
+	elif grep -q '^GATE FAIL shift: .* unconstrained endpoints' $(BUILD)/$(1)/gate_bad.log; then \
+	  grep '^GATE FAIL shift' $(BUILD)/$(1)/gate_bad.log; \
+	  echo "gate failed on scan_en held at its port, as it must"; \
+	else \
+	  tail -n 20 $(BUILD)/$(1)/gate_bad.log; \
+	  echo "gate did not fail on unconstrained scan inputs"; exit 1; \
+	fi
 
 $(1).clean:
 	rm -rf $(BUILD)/$(1)/*
@@ -151,7 +165,7 @@ model_test:
 # flow through placement with its gate and floorplan check, the early constraint runs and the
 # project's own checks.
 LEVELS := band_channel stitcher sbc_top
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci ci_function ci_flow ci_early ci_checks
 ci: ci_function ci_flow ci_early ci_checks
@@ -161,11 +175,11 @@ ci_function:
 	  signoff run signoff/$$level.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/$$level.function || exit 1; \
 	done
 
-ci_flow: band_channel.gate band_channel.check_floorplan
+ci_flow: band_channel.gate band_channel.gate_bad band_channel.check_floorplan
 
-ci_early: band_channel.place stitcher.synth sbc_top.synth sbc_top.early_views
+ci_early: band_channel.place stitcher.floorplan sbc_top.synth sbc_top.early_views
 	signoff run signoff/band_channel.toml --early $(BUILD)/band_channel/place.odb
-	signoff run signoff/stitcher.toml --early $(BUILD)/stitcher/synth.v
+	signoff run signoff/stitcher.toml --early $(BUILD)/stitcher/floorplan.odb
 	signoff run signoff/sbc_top.toml --early $(BUILD)/sbc_top/synth.v \
 	  -D band_views=$(BUILD)/sbc_top/early_views -D stitcher_views=$(BUILD)/sbc_top/early_views
 

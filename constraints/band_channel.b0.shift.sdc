@@ -6,8 +6,12 @@ set_clock_uncertainty -setup 30 [get_clocks clk_sample]
 set_clock_uncertainty -hold 10 [get_clocks clk_sample]
 
 # MODE
-# Shift mode holds the scan enable high, so every register loads its scan input.
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode holds the scan enable high at every scan flop, so each loads its scan input. The
+# constant goes on the flops' SE pins rather than on the scan_en port, which also drives the
+# clock gates' test enables: a gate whose SE pin is held constant passes no clock in the timer
+# and would leave every register behind it unclocked. The port stays an input with its budget.
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDF*"]
+set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
 
 # ELECTRICAL
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

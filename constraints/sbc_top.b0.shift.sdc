@@ -7,8 +7,15 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
 # MODE
-# Scan enable is high in shift mode, so every scan flop takes its scan input.
-set_case_analysis 1 [get_ports scan_en]
+# Scan enable is high in shift mode, so every scan flop takes its scan input. The constant goes
+# on the flops' SE pins, in the partitions as well when they are read flat, rather than on the
+# scan_en port, which also drives the partitions' clock gates: a gate whose SE pin is held
+# constant passes no clock in the timer and would leave every register behind it unclocked.
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDF*"]
+if {$scan_flops ne ""} {
+  # The top's synthesized netlist, which the early constraint check reads, has no scan flops yet.
+  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+}
 # Test mode is high in shift mode, so rst_sample_n bypasses the reset synchronizer.
 set_case_analysis 1 [get_ports test_mode]
 
@@ -40,6 +47,9 @@ set_input_delay {*}$sample -max 4000 $sample_scan_in
 set_input_delay {*}$sample -min 0 $sample_scan_in
 set_output_delay {*}$sample -max 4000 $sample_scan_out
 set_output_delay {*}$sample -min 0 $sample_scan_out
+# The scan enable reaches the partitions' clock gates and is timed like the scan inputs.
+set_input_delay {*}$sample -max 4000 [get_ports scan_en]
+set_input_delay {*}$sample -min 0 [get_ports scan_en]
 set_input_delay {*}$fabric -max 4000 [get_ports {scan_in[20]}]
 set_input_delay {*}$fabric -min 0 [get_ports {scan_in[20]}]
 set_output_delay {*}$fabric -max 4000 [get_ports {scan_out[20]}]

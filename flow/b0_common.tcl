@@ -19,8 +19,8 @@ proc read_func_constraints {} {
 }
 
 # The shift constraints are read over the functional ones, which they replace command for
-# command. With the scan enable held at 1 on its port, OpenSTA passes no clock through the clock
-# gates, so the constant goes on the scan flops' SE pins, the enable's only other loads.
+# command, but for the functional constant on the scan enable port: they hold the scan flops' SE
+# pins at 1 and leave the port free, so the functional constant is removed here.
 proc scan_enable_pins {} {
   set scan_flops [get_cells -filter "ref_name =~ SDF*" *]
   return [get_pins [lmap cell $scan_flops {string cat [get_full_name $cell] /SE}]]
@@ -31,7 +31,6 @@ proc read_shift_constraints {} {
   read_sdc $shift_sdc
   set_propagated_clock [all_clocks]
   unset_case_analysis [get_ports $scan_enable_port]
-  set_case_analysis 1 [scan_enable_pins]
 }
 
 proc leave_shift_constraints {} {

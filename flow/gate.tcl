@@ -3,20 +3,28 @@ load_checkpoint place
 
 set failures {}
 set log $out/reports/gate_sdc.log
+if {[info exists ::env(GATE_EXTRA_SDC)]} {
+  set log $out/reports/gate_bad_sdc.log
+}
 
 # CONSTRAINTS
 # Each mode's SDC is read on the placed design; a warning from the reader means a name that
-# matches nothing or a command that did not apply.
-# In shift mode the scan enable holds every clock gate's SE pin at 1, and OpenSTA then passes no
-# clock edge through the gate, so the registers behind it show as unclocked. Sign-off times them;
-# here the shift mode is held to everything but the unconstrained-endpoint count.
-set checks(func) {-unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks}
-set checks(shift) {-multiple_clock -loops -generated_clocks}
+# matches nothing or a command that did not apply. Both modes must leave no register unclocked
+# and no endpoint unconstrained. GATE_EXTRA_SDC names constraints read after the shift SDC, for
+# the check's bad twin.
+set checks {-unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks}
 foreach mode {func shift} {
   set sdc constraints/$::env(LEVEL).$mode.sdc
   utl::teeFileBegin $log.$mode
+  if {$mode eq "shift"} {
+    # The shift SDC leaves the scan_en port free, which the functional SDC held at 0.
+    unset_case_analysis [get_ports scan_en]
+  }
   read_sdc $sdc
-  check_setup -verbose {*}$checks($mode)
+  if {$mode eq "shift" && [info exists ::env(GATE_EXTRA_SDC)]} {
+    read_sdc $::env(GATE_EXTRA_SDC)
+  }
+  check_setup -verbose {*}$checks
   utl::teeFileEnd
   set stream [open $log.$mode]
   set text [read $stream]

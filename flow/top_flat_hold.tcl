@@ -30,7 +30,11 @@ if {$::env(FLAT_HOLD_STEP) eq "netlist"} {
 set ::clock_tree_built 1
 set mode $::env(FLAT_HOLD_MODE)
 read_sdc $::env([string toupper $mode]_SDC)
+# scan_en and test_mode are left free, as in the flat hold points; the shift constraints hold
+# scan_en on the scan flops' SE pins.
 unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] \
+  -filter "lib_pin_name == SE"]
 unset_case_analysis [get_ports test_mode]
 set_top_wire_rc
 set_propagated_clock [all_clocks]

@@ -40,11 +40,14 @@ foreach {instance kind} $partitions {
 
 # CONSTRAINTS
 # The scan enable is left free, as in the flow's own hold repair, so that one session times the
-# functional and the shift paths through every scan flop and clock gate.
+# functional and the shift paths through every scan flop and clock gate: the functional
+# constraints hold it on its port and the shift constraints on the scan flops' SE pins.
 set ::clock_tree_built 1
 read_sdc $::env(POINTS_SDC)
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] \
+  -filter "lib_pin_name == SE"]
 
 # HOLD POINTS
 # For every endpoint under the target, the pin where the top can add delay: the endpoint itself

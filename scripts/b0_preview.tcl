@@ -56,32 +56,6 @@ puts $results "UNANNOTATED $unannotated"
 set ::clock_tree_built 1
 read_sdc $::env(B0_SDC)
 
-# With scan_en held at 1 on its port, OpenSTA passes no clock through a clock gate, and every
-# register behind one is left unclocked. The constant is moved to the register pins that it
-# reaches, which keeps the scan muxes on their scan inputs and frees the gates' test enables.
-# Leaving scan_en free instead clocks every register too, but it also times the functional inputs
-# at the shift clock, and in the top, where scan_en has no input delay, it leaves every SE pin
-# unconstrained.
-set scan_enable [sta::find_pin scan_en]
-if {[sta::pin_sim_logic_value $scan_enable] eq "1"} {
-  set held {}
-  foreach pin [all_registers -data_pins] {
-    dict set held $pin [sta::pin_sim_logic_value $pin]
-  }
-  unset_case_analysis [get_ports scan_en]
-  set moved {0 {} 1 {}}
-  dict for {pin value} $held {
-    if {$value in {0 1} && [sta::pin_sim_logic_value $pin] ni {0 1}} {
-      dict lappend moved $value $pin
-    }
-  }
-  foreach value {0 1} {
-    if {[llength [dict get $moved $value]]} {
-      set_case_analysis $value [dict get $moved $value]
-    }
-  }
-}
-
 if {[info exists ::env(B0_EXTRA_SDC)]} {
   foreach extra $::env(B0_EXTRA_SDC) {
     puts "extra constraints $extra"

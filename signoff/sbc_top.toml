@@ -35,7 +35,7 @@ input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 
 # Shift mode keeps the functional budgets at the 10 ns tester clock, and the tester gives the
-# scan and reset pins 4 ns.
+# scan, scan enable and reset pins 4 ns.
 [[timing.port]]
 name = ["adc*"]
 modes = ["shift"]
@@ -53,7 +53,7 @@ input_ns = [0.0, 1.1]
 output_ns = [0.0, 1.1]
 
 [[timing.port]]
-name = ["scan_in*", "scan_out*", "rst_sample_n"]
+name = ["scan_in*", "scan_out*", "rst_sample_n", "scan_en"]
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
