@@ -239,23 +239,27 @@ model and the workload run, and row S7 from the bench's calibration restart run.
        phase, 10.2 dB down at the crossover in ``test=workload``.
      - medium
      - Each pair is the sum of four outputs after a quarter turn per output that puts the
-       crossover at zero frequency. The sum has nulls 250 and 500 MHz from the crossover, about
-       44 dB on the neighbouring crossover's tone, and adds 1.5 cycles of group delay. The
-       coherence averages keep full precision in 48-bit and 47-bit accumulators. The loop
-       model now steps the built forward latency of 9 cycles, and at the bench's workload
-       levels every crossover locked on 20 of 20 random starts. The plan specifies lock only
-       when, in each half of every pair, the common signal exceeds the strongest free tone
-       (content in one band only) by at least 4.5 dB after the frame sum. A sweep at 60, 162
-       and 200 MHz from the crossover locked every seed from 1.5 dB up, and the condition adds
-       3 dB. Open limit: outside the condition lock is not specified. The earlier case with the
-       common tone at 1,000 and free tones at 3,000 (-7.1 and -6.6 dB at crossovers 0 and 2)
-       was run again at 9 cycles. Crossover 2 locked on 8 of 8 seeds, and crossover 0 settled
-       1.22 and 1.24 degrees off on 2 of 8 (6 of 8 at the 24-cycle budget). From about
-       -7.5 dB crossovers hold or slip. The 4 of 8 failures of crossover 2 reported with the
-       7-cycle model were not reproduced, because that stimulus was not kept.
+       crossover at zero frequency. The sum has nulls 250 and 500 MHz from the crossover,
+       44 dB or more on a tone within 1.4 MHz of the neighbouring crossover and 27.6 dB on one
+       9.7 MHz from it, and adds 1.5 cycles of group delay. The coherence averages keep full
+       precision in 48-bit and 47-bit accumulators. The loop model now steps the built forward
+       latency of 9 cycles, and at the bench's workload levels every crossover locked on 20 of
+       20 random starts. The plan specifies lock only when, in each half of every pair, the
+       common signal exceeds the strongest free tone (content in one band only) by at least
+       12 dB after the frame sum, or by 4.5 dB while no free tone beats against the common
+       signal within about 1 MHz of a simple fraction of the frame rate, and not where common
+       tones at neighbouring crossovers have offsets within about 3 MHz of each other (up to
+       4.4 degrees off with equal offsets). A sweep at 60, 162 and 200 MHz from the crossover
+       locked every seed from 1.5 dB up, and a sweep of the beat from 10 dB up. Open limit:
+       outside the condition lock is not specified. The case with common tones at 1,000 and
+       free tones at 3,000 (-7.1 and -6.6 dB at crossovers 0 and 2), run on 128 seeds at the
+       built 9 cycles: crossover 2 held or slipped on 4 and ended more than 1 degree off on 25,
+       and crossover 0 ended more than 1 degree off on 31. Holds and slips occur from about
+       6.5 dB below the common signal.
      - ``test=workload``, the capture check of ``test=registers``, the loop report of the
-       loop model, and the model self-test, which measures the forward latency on the RTL and
-       requires lock on 8 seeds at 4.5 dB at both timings.
+       loop model, the model self-test, which measures the forward latency on the RTL and
+       requires lock on 8 seeds at 4.5 dB at both timings, and the loop model's sweeps of run
+       r45.
    * - S7
      - A calibration cleared and started again while the stream runs, with ``TRAIN.delay``
        above 0. ``band_lms`` loaded the 0x7FFF seed only into the next-state term of the start

@@ -252,8 +252,9 @@ Cycle ``n`` is the cycle in which converter sample ``x[n]`` is at the band chann
 - Configuration written before the start is in force from sample 0. A sample reset returns
   every band channel to waiting for its first valid sample.
 - ``wb_valid`` is low in reset and until the first wideband sample, then stays high every cycle
-  until the next sample reset. ``wb_i``, ``wb_q`` carry no meaning while it is low. The delay
-  from a converter sample to its wideband output is set at RTL freeze.
+  until the next sample reset. ``wb_i``, ``wb_q`` carry no meaning while it is low. ``wb_valid``
+  rises with ``wb[0]`` in cycle 48, cycle 0 being the one in which ``x[0]`` is at the
+  ``adcK_data`` pins.
 
 Band channel pins, with cycles counted as above:
 
@@ -283,7 +284,8 @@ Transfers
   ``ahb_htrans`` is NONSEQ or SEQ. IDLE and BUSY get a zero-wait OKAY.
 - Bursts are carried out beat by beat as single transfers, and SEQ is treated as NONSEQ.
 - Only word transfers exist. ``ahb_hsize`` other than 3'b010, or ``ahb_haddr[1:0]`` other than
-  0, gets an ERROR response.
+  0, gets an ERROR response. This ERROR, and that of an unmapped address, begins in the first
+  data-phase cycle, without wait states.
 - Fabric registers answer with zero wait states. Write data is taken in the data phase.
 - A partition access holds ``ahb_hreadyout`` low while it crosses into ``clk_sample``, runs on
   the register bus and crosses back, and then ends with OKAY. The number of wait states depends
@@ -379,6 +381,9 @@ The register bus runs on ``clk_sample`` from the top to each partition. The top 
 - A partition answers only when the access has finished, so a tap-store job never meets
   another access.
 - ``reg_valid`` is low while the sample domain is in reset.
+- A partition takes a transfer once its registered ``rst_n`` is high, from the second cycle with
+  ``rst_n`` high at its pin. One whose ``reg_valid`` rises in the first such cycle is answered,
+  and lands, one cycle later than the table gives.
 
 With ``reg_valid`` rising at the partition pin in cycle ``c``, the partitions answer as below.
 A register write lands at the end of cycle c + 1, and every unit uses the new value from cycle
@@ -396,12 +401,14 @@ c + 2 on. Odd and even cycles count from the band channel's sample 0, and ``N`` 
      - c + 5
    * - ``TAP_DATA`` read
      - c + 6
-   * - ``TAP_SAVE`` write
+   * - ``TAP_SAVE`` write with [0] set
      - c + 5 + N = c + 8
+   * - ``TAP_SAVE`` write with [0] clear
+     - c + 2
    * - ``PROFILE`` write after the stream start
      - e0 + 2N + 3 = e0 + 9, with e0 the first odd cycle at or after c + 3
    * - ``PROFILE`` write before the stream start
-     - c + 10
+     - c + N + 7 = c + 10
    * - ``CAP_LO``, ``CAP_HI`` read with ``freeze`` set and buffer ``b`` = ``CAP_ADDR[9:8]``
        of 0 to 2, stream running
      - c + 5 + ((b - c) mod 4), which is c + 5 to c + 8
@@ -462,8 +469,9 @@ Fabric registers
      - 0
      -
 
-``RESET_STATUS[1]`` is set in the cycle in which the synchronized ready falls from 1 to 0. A
-sample reset that begins while the fabric domain is itself in reset is therefore not recorded.
+``RESET_STATUS[1]`` reads 1 from the ``clk_fabric`` cycle after the synchronized ready falls
+from 1 to 0. A sample reset that begins while the fabric domain is itself in reset is therefore
+not recorded.
 
 Band channel registers
 ----------------------
@@ -654,8 +662,8 @@ Stitcher registers
        (11)
 
 - With ``loop_en`` clear the phase accumulators hold and the phasors follow them.
-- ``freeze`` stops the overlap buffer writes from the next frame, and the loops hold. The
-  buffers then keep the last 256 pairs of each crossover for readback.
+- ``freeze`` stops the overlap buffer writes from the next frame, and the loops hold one frame
+  later. The buffers then keep the last 256 pairs of each crossover for readback.
 - ``CAP_LO`` and ``CAP_HI`` each read the addressed buffer word, and they read 0 while
   ``freeze`` is clear or ``CAP_ADDR[9:8]`` is 3. ``CAP_ADDR`` does not increment.
 - A buffer word holds the pair as the loop uses it. Each half is a band's sum over four outputs
@@ -677,8 +685,9 @@ Interrupts
 - ``irq`` is registered and follows ``|(IRQ_STATUS & IRQ_ENABLE)`` one ``clk_fabric`` cycle
   later.
 - Bursts of events, however close, keep their status bit set, so an interrupt is never lost.
-  After a clear, ``IRQ_STATUS`` may still read 1 for the few cycles that the level needs to
-  cross. The bound is set at RTL freeze.
+  ``IRQ_STATUS`` shows each alarm level within three ``clk_fabric`` cycles of its change, and
+  ``irq`` one cycle later, so after a clear ``IRQ_STATUS`` may still read 1 for up to three
+  cycles.
 
 Resets
 ======
@@ -699,13 +708,16 @@ Resets
      - at any time, taken at the next ``clk_fabric`` edge
      - at a ``clk_fabric`` edge
 
-Both clocks must run during either reset, and both resets may be low together. At power-up both
-are asserted.
+Both clocks must run during the last 20 ns of either reset, and both resets may be low together.
+At power-up both are asserted. ``clk_sample`` may stop while ``rst_sample_n`` is low; the
+alarms, ``IRQ_STATUS`` and an enabled ``irq`` then keep their levels until the clock runs again.
 
 While ``rst_fabric_n`` is low the slave takes no address phase and drives ``ahb_hreadyout`` = 1
 and ``ahb_hresp`` = 0. While the sample domain is in reset no register-bus transfer runs, the
 converter ports are ignored, ``band_valid`` and ``wb_valid`` are low and every partition access
-ends with ERROR.
+ends with ERROR. ``band_valid`` and ``alarm`` are low from the third cycle after the first cycle
+with ``rst_n`` low at a partition pin, and ``wb_valid`` from the fourth or fifth ``clk_sample``
+edge after ``rst_sample_n`` falls. The samples flagged valid before that continue the stream.
 
 Sample reset alone
 ------------------
@@ -792,7 +804,8 @@ Requests that meet
        sample is given in the Hamster-SBC plan, section Band channel.
    * - ``NCO_PHASE`` write in traffic
      - The accumulator takes the value in the cycle after the write and increments from there.
-       A read returns the accumulator in the cycle of the read.
+       A read whose ``reg_valid`` rises in cycle c returns the accumulator as it stands in
+       cycle c + 1.
    * - ``GAIN``, ``OFFSET``, ``NCO_FREQ``, ``KP``, ``KI``, ``COH``, ``BAND0_PHASE`` writes in
        traffic
      - The new value applies from one sample or update on, never to part of one. The coherence

@@ -18,9 +18,9 @@ Loop arithmetic
 
 Each band's sample enters the pair as a frame sum. It is saturated to 16 bits, turned by a
 quarter turn per output so that crossover k sits at zero frequency, and the floored quarter of
-the last four outputs is stored. The sum has nulls 250 and 500 MHz from the crossover, which
-take about 44 dB off a tone at the neighbouring crossover, and it adds 1.5 cycles of group
-delay to the loop.
+the last four outputs is stored. The sum has nulls 250 and 500 MHz from the crossover. It takes
+44 dB or more off a tone within 1.4 MHz of the neighbouring crossover but only 27.6 dB off one
+9.7 MHz from it, and it adds 1.5 cycles of group delay to the loop.
 
 For the pair (a = band k+1, b = band k) the loop computes:
 
@@ -126,9 +126,11 @@ its own phase and a little independent noise, and the residual is the phase betw
 bands' parts of the common signal at the adder. With a common tone at one crossover we
 measured:
 
-* From random start phases, with the loop enabled from reset, the residual is within 1 degree
-  after 1,488 to 1,756 cycles as built (1,476 to 1,756 at the budget). It ends at 0.07 to 0.15
-  degree, with at most 0.15 degree rms from the dither of the 10-bit table.
+* From random start phases, with the loop enabled from reset and a tone of 6,000 at the band
+  (``scenario_single``, 96 seeds at each crossover), the residual is within 1 degree after 44 to
+  3,432 cycles as built (44 to 3,572 at the budget), with medians of 1,668 to 1,754 cycles. The
+  slowest runs start 90 to 115 degrees off. The three runs of the acquisition report end at 0.07
+  to 0.15 degree, with at most 0.15 degree rms from the dither of the 10-bit table.
 * With a tone at the crossover (6000 at the band), the loop enabled after 1000 cycles and nine
   random starts up to 168 degrees, the residual is within 1 degree after at most 2,692 cycles
   as built and 2,684 at the budget. Every accumulator then moves less than 0.5 degree between
@@ -147,9 +149,9 @@ Interaction between crossovers
 ------------------------------
 
 The pair holds the whole band, so band k+1 also carries crossover k+1 and band k carries
-crossover k-1. These products lie 250 MHz from the wanted one and fall into a null of the frame
-sum. With tones at all three crossovers and random start phases the residual stays within a
-few tenths of a degree:
+crossover k-1. These products lie 250 MHz from the wanted one, near a null of the frame sum.
+With tones at all three crossovers at the offsets below and random start phases the residual
+stays within a few tenths of a degree:
 
 ======  ====================  ============  ============  =============
 timing  tone offsets (MHz)    mean (deg)    rms (deg)     flatness (dB)
@@ -161,9 +163,22 @@ budget  3.3, -5.1, 7.7        0.05 to 0.12  0.11 to 0.23  0.0000 worst
 ======  ====================  ============  ============  =============
 
 The loss is below 0.0001 dB, because x degrees cost only 1 - cos(x/2) of amplitude. The
-integrators stay below 32,000. With 40 MHz of band-limited common noise at every crossover the
-residual over 256 frames is 1.4 to 3.0 degrees rms with a mean within 0.25 degree, the weakest
-case we found.
+integrators stay below 32,000.
+
+Common tones at neighbouring crossovers with offsets close to each other are the exception.
+The frame sum passes the neighbour's tone 27.6 dB down at 9.7 MHz from its null, and at the
+250 MHz frame rate it lands on the wanted product, offset from it by the difference of the two
+offsets. In the pair of crossover 2 that tone is a free tone 20.6 dB below the common
+signal, well inside the lock condition, yet with offsets of -8.3, 9.7 and 9.7 MHz
+(``scenario_tones``, 16 seeds) crossover 2 settles 4.4 degrees off and crossover 1 0.9 degree,
+with no hold, at both timings. Offsets 0.5 to 2.5 MHz apart leave the mean within 0.2 degree
+but let the residual wander at the difference frequency by 1.1 to 5.7 degrees rms; from 3 MHz
+apart the wander is below 1 degree rms and from 5 MHz below 0.3 degree (8 seeds each).
+
+With common noise at every crossover, Gaussian, 40 MHz wide and 4,000 rms at each crossover in
+the wideband signal, with 60 counts rms of independent noise in each band (``scenario_noise``,
+seeds 1 to 32), the residual over 256 frames is 1.4 to 4.8 degrees rms, over 3.0 degrees at
+crossover 2 on 23 seeds and at crossover 1 on 9, with means up to 1.6 degrees.
 
 We also ran tones at all three crossovers, 25 MHz below, at and 25 MHz above them (5000 at the
 band), with the loop enabled after 1000 cycles, a 10 degree step on band 2 and a ramp on band 3
@@ -223,24 +238,55 @@ ratio (dB)     60 MHz      162 MHz     200 MHz
 Crossover 1, whose bands carry no free tone, locked in every run above -9 dB. Down to -6 dB a
 failing crossover settled 1.0 to 5.1 degrees off, with no hold and no slip, which costs less
 than 0.01 dB at the crossover. From -7.5 dB crossovers held, slipped or settled up to 131
-degrees off. The failures do not grow steadily as the ratio falls, because the slow error comes
+degrees off. Over 64 seeds of the 162 MHz set the first hold or slip came at -6.5 dB (crossover
+2 on 1 seed), then 3 at -7.0 dB, 5 at -7.5 dB and 15 at -8.0 dB, so holds and slips occur from
+about 6.5 dB below the common signal. The failures do not grow steadily as the ratio falls, because the slow error comes
 from products of the beat and depends on the levels and frequencies. At the budget every seed
 locked at 4.5, 3.0 and 1.5 dB.
 
 Every seed locked at 1.5 dB and above. The sweep sets the worse crossover to the ratio, so
 crossover 2 was at 1.84 to 1.91 dB there. With the free tones of the 162 MHz set at 1,175,
 which puts crossover 2 at 1.50 dB, seed 7 failed at crossover 2 by 1.02 degrees as built and
-1.09 at the budget. We take 1.5 dB as the edge and add 3 dB, so the plan specifies lock when the
-common signal exceeds the strongest free tone by at least 4.5 dB in each half of every pair.
-The bench's workload run (common tones of 2,000, free tones of 1,500 at 162 MHz) sits at 5.0
-and 5.4 dB at crossovers 0 and 2, and on 20 seeds every crossover locked at both timings with
-at most 0.41 degree.
+1.09 at the budget. For these tones we take 1.5 dB as the edge and add 3 dB, which gives the
+4.5 dB of the plan's lock condition. The bench's workload run (common tones of 2,000, free
+tones of 1,500 at 162 MHz) sits at 5.0 and 5.4 dB at crossovers 0 and 2, and on 20 seeds every
+crossover locked at both timings with at most 0.41 degree.
+
+The three sets put each free tone's beat against the common tone at 51.4, 152.4 and 190.2 MHz
+from crossover 2's. A beat that is a simple fraction of the 250 MHz frame rate repeats over a
+few frames, and the leading-one scaling of the detector then leaves an error that does not
+average out. We swept the beat of one free tone in band 3 against crossover 2's common tone
+(``scenario_workload`` with common tones of 1,000 at every crossover and the one free tone, 8
+seeds, run r45) from 20 to 225 MHz in 2.5 MHz steps and in steps of 0.5 to 2 MHz within 4 MHz
+of 62.5, 83.3, 100, 125, 166.7 and 187.5 MHz. Towards 225 MHz the free tone nears the frame
+sum's null 500 MHz from the crossover, and the ratio asks for more than the converter's full
+scale (4,095 at the band) from 218 MHz at 5 dB and from 226 MHz at 10 dB; those runs do not
+count. Seeds of 8 with crossover 2 more than 1 degree off, as built:
+
+==========  ====================================================================
+ratio (dB)  beats that failed (seeds, worst mean)
+==========  ====================================================================
+5           62.5 MHz (7, 3.8 deg), 83.3 MHz (4, 4.5 deg), 124.5 to 125.5 MHz (3 to 5,
+            9.3 deg), 166.7 MHz (3, 2.0 deg), 187.5 MHz (5, 3.8 deg); 50, 75 and 150 MHz
+            (1 each, 1.01 to 1.15 deg)
+8           62.5 MHz (7, 2.2 deg), 83.3 MHz (2, 1.1 deg), 125 MHz (3, 3.8 deg),
+            166.7 MHz (1, 1.4 deg), 187.5 MHz (6, 2.2 deg), 50 MHz (1, 1.1 deg)
+10          none; worst 1.00 degree, at 125 MHz
+12          none; worst 0.46 degree
+==========  ====================================================================
+
+No run held or slipped. Each bad region is narrow: 0.5 MHz from the fraction every seed locked
+at 5 dB, except beside 125 MHz. Every seed locked from 10 dB at every beat, so the plan
+specifies 12 dB for a free tone at any beat, 2 dB above that level, and keeps 4.5 dB only
+while no beat falls within about 1 MHz of a simple fraction of the frame rate. At the latency
+budget the same beats at 10 and 12 dB locked on every seed too, with at most 1.00 and 0.46
+degree.
 
 The case of review row S6 (common 1,000, free 3,000 at 162 MHz) is -7.1 and -6.6 dB at
-crossovers 0 and 2, well outside the condition. With the built 9-cycle forward latency,
-crossover 2 locked on all 8 seeds, with up to 4.6 degrees rms, and crossover 0 settled 1.22 and
-1.24 degrees off on 2 seeds. At the budget crossover 0 settled 1.09 to 1.51 degrees off on 6
-seeds. Nothing held or slipped.
+crossovers 0 and 2, well outside the condition. Over seeds 1 to 128 as built, crossover 2 held
+or slipped on 4 seeds (25, 35, 62 and 83) and ended more than 1 degree off on 25, crossover 0
+ended more than 1 degree off on 31 without a hold, and crossover 1 locked on every seed. The
+8 seeds of the report's table include none of the four.
 
 Coherence hold
 --------------
@@ -267,15 +313,20 @@ alone and COH_THRESH at 0, its residual wandered by up to 12.8 degrees (3.7 degr
 three seeds, against at most 0.28 degree with the threshold at 48. The average shift of 10 is slow, with a time
 constant of 1024 frames. When crossover 1's two tones were pulled 24 MHz apart in the
 three-tone run above, the hold took 10,288 cycles as built and 11,088 at the budget to engage,
-and the loop kept updating until then. A check of the hold must wait at least 12,000 cycles
-after the common signal goes.
+and the loop kept updating until then. When the common signal goes altogether, the averages
+decay by a factor e every 2^shift frames, so the hold engages once mag(avg_p) * 256 has fallen
+to COH_THRESH * avg_mag, about 50,000 cycles after a tone of 6,000 at the band over 40 counts
+of noise (47,020 to 48,768 cycles in the loop model, one tone at each crossover in turn, 8
+seeds each), and the loop updates until then.
 
 Source of the figures
 ---------------------
 
 Every figure above comes from the current loop model, with the 9-cycle forward latency and
 the frame-summed pairs (``--report`` with every section, of which ``free`` takes about three
-minutes on four workers). The model steps its signal path in blocks of 16 band samples, which
+minutes on four workers). The figures over many seeds, the beat sweep, the equal offsets, the
+level from which crossovers hold and the hold after the common signal goes come from the
+model's scenario functions as ``runs/r45_loop_figures.py`` calls them (run r45). The model steps its signal path in blocks of 16 band samples, which
 gives the same registers, errors and phasors as stepping cycle by cycle.
 
 Not covered
@@ -289,6 +340,7 @@ Not covered
 * Converter noise shaping, gain mismatch between bands and the deskew and equalizer delays
   (equal for every band) are not modelled.
 * The lock condition rests on free tones in the outer bands, 60 to 200 MHz from the crossover,
-  and common tones a few MHz from it. Free tones in bands 1 and 2, free tones closer than
-  60 MHz, several free tones in one band, free noise and common signals other than tones were
-  not run.
+  on one free tone in band 3 whose beat against crossover 2's common tone was swept from 20 to
+  225 MHz, and on common tones a few MHz from the crossover. Free tones beside crossovers 0 and
+  1 in that sweep, free tones in bands 1 and 2, several free tones in one band, free noise and
+  common signals other than tones were not run.

@@ -203,7 +203,8 @@ Data flow
 - The AHB-Lite slave on ``clk_fabric`` reaches the partitions through the clock crossing and
   the sample-domain register bus.
 
-The total latency from a converter input to ``wb_i``, ``wb_q`` is set at RTL freeze.
+``wb_valid`` rises with ``wb[0]`` in cycle 48, cycle 0 being the one in which ``x[0]`` is at the
+``adcK_data`` pins.
 
 Band channel
 ============
@@ -468,9 +469,10 @@ n + 46.
       c[t] = sat16(w[t]) * j^((1 - k) t mod 4)                     (c[t] = 0 for t < 0)
       P[n] = sat16(floor((c[n-3] + c[n-2] + c[n-1] + c[n]) / 4))
 
-   The sum fits in 18 bits, and the saturation of ``P`` never acts. Because the sum has nulls
-   250 and 500 MHz from the crossover, a tone at the neighbouring crossover loses about 44 dB
-   in the pair. The sum adds 1.5 cycles of group delay to the loop. The 64-bit buffer word is
+   The sum fits in 18 bits, and the saturation of ``P`` never acts. The sum has nulls 250 and
+   500 MHz from the crossover and passes a tone f GHz from it by |sin(4 pi f) / (4 sin(pi f))|,
+   so a tone within 1.4 MHz of the neighbouring crossover loses 44 dB or more in the pair and
+   one 9.7 MHz from it 27.6 dB. The sum adds 1.5 cycles of group delay to the loop. The 64-bit buffer word is
    ``{P[k+1]_q, P[k+1]_i, P[k]_q, P[k]_i}``.
 
 Phase-matching loop
@@ -545,8 +547,8 @@ A crossover's integrator and phase accumulator hold in any of these cases:
 
 - ``CTRL.loop_en`` is clear. The phasors then come from the accumulators, which software may
   load through ``PHASE k``.
-- The frame makes no update, which is the case while ``freeze`` is set and in the first frame
-  after it clears.
+- The frame makes no update, which is the case when the frame before it wrote no pairs, that is
+  from the second frame with ``freeze`` set to the first frame after it clears.
 - The crossover's coherence is low.
 
 Coherence. Each crossover keeps leaky accumulators of its product ``p`` and of its magnitude,
@@ -582,20 +584,27 @@ Lock condition
 
 A free tone is content that only one band of a crossover's pair carries, such as a tone that
 only one converter picks up. The loop is specified to lock when, in each band's half of every
-crossover's stored pair, the common signal is at least 4.5 dB stronger than the strongest free
-tone. Both levels are taken where the pair is formed, after the crossover filter, the
-interpolator, the fixed rotation and the frame sum. At the crossover each band keeps about half
-of the common signal. A free tone near the middle of its band passes the crossover filter
-whole, and the frame sum takes 0.8, 6.8 and 12.0 dB off it 60, 162 and 200 MHz from the
-crossover.
+crossover's stored pair, the common signal is at least 12 dB stronger than the strongest free
+tone. It needs only 4.5 dB while no free tone beats against the common signal within about
+1 MHz of a simple fraction of the 250 MHz frame rate, such as a fifth, a quarter, a third or a
+half; at those beats the beat repeats over a few frames and the detector's leading-one scaling
+no longer averages out. Both levels are taken where the pair is formed, after the crossover
+filter, the interpolator, the fixed rotation and the frame sum. At the crossover each band
+keeps about half of the common signal. A free tone near the middle of its band passes the
+crossover filter whole, and the frame sum takes 0.8, 6.8 and 12.0 dB off it 60, 162 and
+200 MHz from the crossover.
 
 Locked means that over the last 4,000 cycles of a 24,000-cycle run, with ``loop_en`` set from
 the start and the accumulators at random values, the crossover holds in no frame and the mean
 phase between the two bands' parts of the common signal is within 1 degree. The condition
-applies as built and at the 24-cycle latency budget. Outside it, lock is not specified. There a
-crossover can settle more than 1 degree off, and from about 7.5 dB below the common signal it
-can hold or slip. The sweep behind the 4.5 dB and its margin is in *Phase-matching loop design*,
-section *Free tones*.
+applies as built and at the 24-cycle latency budget, except where common tones at neighbouring
+crossovers have offsets within about 3 MHz of each other. The neighbour's tone then reaches the
+wanted product through the frame sum's null at almost the same frequency: with equal offsets
+crossover 2 settles up to 4.4 degrees off, and with offsets 0.5 to 2.5 MHz apart its residual
+wanders by up to 5.7 degrees rms. Outside the condition, lock is not specified. There a
+crossover can settle more than 1 degree off, and from about 6.5 dB below the common signal it
+can hold or slip. The sweeps behind these figures and their margins are in *Phase-matching loop
+design*, sections *Interaction between crossovers* and *Free tones*.
 
 Loop latency
 ------------
@@ -682,8 +691,9 @@ gives these margins and settling:
 
 - A 10 degree step on band 2 settles to within 1 degree after 1,028 cycles as built and 1,000
   at the budget.
-- From a random start phase with a common tone at one crossover, the residual is within
-  1 degree after 1,488 to 1,756 cycles as built and 1,476 to 1,756 at the budget.
+- From a random start phase with a common tone at one crossover and ``loop_en`` set from
+  reset, the residual is within 1 degree after at most 3,432 cycles as built and 3,572 at the
+  budget, and after about 1,700 cycles in half of the runs (96 seeds at each crossover).
 - With common tones at all three crossovers and random start phases, the locked residual has a
   mean of at most 0.14 degrees and at most 0.25 degrees rms.
 - At the levels of the bench's workload run (common tones of 2,000 and free tones of 1,500,

@@ -546,3 +546,13 @@ Every run that decided something, in order. Setup is the worst slack at SS and h
      - 0
      -
      - :doc:`r44_release_1_3`
+   * - r45
+     - stitcher loop, loop model
+     - the loop figures of the plan, the loop design and review row S6 over many seeds: common tones at neighbouring crossovers with equal offsets leave crossover 2 4.4 degrees off; a free tone whose beat is a simple fraction of the frame rate leaves it up to 9.3 degrees off at 5 dB, and every beat locks from 10 dB, so the lock condition asks 12 dB (4.5 dB away from those beats); lock from reset within 3,432 cycles as built and 3,572 at the budget; holds and slips from about 6.5 dB below the common signal; common noise 1.4 to 4.8 degrees rms; coherence hold about 48,000 cycles after the common signal goes
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`r45_loop_figures`

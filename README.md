@@ -28,7 +28,7 @@ Closed:
 
 Open (`signoff/pending` is empty; each item is listed here with its figure):
 
-- Phase-matching loop lock with free tones (r21): lock is specified only when the common signal exceeds the strongest free tone by at least 4.5 dB in each half of every crossover's pair, after the frame sum. Outside that it is not: with common tones of 1,000 and free tones of 3,000 (-7.1 and -6.6 dB) crossover 0 settles more than 1 degree off on 2 of 8 seeds as built and 6 of 8 at the latency budget, and from about -7.5 dB crossovers hold or slip (review row S6).
+- Phase-matching loop lock (r21, r45): lock within 1 degree is specified only when the common signal exceeds the strongest free tone by at least 12 dB in each half of every crossover's pair after the frame sum, or by 4.5 dB while no free tone beats against the common signal within about 1 MHz of a simple fraction of the 250 MHz frame rate; at 5 dB such beats left crossover 2 up to 9.3 degrees off in the loop model. Outside the condition lock is not specified: with common tones of 1,000 and free tones of 3,000 (-7.1 and -6.6 dB), over 128 seeds crossover 2 holds or slips on 4 and ends more than 1 degree off on 25, crossover 0 ends more than 1 degree off on 31, and holds and slips occur from about 6.5 dB below the common signal (review row S6). Common tones at neighbouring crossovers with offsets within about 3 MHz of each other are excluded too: with equal offsets crossover 2 settles 4.4 degrees off, with no free tone stronger than 20.6 dB below the common signal.
 - Weaknesses found and not yet mended: the band channel's mutant #11 and the stitcher's #12 and #108 survive, each proved unable to change an output under the specified operating conditions (`make mutant_proofs`) but not caught by a run. The loop latency script has run on the RTL only; the final netlists carry it by the equivalence proofs of each level. `make full_gatesim` runs the top's bench on the three final netlists together without delays in two-state logic. `make full_gatesim4` and `full_gatesim4_b0` run them in Icarus in four-state logic, every flop, clock-gate latch and SRAM word starting unknown, and saw no unknown output, but Icarus needs 0.2 to 0.4 s a cycle, so they run only the reset and the first 6,000 valid outputs of the tests resets and workload; one whole A0 workload run passed (12,640 cycles, 89 minutes). The other ten tests ran four-state on run r40's A0 netlists by the same script (`scripts/full_gatesim --simulator icarus --tests ...`, not a make target) to their first 6,000 valid outputs, taps and taps2 to their end, and saw no unknown output (`runs/r44_release_1_3.rst`); on run r42's B0 netlists the five shorter ones (registers, events, sweep, taps, taps2) did the same. The later resets of the workload test, its determinism runs, the rest of each longer test and, on B0, the tests loop, datapath, gaps, saturation and calibration have not been run in four-state logic, and none of these runs has delays. `make LEVEL.scan_shift` runs in Verilator, where an unknown bit shows only as a difference between runs from all zeros, all ones and a random start; `make LEVEL.scan_shift4` flushes the same chains four-state in Icarus, and every chain of the three levels' A0 and B0 netlists (run r31's top) passes with no unknown bit once filled, the top in about an hour, as do the A0 top of run r40 (72 minutes) and the B0 top of run r42 (86 minutes); B0 netlists run through `scripts/scan_shift --simulator icarus --levels-from` a folder that links each level's B0 netlist beside A0's chain report, which has no make target. Neither four-state target is part of `make signoff` or CI, for their run time. The boundary balance plans for 20 ps even where the window is already narrower (run r31's third round made 28 moves for 0.9 ps; in run r35 the later rounds found nothing to gain). The top's flow runs no IR analysis of its own, so the grid fault above the band channels was seen only by sign-off (run r35's first build).
 
 ## Targets and results
