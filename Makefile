@@ -170,10 +170,16 @@ CI_CHECKS ?= lock,design,bench,mutants,coverage
 .PHONY: ci ci_function ci_flow ci_early ci_checks
 ci: ci_function ci_flow ci_early ci_checks
 
+# The three levels run side by side; each log is printed once all have ended, and any failure fails.
 ci_function:
-	@for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/$$level.function || exit 1; \
-	done
+	@mkdir -p $(BUILD)/signoff
+	@pids=""; for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/$$level.function \
+	    > $(BUILD)/signoff/$$level.function.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for level in $(LEVELS); do cat $(BUILD)/signoff/$$level.function.log; done; \
+	exit $$status
 
 ci_flow: band_channel.gate band_channel.gate_bad band_channel.check_floorplan
 
