@@ -109,6 +109,11 @@ Notes on the views:
 - The SDC files are the project's own. Their port delays refer to the clock arrival at a
   register that ``at_mean_arrival`` picks, a procedure of the sign-off command's SDC library,
   which a tool must source to read them. A resolved SDC is not written.
+- The shift SDCs set ``scan_en`` to 1 on the ``SE`` pins of the scan flops, which they find by
+  their cells (``ref_name =~ SDF*``), and leave the port and the clock gates' ``SE`` pins free,
+  so every register behind a clock gate keeps its clock in mode ``shift``. Read flat, the top's
+  shift SDC reaches the partitions' scan flops the same way. ``scan_en`` itself is timed like
+  the scan inputs.
 
 Figures
 =======
@@ -178,10 +183,36 @@ Clocks
 
 The converters must launch their data on the same clock that feeds ``clk_sample``, and all four
 must raise ``adcK_valid`` for their first sample in the same cycle, because each band channel
-starts its stream on its first valid sample after the sample reset. The port budgets in the
-interface document are taken against the block's own clock pins. The block balances its
-boundary registers internally and needs nothing from the chip tree beyond a clean clock at each
-pin.
+starts its stream on its first valid sample after the sample reset.
+
+The port budgets in the interface document count from the mean clock arrival at the block's
+boundary registers, not from its clock pins: the SDCs set every port delay through
+``at_mean_arrival``, and sign-off times them the same way. The block balances its boundary
+registers internally (within 25 ps), and on the signed-off A0 layout (``make flat_timing``,
+run r46) they clock this long after the pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, registers
+     - SS
+     - FF
+   * - ``clk_sample``, boundary registers
+     - 692.9 to 713.1 ps
+     - 421.7 to 441.9 ps
+   * - ``clk_fabric``, every register (all at the boundary)
+     - 258.8 to 263.9 ps
+     - 166.6 to 171.5 ps
+
+B0 keeps A0's clock tree and registers frozen, so its arrivals move only with the ECO's wiring
+near the tree; run r42 put B0's boundary window at 24.4 ps at SS and 19.5 ps at FF. The
+arrivals of a B0 rebuilt under the corrected shift constraints have not been measured.
+
+The chip's clock tree must take each clock pin as a sink with that insertion delay, so that
+the converters, the AHB master and the wideband receiver clock their registers at the block's
+boundary-register arrival within the budgets, not at the pin. Counted from the pin, the
+converter inputs' minimum delay of 0 would lose that latency from their hold margin, and the
+``wb_*`` outputs' 500 ps budget would lose it from setup.
 
 PLL keep-out
 ============

@@ -17,7 +17,10 @@ Top level
 ---------
 
 Every top port is timed with a ``BUFx4_ASAP7_75t_R`` driver and a 10 fF load. Budgets are the
-external delay against the port's clock pin, with a minimum of 0.
+external delay against the mean clock arrival at the block's boundary registers, after its
+clock tree, with a minimum of 0; the constraints and sign-off count them so. That arrival
+follows the port's clock pin by the latency given in the Hamster-SBC integration notes, section
+Clocks, which the chip's clock tree must allow for.
 
 .. list-table::
    :header-rows: 1

@@ -113,7 +113,9 @@ Clocks and modes
      - mode ``shift`` only
 
 - Mode ``func`` has ``scan_en`` = 0 and ``test_mode`` = 0. Mode ``shift`` has both at 1.
-  Each level has one SDC per mode, in ps and fF.
+  Each level has one SDC per mode, in ps and fF. The shift SDCs hold ``scan_en`` at 1 on the
+  scan flops' ``SE`` pins, not on the port, because a clock gate whose ``SE`` pin is constant
+  passes no clock in the timer; so every register is clocked and constrained in both modes.
 - There are no divided clocks. After decimation a complex sample arrives every other cycle.
   The multipliers of the equalizer and the rotator, and the phasor input registers, run on the
   ungated ``clk_sample`` with operands that alternate each cycle.
@@ -991,8 +993,9 @@ the width of the die, and its route to the stitcher is short.
   hold-buffer share.
 - Elsewhere flat skew is within 100 ps.
 - The converter inputs and the AHB inputs are timed with a minimum input delay of 0 against the
-  clock pins, so each needs hold delay close to its tree latency. We count those buffers in the
-  top's hold-buffer share at first route.
+  mean clock arrival at the boundary registers, as every port budget is (``at_mean_arrival``),
+  so the tree's latency does not enter their hold. The chip's clock tree has to allow for that
+  latency after each clock pin instead (integration notes, section Clocks).
 
 B0 holds every pin to 100 ps at SS, and OpenSTA checks the pins of a propagated tree against
 that data limit, so the frozen A0 tree must meet it too. A branch buffer at the median of its

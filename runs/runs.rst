@@ -556,3 +556,13 @@ Every run that decided something, in order. Setup is the worst slack at SS and h
      -
      -
      - :doc:`r45_loop_figures`
+   * - r46
+     - all levels, A0 and B0 of the partitions, A0 of the top
+     - shift constraints corrected at commit 12b9370 (scan_en's constant on the scan flops' SE pins, the clock gates' SE pins free), rebuilt from an empty build folder: the partitions' A0 and B0 and the top's A0 come out with the figures of r13, r25, r28 and r40; flat timing passes with every register clocked and constrained in both modes; whole sign-off runs give SIGNOFF PASS on band_channel, band_channel_b0, stitcher, stitcher_b0 and sbc_top; the top's B0 was not rebuilt
+     - +181.2 (top A0)
+     - 0
+     - +5.02 (top A0)
+     -
+     - 0
+     -
+     - :doc:`r46_shift_constraints_signed_off`

@@ -11,7 +11,7 @@ band_channel,period_ns,1
 band_channel,power_mw,23.5398
 band_channel,setup_slack_ns,0.042609
 band_channel,synth_cells,35104
-band_channel,timed_endpoints,14564
+band_channel,timed_endpoints,14582
 band_channel,wire_length_um,129671
 band_channel_b0,bench_cycles,12589
 band_channel_b0,bench_wb_samples_per_cycle,1
@@ -25,7 +25,7 @@ band_channel_b0,period_ns,1
 band_channel_b0,power_mw,23.6227
 band_channel_b0,setup_slack_ns,0.042669
 band_channel_b0,synth_cells,35104
-band_channel_b0,timed_endpoints,14564
+band_channel_b0,timed_endpoints,14582
 band_channel_b0,wire_length_um,129844
 sbc_top,bench_cycles,12589
 sbc_top,bench_wb_samples_per_cycle,1
@@ -40,7 +40,7 @@ sbc_top,period_ns,1
 sbc_top,power_mw,153.62
 sbc_top,setup_slack_ns,0.181237
 sbc_top,synth_cells,2044
-sbc_top,timed_endpoints,4081
+sbc_top,timed_endpoints,4086
 sbc_top,wire_length_um,261434
 sbc_top_b0,bench_cycles,12589
 sbc_top_b0,bench_wb_samples_per_cycle,1
@@ -69,7 +69,7 @@ stitcher,period_ns,1
 stitcher,power_mw,55.3054
 stitcher,setup_slack_ns,0.014147
 stitcher,synth_cells,53158
-stitcher,timed_endpoints,29644
+stitcher,timed_endpoints,29649
 stitcher,wire_length_um,255550
 stitcher_b0,bench_cycles,12589
 stitcher_b0,bench_wb_samples_per_cycle,1
@@ -83,5 +83,5 @@ stitcher_b0,period_ns,1
 stitcher_b0,power_mw,55.5962
 stitcher_b0,setup_slack_ns,0.016338
 stitcher_b0,synth_cells,53158
-stitcher_b0,timed_endpoints,29644
+stitcher_b0,timed_endpoints,29649
 stitcher_b0,wire_length_um,255170
