@@ -134,8 +134,9 @@ model and the workload run, and row S7 from the bench's calibration restart run.
        49.8 ps at SS and 32.1 ps at FF on run r35's (run r37, a miss): the B0 stage routed
        again the nets beside its new cells, and their coupling to the top's clock branches,
        then routed with the default rule, moved without any clock wire changing. With the
-       spacing rule it is 24.4 ps at SS and 19.5 ps at FF on run r40's top (run r42, the B0
-       top that is signed off), with flat setup and hold passing. Runs r14, r16 to r18 and r23 left it at 54 to 56 ps at SS: the balance
+       spacing rule it is 24.4 ps at SS and 19.5 ps at FF on run r40's top (run r42, rebuilt
+       with the same figures under the corrected shift constraints in run r47, the B0 top
+       that is signed off), with flat setup and hold passing. Runs r14, r16 to r18 and r23 left it at 54 to 56 ps at SS: the balance
        after detailed routing could not pad the early groups at band 0
        without taking the long hops to the stitcher below their setup, and those hops spent
        most of their period in runs of repeaters that legalization had stacked in the
@@ -143,7 +144,7 @@ model and the workload run, and row S7 from the bench's calibration restart run.
        at placement, which leaves the hops over 300 ps of setup slack at global route, and
        plans the balance over every group at SS and FF at once (``scripts/balance_plan.py``),
        with buffer swaps of 3 to 9 ps besides new padding buffers, in three rounds. The top's
-       hold buffers are 2.52% of its cell area in run r40 (3.29% in B0, run r42).
+       hold buffers are 2.52% of its cell area in run r40 (3.29% in B0, runs r42 and r47).
    * - R10
      - 3,250 um2 of cells plus 449 um2 of SRAM in a 59 x 118 um core is already 53.1%. Tree,
        repair and hold cells (8 to 24% growth) end the band channel at 57 to 64% and the
@@ -176,7 +177,8 @@ model and the workload run, and row S7 from the bench's calibration restart run.
        On the rebuilt top of run r35 (188 moves allowed) the B0 stage moved no cell either,
        added 723 (427 hold buffers) and resized 266, left no pin over 100 ps and signed off
        (run r37). On run r40's top, with the spacing rule on its clock nets, it moved none
-       again, added 431 cells and left no pin over 100 ps (run r42, SIGNOFF PASS).
+       again, added 431 cells and left no pin over 100 ps (run r42, rebuilt in run r47 under
+       the corrected shift constraints, SIGNOFF PASS).
    * - S1
      - The fix of R6 as planned, a sticky pending bit sent by toggle. A fabric reset clears the
        fabric status bit while the pending bit stays set, so the source never toggles again

@@ -11,8 +11,9 @@ interface document, and the floorplan, pin plans and clocking in the Hamster-SBC
 Hand-off views
 ==============
 
-The top's views below are those of runs r40 (A0) and r42 (B0), both signed off. Flat timing
-passes on both with the boundary registers inside the plan's 25 ps window.
+The top's views below are those of run r46 (A0, run r40's layout rebuilt) and run r47 (B0, run
+r42's layout rebuilt), both signed off under the delivered shift constraints. Flat timing passes
+on both with the boundary registers inside the plan's 25 ps window.
 
 Every level is handed off for A0 and for B0. ``make handoff`` puts the views of each level into
 ``build/handoff/LEVEL/REV`` (``a0``, ``b0``), and ``make handoff.LEVEL.REV`` does one of them.
@@ -57,38 +58,38 @@ rewrites it.
      - revision
      - layout, netlist, parasitics
      - abstract and timing views
-     - hand-off (``make handoff``; runs r40 and r42 for the top's A0 and B0, runs r22 and
-       r28 for the partitions)
+     - hand-off (``make handoff``; run r46 for the partitions and the top's A0, run r47 for
+       the top's B0)
    * - ``band_channel``
      - A0
-     - run r13
-     - run r13, views stage
+     - run r13, rebuilt in run r46
+     - views stage of run r46
      - done, and the sign-off run read the same GDS
    * - ``stitcher``
      - A0
-     - run r13
-     - run r13, views stage
+     - run r13, rebuilt in run r46
+     - views stage of run r46
      - done, and the sign-off run read the same GDS
    * - ``sbc_top``
      - A0
      - run r40, the top with a buffer on every long clock leg and twice the minimum spacing
-       on its clock nets
+       on its clock nets, rebuilt in run r46
      - ``make handoff`` on that database
      - done, and the sign-off run read the same GDS (SIGNOFF PASS)
    * - ``band_channel``
      - B0
-     - B0 ECO, run r25 (written again unchanged in run r28)
-     - run r25, B0 stage
+     - B0 ECO, run r25, rebuilt in run r46
+     - B0 stage of run r46
      - done, and the B0 sign-off run read the same GDS (SIGNOFF PASS)
    * - ``stitcher``
      - B0
-     - B0 ECO, run r28
-     - run r28, B0 stage
+     - B0 ECO, run r28, rebuilt in run r46
+     - B0 stage of run r46
      - done, and the B0 sign-off run read the same GDS (SIGNOFF PASS)
    * - ``sbc_top``
      - B0
-     - B0 ECO, run r42 on run r40's top, on the partitions' B0 views of runs r25 (band
-       channel, written again unchanged in r28) and r28 (stitcher)
+     - B0 ECO, run r42 on run r40's top, on the partitions' B0 views of runs r25 and r28,
+       rebuilt in run r47 on run r46's databases
      - ``make handoff`` on that database
      - done, and the B0 sign-off run read the same GDS (SIGNOFF PASS)
 
@@ -205,8 +206,20 @@ run r46) they clock this long after the pins:
      - 166.6 to 171.5 ps
 
 B0 keeps A0's clock tree and registers frozen, so its arrivals move only with the ECO's wiring
-near the tree; run r42 put B0's boundary window at 24.4 ps at SS and 19.5 ps at FF. The
-arrivals of a B0 rebuilt under the corrected shift constraints have not been measured.
+and resizing near the tree. On the signed-off B0 layout (``make flat_timing_b0``, run r47):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, registers
+     - SS
+     - FF
+   * - ``clk_sample``, boundary registers
+     - 687.8 to 712.3 ps
+     - 418.9 to 438.4 ps
+   * - ``clk_fabric``, every register (all at the boundary)
+     - 255.4 to 260.3 ps
+     - 164.0 to 168.8 ps
 
 The chip's clock tree must take each clock pin as a sink with that insertion delay, so that
 the converters, the AHB master and the wideband receiver clock their registers at the block's
@@ -268,14 +281,15 @@ ways:
 
 - Each level's final netlist is proved equal to its RTL and to its synthesized netlist, every
   output and every register's next state, clock and reset, with ``scan_en`` and ``test_mode``
-  at 0 (partitions in run r13, top in run r40, and the B0 netlists in runs r25, r28 and r42). A register-for-register proof keeps every
+  at 0 (in the sign-off runs of every level and revision, runs r46 and r47). A
+  register-for-register proof keeps every
   cycle count.
 - The bench, its closed-loop run compared bit for bit with the reference model among them,
   passes on each level's synthesized and final netlist from three random starts and from all
   ones, without cell delays. Each run puts one level's netlist among the RTL of the others.
   ``make full_gatesim`` (and ``full_gatesim_b0``) runs the same bench, the closed-loop run
   among its twelve tests, on the final netlists of the top and both partitions together, also
-  without cell delays and in two-state logic; it passes for A0 and B0 (runs r40 and r42).
+  without cell delays and in two-state logic; it passes for A0 and B0 (runs r46 and r47).
 
 Start-up programming
 ====================

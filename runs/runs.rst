@@ -566,3 +566,13 @@ Every run that decided something, in order. Setup is the worst slack at SS and h
      - 0
      -
      - :doc:`r46_shift_constraints_signed_off`
+   * - r47
+     - top, B0
+     - B0 ECO under make on r46's A0 top and partitions' B0, under the corrected shift constraints (commit c33122a, flow of 12b9370): every pass gives r42's figures and the layout picture is r42's byte for byte; flat timing under B0 passes with every register clocked and constrained in both modes (window 24.4 ps SS, 19.5 ps FF); the B0 checks pass; whole B0 sign-off: SIGNOFF PASS, 29 checks (lock checked in the checkout), with r42's figures (431 cells added, 0 moved, worst transition 96.8 ps)
+     - +206.8
+     - 0
+     - +5.22
+     - 0
+     - 0
+     - 1,094.0
+     - :doc:`r47_top_b0_shift_constraints`

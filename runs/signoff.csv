@@ -55,7 +55,7 @@ sbc_top_b0,period_ns,1
 sbc_top_b0,power_mw,154.34
 sbc_top_b0,setup_slack_ns,0.206775
 sbc_top_b0,synth_cells,2044
-sbc_top_b0,timed_endpoints,4081
+sbc_top_b0,timed_endpoints,4086
 sbc_top_b0,wire_length_um,263891
 stitcher,bench_cycles,12589
 stitcher,bench_wb_samples_per_cycle,1

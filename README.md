@@ -4,55 +4,55 @@ Hamster-SBC is the subband combiner of a four-converter direct-RF receiver. Four
 
 ![Routed top](doc/figures/sbc_top.png)
 
-The picture is the routed top (504.414 x 165.78 um) from run r40, which run r46's rebuild under the corrected shift constraints wrote again byte for byte: the top's own wiring on M2 to M7 over the four band channels (west), the stitcher (north-east) and the PLL keep-out (south-east, hatched), with the top's logic under the stitcher. The partitions' pictures are `doc/figures/band_channel.png` and `doc/figures/stitcher.png` (run r13). The B0 layouts are `doc/figures/sbc_top_b0.png` (run r42) and `doc/figures/stitcher_b0.png` (run r28).
+The picture is the routed top (504.414 x 165.78 um) from run r40, which run r46's rebuild under the corrected shift constraints wrote again byte for byte: the top's own wiring on M2 to M7 over the four band channels (west), the stitcher (north-east) and the PLL keep-out (south-east, hatched), with the top's logic under the stitcher. The partitions' pictures are `doc/figures/band_channel.png` and `doc/figures/stitcher.png` (run r13). The B0 layouts are `doc/figures/sbc_top_b0.png` (run r42, which run r47's rebuild under the corrected shift constraints wrote again byte for byte) and `doc/figures/stitcher_b0.png` (run r28).
 
 ## Status
 
-The RTL is frozen at commit `4eb1bb5`. Commit `12b9370` corrected the shift constraints of every level: the scan enable's constant now sits on the scan flops' `SE` pins instead of the `scan_en` port, so the registers behind the clock gates (1,500 of the band channel's 3,544 and 70 of the stitcher's, which the earlier files left without a clock in mode `shift`) are clocked and constrained in both modes, and the placement gate checks it again. Run r46 (`runs/r46_shift_constraints_signed_off.rst`) rebuilt the partitions' A0 and B0 and the top's A0 at that commit from an empty `build/` folder and ran sign-off on them: A0 and B0 of `band_channel` and `stitcher` and A0 of `sbc_top` have SIGNOFF PASS at commit `12b9370` (recorded in `runs/signoff.csv`). The partitions came out with the sign-off figures of runs r13, r25 and r28 but for the count of timed endpoints, and the top's A0 came out with run r40's figures and layout picture (setup +181.2 ps at SS, hold +5.02 ps at FF in both modes, 6,341 cells). The top's B0 has not been rebuilt or signed off under the corrected constraints (see Open). Release 1.3 (tag `release-1.3`, run r44) and the earlier releases hold the earlier shift constraints. CI passed at commit `ece1459` (25.7 minutes beside a sign-off run); the commits after it change records and documents only.
+The RTL is frozen at commit `4eb1bb5`. Commit `12b9370` corrected the shift constraints of every level: the scan enable's constant now sits on the scan flops' `SE` pins instead of the `scan_en` port, so the registers behind the clock gates (1,500 of the band channel's 3,544 and 70 of the stitcher's, which the earlier files left without a clock in mode `shift`) are clocked and constrained in both modes, and the placement gate checks it again. Run r46 (`runs/r46_shift_constraints_signed_off.rst`) rebuilt the partitions' A0 and B0 and the top's A0 at that commit from an empty `build/` folder and ran sign-off on them: A0 and B0 of `band_channel` and `stitcher` and A0 of `sbc_top` have SIGNOFF PASS at commit `12b9370` (recorded in `runs/signoff.csv`). The partitions came out with the sign-off figures of runs r13, r25 and r28 but for the count of timed endpoints, and the top's A0 came out with run r40's figures and layout picture (setup +181.2 ps at SS, hold +5.02 ps at FF in both modes, 6,341 cells). Run r47 (`runs/r47_top_b0_shift_constraints.rst`) then built the top's B0 on those databases and ran its sign-off: B0 of `sbc_top` has SIGNOFF PASS at commit `c33122a` (recorded), whose flow and constraints are those of `12b9370`, with run r42's figures and layout picture (setup +206.8 ps, hold +5.22 ps, 6,772 cells). Every level and revision is therefore signed off under the corrected shift constraints. Release 1.3 (tag `release-1.3`, run r44) and the earlier releases hold the earlier shift constraints. CI passed at commit `ece1459` (25.7 minutes beside a sign-off run); the commits after it change records and documents only. The README's figures come from runs r46 and r47 (commits `12b9370` and `c33122a`).
 
 Closed:
 
 - RTL, reference model and testbench of all three levels, at full size. All twelve bench runs pass, including the loop run compared bit for bit with the loops closed.
 - A0, `band_channel` and `stitcher`: SIGNOFF PASS at commit `12b9370` under the corrected shift constraints (run r46), on layouts with the figures of run r13 (band channel setup +42.6 ps, hold +5.03 ps in both modes; stitcher setup +14.1 ps, hold +3.95 ps); earlier with `--release` in r27, r29, r30 and r44 under the earlier shift constraints. Figures in `runs/signoff.csv`.
 - A0, `sbc_top`: SIGNOFF PASS at commit `12b9370` (run r46), 28 checks passing (setup +181.2 ps at SS, hold +5.02 ps at FF in both modes, static drop 0.765%, worst register clock pin 51.6 ps at TT, worst data transition 142.5 ps at SS, DRC, LVS, electrical, clocks, routing, crossings, equivalence with the RTL, bench, mutants, coverage and levels among them), on a layout with run r40's figures: 6,341 cells, a buffer on each long clock leg, clock nets on M4 to M7 at twice the minimum spacing and padding buffers with a slew floor of 75 ps at SS (`runs/r40_top_clock_spacing_signed_off.rst`); earlier with `--release` in r44 under the earlier shift constraints.
-- Flat timing of the whole design (`make flat_timing`, run r46): setup and hold pass in both modes at SS and FF (setup +14.15 ps, worst hold +4.53 ps at FF in both modes), with every register of every level clocked and constrained in both modes under the delivered SDCs, and the boundary registers arrive within 20.3 ps at SS and 20.2 ps at FF, inside the plan's 25 ps window (review row R9). Flat timing under the B0 constraints ran on run r42's B0 layouts only (see Open).
+- Flat timing of the whole design (`make flat_timing`, run r46): setup and hold pass in both modes at SS and FF (setup +14.15 ps, worst hold +4.53 ps at FF in both modes), with every register of every level clocked and constrained in both modes under the delivered SDCs, and the boundary registers arrive within 20.3 ps at SS and 20.2 ps at FF, inside the plan's 25 ps window (review row R9). Under the B0 constraints (`make flat_timing_b0`, run r47) it passes as well (setup +16.34 ps, hold +1.98 ps at FF in both modes, every register clocked and constrained, window 24.4 ps at SS and 19.5 ps at FF).
 - B0 of `band_channel`: SIGNOFF PASS at commit `12b9370` (run r46), the layout of run r25 rebuilt with its figures (404 cells added, 143 resized, 1 moved, setup +42.7 ps, hold +1.55 ps in both modes, worst transition 98.2 ps); earlier also with `--release` (r27, r29, r30, r44).
 - B0 of `stitcher`: SIGNOFF PASS at commit `12b9370` (run r46), the layout of run r28 rebuilt with its figures (764 cells added, 431 resized, 48 moved of 1,683 allowed, setup +16.3 ps, hold +2.53 ps in both modes, worst transition 98.4 ps); earlier also with `--release` from a fresh clone (r29, r30, r44). The two SRAM write pins that run r25 left over 100 ps each have a repeater on their path round the macro row.
+- B0 of `sbc_top`: SIGNOFF PASS at commit `c33122a` (run r47, recorded), 29 checks passing (lock compared in the checkout; setup +206.8 ps at SS, hold +5.22 ps at FF in both modes, worst data transition 96.8 ps at SS, worst register clock pin 50.0 ps at TT, static drop 0.768%), on the layout of run r42 rebuilt with its figures on run r46's A0 top (431 cells added, 262 resized, 0 moved of 188 allowed, 493 hold buffers, 3.29% of the top's cell area); earlier also with `--release` (r43, r44) under the earlier shift constraints.
 - Release 1.3 (run r44): in a fresh clone at commit `4cc23d2` with an empty `build/` folder, the parts of `make signoff`, as separate make calls side by side, rebuilt every level and revision in 4 hours 29 minutes beside other work; `final.odb`, `final.v`, `final.def` and the partitions' views came out byte for byte those of runs r13, r25, r28, r40 and r42, and each GDS the same apart from its dates. The project's checks for A0 and B0 passed, every damaged-input twin failing as it must, and release sign-off runs of all six configurations gave SIGNOFF PASS.
 - Release 1.2 (run r43): in a fresh clone at commit `7709291` whose `build/` held copies of the stage folders of those runs (every stage up to date), the project's checks for A0 and B0 (`make -k -j1 signoff_checks`) passed, every damaged-input twin failing as it must, and release sign-off runs (`signoff run --release`) of all six configurations gave SIGNOFF PASS: A0 and B0 of `band_channel`, `stitcher` and `sbc_top`. The stages were not rebuilt from an empty `build/` folder for this release.
 - Release 1.1 (run r34): the parts of `make signoff`, as separate make calls in a fresh clone whose `build/` held copies of those runs' stage folders (every stage up to date), ran every project check for A0 and B0 and a release sign-off run (`signoff run --release`) of all six configurations. SIGNOFF PASS on A0 of every level and on B0 of the band channel and the stitcher; B0 of the top failed the release bar on a tool item of that time (`runs/r34_release_1_1.rst`). Release 1.0 (run r30) gave the same verdicts on the older top.
-- Full-netlist simulation: `make full_gatesim` on run r46's A0 netlists (the top's twelve bench tests and a workload from a random state on the final netlists of the top and both partitions together, zero delay) passes; `make full_gatesim_b0` passed on run r42's B0. Four-state runs in Icarus (`make full_gatesim4`, `full_gatesim4_b0`, on runs r31 and r33 and again on runs r40 and r42, 52 minutes each) saw no unknown output, and neither did the same script's four-state runs of the other ten bench tests on run r40 (see the weaknesses below for what they cover); they were not repeated on run r46.
-- Hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDCs, with a manifest, written by `make handoff.LEVEL.REV` in run r46 for A0 and B0 of both partitions and A0 of the top, with the corrected shift SDCs (see the integration notes). The top's B0 hand-off waits for its rebuild (see Open).
-- Project checks, run in r46 where named there (the rest on runs r40 and r42): loop latency (19 cycles, limit 24), four-state reset simulation, scan shift (also four-state in Icarus, `make LEVEL.scan_shift4`, every chain of the A0 and B0 netlists of runs r13, r25, r28, r31 and r33, of the A0 top of run r40 and of the B0 top of run r42), floorplan and layout checks, cell mix (hold buffers and SLVT, A0 and B0 bounds), SRAM and partition places against A0, flat timing with its unclocked-register count and the boundary window, the placement gate with every register clocked and every endpoint constrained in both modes, formal proofs that three surviving mutants change no output, and the loop model's lock condition with free tones, each with a target that fails on a damaged input. `make sbc_top.check_clock_slew_b0`, which stood in for sign-off's electrical check while that held the frozen tree to the data limit as a tool item, was taken out once sign-off judged the B0 top's clock pins itself (run r37).
+- Full-netlist simulation: `make full_gatesim` on run r46's A0 netlists (the top's twelve bench tests and a workload from a random state on the final netlists of the top and both partitions together, zero delay) passes; `make full_gatesim_b0` passes on run r47's B0 netlists. Four-state runs in Icarus (`make full_gatesim4`, `full_gatesim4_b0`, on runs r31 and r33 and again on runs r40 and r42, 52 minutes each) saw no unknown output, and neither did the same script's four-state runs of the other ten bench tests on run r40 (see the weaknesses below for what they cover); they were not repeated on runs r46 and r47.
+- Hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDCs, with a manifest, written by `make handoff.LEVEL.REV` in run r46 for A0 and B0 of both partitions and A0 of the top and in run r47 for B0 of the top, with the corrected shift SDCs (see the integration notes).
+- Project checks, run in r46 and r47 on their databases (the four-state targets on runs r40 and r42): loop latency (19 cycles, limit 24), four-state reset simulation, scan shift (also four-state in Icarus, `make LEVEL.scan_shift4`, every chain of the A0 and B0 netlists of runs r13, r25, r28, r31 and r33, of the A0 top of run r40 and of the B0 top of run r42), floorplan and layout checks, cell mix (hold buffers and SLVT, A0 and B0 bounds), SRAM and partition places against A0, flat timing with its unclocked-register count and the boundary window, the placement gate with every register clocked and every endpoint constrained in both modes, formal proofs that three surviving mutants change no output, and the loop model's lock condition with free tones, each with a target that fails on a damaged input. `make sbc_top.check_clock_slew_b0`, which stood in for sign-off's electrical check while that held the frozen tree to the data limit as a tool item, was taken out once sign-off judged the B0 top's clock pins itself (run r37).
 
 Open (`signoff/pending` is empty; each item is listed here with its figure):
 
-- B0 of `sbc_top` under the corrected shift constraints: not rebuilt and not signed off. Run r42's B0 top (SIGNOFF PASS, 30 checks, setup +206.8 ps, hold +5.22 ps, worst transition 96.8 ps, 431 cells added, 0 moved) was built and signed off at commit `4a51134` on run r40's A0 under the earlier shift constraints; the B0 flat timing (`make flat_timing_b0`, window 24.4 ps SS and 19.5 ps FF) and the B0 checks ran on that layout too. Next: `make sbc_top.b0` on run r46's A0 top (about 95 minutes at 8 threads) and its whole sign-off run, then `make flat_timing_b0`, the B0 checks and `make handoff.sbc_top.b0`.
 - Phase-matching loop lock (r21, r45): lock within 1 degree is specified only when the common signal exceeds the strongest free tone by at least 12 dB in each half of every crossover's pair after the frame sum, or by 4.5 dB while no free tone beats against the common signal within about 1 MHz of a simple fraction of the 250 MHz frame rate; at 5 dB such beats left crossover 2 up to 9.3 degrees off in the loop model. Outside the condition lock is not specified: with common tones of 1,000 and free tones of 3,000 (-7.1 and -6.6 dB), over 128 seeds crossover 2 holds or slips on 4 and ends more than 1 degree off on 25, crossover 0 ends more than 1 degree off on 31, and holds and slips occur from about 6.5 dB below the common signal (review row S6). Common tones at neighbouring crossovers with offsets within about 3 MHz of each other are excluded too: with equal offsets crossover 2 settles 4.4 degrees off, with no free tone stronger than 20.6 dB below the common signal.
 - Weaknesses found and not yet mended: the band channel's mutant #11 and the stitcher's #12 and #108 survive, each proved unable to change an output under the specified operating conditions (`make mutant_proofs`) but not caught by a run. The loop latency script has run on the RTL only; the final netlists carry it by the equivalence proofs of each level. `make full_gatesim` runs the top's bench on the three final netlists together without delays in two-state logic. `make full_gatesim4` and `full_gatesim4_b0` run them in Icarus in four-state logic, every flop, clock-gate latch and SRAM word starting unknown, and saw no unknown output, but Icarus needs 0.2 to 0.4 s a cycle, so they run only the reset and the first 6,000 valid outputs of the tests resets and workload; one whole A0 workload run passed (12,640 cycles, 89 minutes). The other ten tests ran four-state on run r40's A0 netlists by the same script (`scripts/full_gatesim --simulator icarus --tests ...`, not a make target) to their first 6,000 valid outputs, taps and taps2 to their end, and saw no unknown output (`runs/r44_release_1_3.rst`); on run r42's B0 netlists the five shorter ones (registers, events, sweep, taps, taps2) did the same. The later resets of the workload test, its determinism runs, the rest of each longer test and, on B0, the tests loop, datapath, gaps, saturation and calibration have not been run in four-state logic, and none of these runs has delays. `make LEVEL.scan_shift` runs in Verilator, where an unknown bit shows only as a difference between runs from all zeros, all ones and a random start; `make LEVEL.scan_shift4` flushes the same chains four-state in Icarus, and every chain of the three levels' A0 and B0 netlists (run r31's top) passes with no unknown bit once filled, the top in about an hour, as do the A0 top of run r40 (72 minutes) and the B0 top of run r42 (86 minutes); B0 netlists run through `scripts/scan_shift --simulator icarus --levels-from` a folder that links each level's B0 netlist beside A0's chain report, which has no make target. Neither four-state target is part of `make signoff` or CI, for their run time. The boundary balance plans for 20 ps even where the window is already narrower (run r31's third round made 28 moves for 0.9 ps; in run r35 the later rounds found nothing to gain). The top's flow runs no IR analysis of its own, so the grid fault above the band channels was seen only by sign-off (run r35's first build).
 
 ## Targets and results
 
-A0 is signed off on the base figures; B0 raises hold uncertainty to 10 ps and cuts maximum data transition to 100 ps, as an ECO on A0's routed databases. A0 figures come from the whole sign-off runs of r46 at commit `12b9370` (the same layouts and figures as runs r13 and r40); the partitions' B0 figures from r46 too (the layouts of runs r25 and r28). The top's B0 column is run r42's, on run r40's A0 under the earlier shift constraints, and is not signed off under the corrected ones (see Open).
+A0 is signed off on the base figures; B0 raises hold uncertainty to 10 ps and cuts maximum data transition to 100 ps, as an ECO on A0's routed databases. A0 figures come from the whole sign-off runs of r46 at commit `12b9370` (the same layouts and figures as runs r13 and r40); the partitions' B0 figures from r46 too (the layouts of runs r25 and r28). The top's B0 column is run r47's, the layout of run r42 rebuilt on run r46's A0 top under the corrected shift constraints.
 
 | target | specification | band channel A0 | band channel B0 | stitcher A0 | stitcher B0 | top A0 | top B0 | runs |
 |---|---|---|---|---|---|---|---|---|
-| setup at SS, 1.0 ns, 5% OCV, 30 ps uncertainty | slack >= 0 | +42.6 ps | +42.7 ps | +14.1 ps | +16.3 ps | +181.2 ps | +206.8 ps | r46, r42 |
-| hold at SS and FF, both modes | slack >= 0 (5 ps A0, 10 ps B0 uncertainty) | +5.0 ps | +1.6 ps | +4.0 ps | +2.5 ps | +5.0 ps | +5.22 ps | r46, r42 |
-| data transition | 150 ps A0, 100 ps B0 | met | met (worst 98.2 ps) | met | met (worst 98.4 ps) | met (worst 142.5 ps in r40) | met (worst 96.8 ps) | r46, r40, r42 |
-| flat setup and hold, every register timed | slack >= 0, both modes | | | | | setup +14.15 ps, hold +4.53 ps | setup +16.3 ps, hold +1.98 ps | r46, r42, `make flat_timing`, `make flat_timing_b0` |
+| setup at SS, 1.0 ns, 5% OCV, 30 ps uncertainty | slack >= 0 | +42.6 ps | +42.7 ps | +14.1 ps | +16.3 ps | +181.2 ps | +206.8 ps | r46, r47 |
+| hold at SS and FF, both modes | slack >= 0 (5 ps A0, 10 ps B0 uncertainty) | +5.0 ps | +1.6 ps | +4.0 ps | +2.5 ps | +5.0 ps | +5.22 ps | r46, r47 |
+| data transition | 150 ps A0, 100 ps B0 | met | met (worst 98.2 ps) | met | met (worst 98.4 ps) | met (worst 142.5 ps in r40) | met (worst 96.8 ps) | r46, r40, r47 |
+| flat setup and hold, every register timed | slack >= 0, both modes | | | | | setup +14.15 ps, hold +4.53 ps | setup +16.3 ps, hold +1.98 ps | r46, r47, `make flat_timing`, `make flat_timing_b0` |
 | outline | locked outline goals | 71.28 x 142.56 um, 53.6% | same | 170.1 x 113.4 um, 51.8% | same | 504.414 x 165.78 um die | same | r13, r40 |
-| SLVT share | at most 28% of cells | 0.09% | 0.50% | 0.34% | 1.07% | 0% | 0% | `make check_cells` (r40), `check_cells_b0` |
-| hold buffers | under 6% (A0), 8% (B0) of cell area | 1.27% | 1.43% | 0.69% | 0.80% | 2.52% | 3.29% | `make check_cells` (r40), `check_cells_b0` (r42) |
-| cells moved by the ECO | at most 3% of A0's standard cells | | 1 of 1,095 | | 48 of 1,683 | | 0 of 188 | r25, r28, r42 |
-| boundary registers | within 25 ps at SS and FF | | | | | 20.3 ps SS, 20.2 ps FF | 24.4 ps SS, 19.5 ps FF | r46, r42, `make flat_timing`, `make flat_timing_b0` |
-| static IR drop | 1% per partition, 2% top | 0.58% | 0.58% | 0.26% | 0.26% | 0.77% | 0.77% | r13, r25, r28, r40, r42 |
+| SLVT share | at most 28% of cells | 0.09% | 0.50% | 0.34% | 1.07% | 0% | 0% | `make check_cells` (r46), `check_cells_b0` (r47) |
+| hold buffers | under 6% (A0), 8% (B0) of cell area | 1.27% | 1.43% | 0.69% | 0.80% | 2.52% | 3.29% | `make check_cells` (r46), `check_cells_b0` (r47) |
+| cells moved by the ECO | at most 3% of A0's standard cells | | 1 of 1,095 | | 48 of 1,683 | | 0 of 188 | r25, r28, r47 |
+| boundary registers | within 25 ps at SS and FF | | | | | 20.3 ps SS, 20.2 ps FF | 24.4 ps SS, 19.5 ps FF | r46, r47, `make flat_timing`, `make flat_timing_b0` |
+| static IR drop | 1% per partition, 2% top | 0.58% | 0.58% | 0.26% | 0.26% | 0.77% | 0.77% | r13, r25, r28, r40, r47 |
 | loop latency | at most 24 cycles | | | | | 19 cycles | | `make loop_latency` |
 | throughput | 1.0 complex sample per cycle | | | | | 1.000 | | bench, test=workload |
-| DRC | no class beyond a stock block's | pass | pass | pass | pass | pass | pass | r13, r25, r28, r40, r42 |
+| DRC | no class beyond a stock block's | pass | pass | pass | pass | pass | pass | r13, r25, r28, r40, r47 |
 | coverage | 90% of lines and branches | 99.75% / 99.81% | | 100% / 99.81% | | 99.85% / 99.52% | | r13, r40 |
 | mutants | 85% over all, 70% in control | 96.7% / 100% | | 96.7% / 95% | | 100% / 100% | | r13, r40 |
-| cells | estimates 25,000 / 19,000 / 9,000 after synthesis | 35,104 synthesized, 36,504 routed | 36,908 | 53,158 synthesized, 56,100 routed | 56,864 | 2,044 own synthesized, 6,341 routed | 6,772 | r11, r13, r25, r28, r40, r42 |
+| cells | estimates 25,000 / 19,000 / 9,000 after synthesis | 35,104 synthesized, 36,504 routed | 36,908 | 53,158 synthesized, 56,100 routed | 56,864 | 2,044 own synthesized, 6,341 routed | 6,772 | r11, r13, r25, r28, r40, r47 |
 
 ## Test command
 
