@@ -8,7 +8,7 @@ The picture is the routed top (504.414 x 165.78 um) from run r40, which run r46'
 
 ## Status
 
-The RTL is frozen at commit `4eb1bb5`. Commit `12b9370` corrected the shift constraints of every level: the scan enable's constant now sits on the scan flops' `SE` pins instead of the `scan_en` port, so the registers behind the clock gates (1,500 of the band channel's 3,544 and 70 of the stitcher's, which the earlier files left without a clock in mode `shift`) are clocked and constrained in both modes, and the placement gate checks it again. Run r46 (`runs/r46_shift_constraints_signed_off.rst`) rebuilt the partitions' A0 and B0 and the top's A0 at that commit from an empty `build/` folder and ran sign-off on them: A0 and B0 of `band_channel` and `stitcher` and A0 of `sbc_top` have SIGNOFF PASS at commit `12b9370` (recorded in `runs/signoff.csv`). The partitions came out with the sign-off figures of runs r13, r25 and r28 but for the count of timed endpoints, and the top's A0 came out with run r40's figures and layout picture (setup +181.2 ps at SS, hold +5.02 ps at FF in both modes, 6,341 cells). Run r47 (`runs/r47_top_b0_shift_constraints.rst`) then built the top's B0 on those databases and ran its sign-off: B0 of `sbc_top` has SIGNOFF PASS at commit `c33122a` (recorded), whose flow and constraints are those of `12b9370`, with run r42's figures and layout picture (setup +206.8 ps, hold +5.22 ps, 6,772 cells). Every level and revision is therefore signed off under the corrected shift constraints. Release 1.3 (tag `release-1.3`, run r44) and the earlier releases hold the earlier shift constraints. CI passed at commit `ece1459` (25.7 minutes beside a sign-off run); the commits after it change records and documents only. The README's figures come from runs r46 and r47 (commits `12b9370` and `c33122a`).
+The RTL is frozen at commit `4eb1bb5`. Commit `12b9370` corrected the shift constraints of every level: the scan enable's constant now sits on the scan flops' `SE` pins instead of the `scan_en` port, so the registers behind the clock gates (1,500 of the band channel's 3,544 and 70 of the stitcher's, which the earlier files left without a clock in mode `shift`) are clocked and constrained in both modes, and the placement gate checks it again. Run r46 (`runs/r46_shift_constraints_signed_off.rst`) rebuilt the partitions' A0 and B0 and the top's A0 at that commit from an empty `build/` folder and ran sign-off on them: A0 and B0 of `band_channel` and `stitcher` and A0 of `sbc_top` have SIGNOFF PASS at commit `12b9370` (recorded in `runs/signoff.csv`). The partitions came out with the sign-off figures of runs r13, r25 and r28 but for the count of timed endpoints, and the top's A0 came out with run r40's figures and layout picture (setup +181.2 ps at SS, hold +5.02 ps at FF in both modes, 6,341 cells). Run r47 (`runs/r47_top_b0_shift_constraints.rst`) then built the top's B0 on those databases and ran its sign-off: B0 of `sbc_top` has SIGNOFF PASS at commit `c33122a` (recorded), whose flow and constraints are those of `12b9370`, with run r42's figures and layout picture (setup +206.8 ps, hold +5.22 ps, 6,772 cells). Every level and revision is therefore signed off under the corrected shift constraints. Release 1.3 (tag `release-1.3`, run r44) and the earlier releases hold the earlier shift constraints. CI passed at commit `d7cb99f` (20.8 minutes on an otherwise idle machine). The README's figures come from runs r46 and r47 (commits `12b9370` and `c33122a`).
 
 Closed:
 
@@ -60,7 +60,7 @@ A0 is signed off on the base figures; B0 raises hold uncertainty to 10 ps and cu
 make ci
 ```
 
-It runs the sign-off command's function checks (lock, design, bench, mutants and coverage) at every level, the three levels side by side, takes the band channel through synthesis, scan, floorplan, grid and placement with the placement gate, its bad twin and the floorplan check, runs the early constraint check on every level (the stitcher's on its floorplan, where its scan flops exist), and runs the model self-test, the loop latency check and the four-state reset simulation. `.ci/run` installs what it needs and calls it. CI passed at commit `ece1459` in 25.7 minutes, in a fresh clone with an empty home folder, beside a 10-thread sign-off run on the same 15-core machine; no timing on an idle machine was taken with coverage in.
+It runs the sign-off command's function checks (lock, design, bench, mutants and coverage) at every level, the three levels side by side, takes the band channel through synthesis, scan, floorplan, grid and placement with the placement gate, its bad twin and the floorplan check, runs the early constraint check on every level (the stitcher's on its floorplan, where its scan flops exist), and runs the model self-test, the loop latency check and the four-state reset simulation. `.ci/run` installs what it needs and calls it. CI passed at commit `d7cb99f` in 20.8 minutes, in a fresh clone with an empty home folder, on the 15-core machine with nothing else running, and at commit `ece1459` in 25.7 minutes beside a 10-thread sign-off run.
 
 The project needs these tools: the machine's `signoff` command (the project's sign-off), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog, Python 3 with NumPy, GNU make, and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
 
