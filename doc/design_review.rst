@@ -248,11 +248,16 @@ model and the workload run, and row S7 from the bench's calibration restart run.
        latency of 9 cycles, and at the bench's workload levels every crossover locked on 20 of
        20 random starts. The plan specifies lock only when, in each half of every pair, the
        common signal exceeds the strongest free tone (content in one band only) by at least
-       12 dB after the frame sum, or by 4.5 dB while no free tone beats against the common
-       signal within about 1 MHz of a simple fraction of the frame rate, and not where common
-       tones at neighbouring crossovers have offsets within about 3 MHz of each other (up to
-       4.4 degrees off with equal offsets). A sweep at 60, 162 and 200 MHz from the crossover
-       locked every seed from 1.5 dB up, and a sweep of the beat from 10 dB up. Open limit:
+       12 dB after the frame sum and no free tone lies within 3 MHz of the crossover's common
+       tone, or by 4.5 dB while, in addition, no free tone's beat against that tone lies within
+       1.5 MHz of half the frame rate or within 1 MHz of any other p/q of it with q up to 10,
+       and not where common tones at neighbouring crossovers have offsets within about 3 MHz of
+       each other (up to 4.4 degrees off with equal offsets). A sweep at 60, 162 and 200 MHz
+       from the crossover locked every seed from 1.5 dB up. A sweep of the beat in 0.1 MHz
+       steps (run r48) left crossover 2 more than 1 degree off at 4.5 dB only at those beats
+       and within 3 MHz of the common tone (up to 10.3 degrees at a half, 14 of 16 seeds at a
+       sixth, 41.7 MHz), 1 of 16 seeds 1.16 degrees off at 10 dB at a half, and locked every
+       seed at 12 dB from 3 MHz beside the common tone. Open limit:
        outside the condition lock is not specified. The case with common tones at 1,000 and
        free tones at 3,000 (-7.1 and -6.6 dB at crossovers 0 and 2), run on 128 seeds at the
        built 9 cycles: crossover 2 held or slipped on 4 and ended more than 1 degree off on 25,
@@ -260,8 +265,8 @@ model and the workload run, and row S7 from the bench's calibration restart run.
        6.5 dB below the common signal.
      - ``test=workload``, the capture check of ``test=registers``, the loop report of the
        loop model, the model self-test, which measures the forward latency on the RTL and
-       requires lock on 8 seeds at 4.5 dB at both timings, and the loop model's sweeps of run
-       r45.
+       requires lock on 8 seeds at 4.5 dB at both timings, the loop model's sweeps of run r45
+       and its beat sweep of run r48.
    * - S7
      - A calibration cleared and started again while the stream runs, with ``TRAIN.delay``
        above 0. ``band_lms`` loaded the 0x7FFF seed only into the next-state term of the start

@@ -253,34 +253,70 @@ tones of 1,500 at 162 MHz) sits at 5.0 and 5.4 dB at crossovers 0 and 2, and on 
 crossover locked at both timings with at most 0.41 degree.
 
 The three sets put each free tone's beat against the common tone at 51.4, 152.4 and 190.2 MHz
-from crossover 2's. A beat that is a simple fraction of the 250 MHz frame rate repeats over a
-few frames, and the leading-one scaling of the detector then leaves an error that does not
-average out. We swept the beat of one free tone in band 3 against crossover 2's common tone
-(``scenario_workload`` with common tones of 1,000 at every crossover and the one free tone, 8
-seeds, run r45) from 20 to 225 MHz in 2.5 MHz steps and in steps of 0.5 to 2 MHz within 4 MHz
-of 62.5, 83.3, 100, 125, 166.7 and 187.5 MHz. Towards 225 MHz the free tone nears the frame
-sum's null 500 MHz from the crossover, and the ratio asks for more than the converter's full
-scale (4,095 at the band) from 218 MHz at 5 dB and from 226 MHz at 10 dB; those runs do not
-count. Seeds of 8 with crossover 2 more than 1 degree off, as built:
+from crossover 2's. A beat at p/q of the 250 MHz frame rate repeats every q frames, and the
+leading-one scaling of the detector then leaves an error that does not average out. Run r48
+swept the beat of one free tone in band 3 against crossover 2's common tone at 259.7 MHz
+(``scenario_workload`` with common tones of 1,000 at every crossover and the one free tone, run
+r45's placement): at 4.5 dB every beat from 20 MHz in 0.1 MHz steps on seeds 1 to 8, and every
+p/q with q up to 16, at the fraction and 0.1, 0.2, 0.3 and 0.5 MHz either side, on seeds 1 to
+16; at 12 dB every beat from 5 MHz in 0.25 MHz steps on seeds 1 to 8, and every p/q with q up
+to 10 with the same offsets on seeds 1 to 16; at 10 dB every p/q with q up to 10, at the
+fraction and 0.3 MHz either side, on seeds 1 to 16. Towards 217 MHz the free tone nears the
+frame sum's null 500 MHz from the crossover, and the ratio asks for more than the converter's
+full scale (4,095 at the band) from 216.9 MHz at 4.5 dB and from 227.8 MHz at 12 dB; those
+beats were left out. The workload's three beats lie outside every region below (51.4 MHz is
+1.4 MHz from a fifth). The beats at which crossover 2 ended more than 1 degree off at 4.5 dB, as
+built, with the seeds of 16 that failed at the fraction itself and the worst mean over the
+region:
 
-==========  ====================================================================
-ratio (dB)  beats that failed (seeds, worst mean)
-==========  ====================================================================
-5           62.5 MHz (7, 3.8 deg), 83.3 MHz (4, 4.5 deg), 124.5 to 125.5 MHz (3 to 5,
-            9.3 deg), 166.7 MHz (3, 2.0 deg), 187.5 MHz (5, 3.8 deg); 50, 75 and 150 MHz
-            (1 each, 1.01 to 1.15 deg)
-8           62.5 MHz (7, 2.2 deg), 83.3 MHz (2, 1.1 deg), 125 MHz (3, 3.8 deg),
-            166.7 MHz (1, 1.4 deg), 187.5 MHz (6, 2.2 deg), 50 MHz (1, 1.1 deg)
-10          none; worst 1.00 degree, at 125 MHz
-12          none; worst 0.46 degree
-==========  ====================================================================
+========  ==========  =====  ==========  ========================
+fraction  beat (MHz)  seeds  worst mean  failing beats (MHz)
+========  ==========  =====  ==========  ========================
+1/9       27.8        2      1.08 deg    27.8
+1/6       41.7        14     3.08 deg    41.6 to 41.7
+1/5       50.0        4      1.23 deg    50.0
+2/9       55.6        1      1.03 deg    55.6
+1/4       62.5        10     3.95 deg    62.4 to 62.6
+3/10      75.0        1      1.01 deg    75.0
+1/3       83.3        10     5.43 deg    83.0 to 83.5
+2/5       100.0       1      1.16 deg    100.0
+1/2       125.0       12     10.34 deg   124.2 to 125.8
+5/9       138.9       1      1.07 deg    138.9
+3/5       150.0       3      1.72 deg    150.0
+2/3       166.7       13     5.45 deg    166.4 to 166.8
+3/4       187.5       9      3.93 deg    187.2 to 187.5
+4/5       200.0       2      1.12 deg    200.0
+5/6       208.3       13     2.39 deg    208.1 to 208.3
+6/7       214.3       4      1.33 deg    214.3
+========  ==========  =====  ==========  ========================
 
-No run held or slipped. Each bad region is narrow: 0.5 MHz from the fraction every seed locked
-at 5 dB, except beside 125 MHz. Every seed locked from 10 dB at every beat, so the plan
-specifies 12 dB for a free tone at any beat, 2 dB above that level, and keeps 4.5 dB only
-while no beat falls within about 1 MHz of a simple fraction of the frame rate. At the latency
-budget the same beats at 10 and 12 dB locked on every seed too, with at most 1.00 and 0.46
-degree.
+No run held or slipped. Every failing beat lies within 0.8 MHz of p/q with q up to 10, and the
+widest region is the half's: from 124.2 to 125.8 MHz, in 0.1 MHz steps on 16 seeds, 3 to 16 of
+them failed. No fraction with q from 11 to 16 failed, and every other beat locked on every
+seed, with at most 1.00 degree. At 10 dB a beat of 125 MHz left 1 of 16 seeds 1.16 degrees
+off, and every other fraction locked, with at most 0.87 degree. At 12 dB every seed locked at
+every beat run from 3 MHz out, with at most 0.57 degree.
+
+At the 24-cycle latency budget the same 4.5 dB sweeps (every beat from 20 MHz in 0.1 MHz steps
+on seeds 1 to 8, every p/q with q up to 10 and its offsets on seeds 1 to 16) failed at the same
+fractions, and also at 3/7, 4/7, 5/7 and 7/10 (107.1, 142.9, 178.6 and 175 MHz, 1 to 3 seeds
+of 16, at most 1.16 degrees). Each region lies within 0.33 MHz of its fraction except the
+half's, which reaches from 123.8 to 125.8 MHz (1 of 16 seeds at 123.8 and 123.9 MHz, at most
+1.09 degrees); from 123.0 to 123.7 and from 125.9 to 127.0 MHz every seed of 16 locked at both
+timings. At 12 dB every p/q with q up to 10 and its offsets locked on seeds 1 to 8, with at most
+0.50 degree. The plan therefore asks 12 dB for a free tone at any beat, 2 dB above the 10 dB at
+which one seed failed, and keeps 4.5 dB only while no beat lies within 1.5 MHz of a half or
+within 1 MHz of any other p/q with q up to 10.
+
+A free tone near the common tone adds to that band's part of it, and the loop follows the sum.
+At a beat of 0 the phase moves by up to the arcsine of their amplitude ratio, 14.5 degrees at 12
+dB, 18.4 at 10 dB and 36.6 at 4.5 dB; on 16 seeds crossover 2 ended up to 14.5, 18.5 and 36.8
+degrees off. Crossover 2 ended more than 1 degree off at beats from -1.9 to +1.45 MHz at 12 dB
+(0.05 MHz steps above the common tone, 0.1 MHz below), from 0 to 1.1 MHz at 10 dB (run above
+only) and from -2.6 to +2.2 MHz at 4.5 dB, and at the budget up to 1.3 MHz at 12 dB (run above
+only, seeds 1 to 8). From 3 to 5 MHz either side every seed locked, with at most 0.90 degree,
+and from 5 to 20 MHz at 4.5 dB (0.1 MHz steps, 8 seeds) with at most 0.70 degree. The plan
+therefore leaves free tones within 3 MHz of the common tone out of the condition.
 
 The case of review row S6 (common 1,000, free 3,000 at 162 MHz) is -7.1 and -6.6 dB at
 crossovers 0 and 2, well outside the condition. Over seeds 1 to 128 as built, crossover 2 held
@@ -322,12 +358,14 @@ seeds each), and the loop updates until then.
 Source of the figures
 ---------------------
 
-Every figure above comes from the current loop model, with the 9-cycle forward latency and
-the frame-summed pairs (``--report`` with every section, of which ``free`` takes about three
-minutes on four workers). The figures over many seeds, the beat sweep, the equal offsets, the
-level from which crossovers hold and the hold after the common signal goes come from the
-model's scenario functions as ``runs/r45_loop_figures.py`` calls them (run r45). The model steps its signal path in blocks of 16 band samples, which
-gives the same registers, errors and phasors as stepping cycle by cycle.
+Every figure above comes from the current loop model, with the 9-cycle forward latency and the
+frame-summed pairs (``--report`` with every section, of which ``free`` takes about three minutes
+on four workers). The figures over many seeds, the equal offsets, the level from which
+crossovers hold and the hold after the common signal goes come from the model's scenario
+functions as ``runs/r45_loop_figures.py`` calls them (run r45), and the beat sweep from
+``runs/r48_beat_sweep.py`` (run r48), which places the free tone as run r45 did. The model steps
+its signal path in blocks of 16 band samples, which gives the same registers, errors and phasors
+as stepping cycle by cycle.
 
 Not covered
 -----------
@@ -340,7 +378,11 @@ Not covered
 * Converter noise shaping, gain mismatch between bands and the deskew and equalizer delays
   (equal for every band) are not modelled.
 * The lock condition rests on free tones in the outer bands, 60 to 200 MHz from the crossover,
-  on one free tone in band 3 whose beat against crossover 2's common tone was swept from 20 to
-  225 MHz, and on common tones a few MHz from the crossover. Free tones beside crossovers 0 and
-  1 in that sweep, free tones in bands 1 and 2, several free tones in one band, free noise and
-  common signals other than tones were not run.
+  on one free tone in band 3 whose beat against crossover 2's common tone was swept from -5 MHz
+  to the converter's full scale (216.9 MHz at 4.5 dB, 227.8 MHz at 12 dB), and on common tones
+  a few MHz from the crossover. Beats below -5 MHz, free tones beside crossovers 0 and 1 in that
+  sweep, free tones in bands 1 and 2, several free tones in one band, free noise and common
+  signals other than tones were not run, and the sweep was not run on the RTL or a netlist.
+* The edges of the beat regions are where the last of 8 or 16 seeds failed; more seeds may widen
+  them. The lock condition keeps 0.3 MHz beyond the half's region at the budget and 0.4 MHz
+  beyond the failing beats below the common tone at 4.5 dB, over those seeds.

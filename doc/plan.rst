@@ -587,14 +587,17 @@ Lock condition
 A free tone is content that only one band of a crossover's pair carries, such as a tone that
 only one converter picks up. The loop is specified to lock when, in each band's half of every
 crossover's stored pair, the common signal is at least 12 dB stronger than the strongest free
-tone. It needs only 4.5 dB while no free tone beats against the common signal within about
-1 MHz of a simple fraction of the 250 MHz frame rate, such as a fifth, a quarter, a third or a
-half; at those beats the beat repeats over a few frames and the detector's leading-one scaling
-no longer averages out. Both levels are taken where the pair is formed, after the crossover
-filter, the interpolator, the fixed rotation and the frame sum. At the crossover each band
-keeps about half of the common signal. A free tone near the middle of its band passes the
-crossover filter whole, and the frame sum takes 0.8, 6.8 and 12.0 dB off it 60, 162 and
-200 MHz from the crossover.
+tone and no free tone lies within 3 MHz of that crossover's common tone. It needs only 4.5 dB
+while, in addition, no free tone's beat against that common tone lies within 1.5 MHz of half the
+250 MHz frame rate (125 MHz) or within 1 MHz of any other p/q of it with q from 3 to 10, such as
+a ninth (27.8 MHz), a sixth (41.7 MHz), a third (83.3 MHz) or five sixths (208.3 MHz). At those
+beats the beat repeats every q frames and the detector's leading-one scaling no longer averages
+out. A free tone within 3 MHz of the common tone adds to that band's part of it, and the loop
+follows the sum, which at 12 dB can be 14.5 degrees off. Both levels are taken where the pair is
+formed, after the crossover filter, the interpolator, the fixed rotation and the frame sum. At
+the crossover each band keeps about half of the common signal. A free tone near the middle of
+its band passes the crossover filter whole, and the frame sum takes 0.8, 6.8 and 12.0 dB off it
+60, 162 and 200 MHz from the crossover.
 
 Locked means that over the last 4,000 cycles of a 24,000-cycle run, with ``loop_en`` set from
 the start and the accumulators at random values, the crossover holds in no frame and the mean

@@ -77,6 +77,10 @@ The lock condition of the plan now asks 12 dB for a free tone at any beat, 2 dB 
 1 MHz of a simple fraction of the frame rate. The three sets behind the 4.5 dB (60, 162 and
 200 MHz, beats of 51.4, 152.4 and 190.2 MHz) stay at 4.5 dB.
 
+Run r48 later swept the beat in 0.1 MHz steps and found failing regions that the steps above
+passed over (a sixth, 41.7 MHz, failed on 14 of 16 seeds at 4.5 dB), and one seed of 16 off at
+10 dB at 125 MHz; the plan's condition was restated from that sweep.
+
 Lock from reset
 ---------------
 

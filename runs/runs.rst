@@ -576,3 +576,13 @@ Every run that decided something, in order. Setup is the worst slack at SS and h
      - 0
      - 1,094.0
      - :doc:`r47_top_b0_shift_constraints`
+   * - r48
+     - stitcher loop, loop model
+     - fine beat sweep of one free tone in band 3 against crossover 2's common tone, 71,816 runs: at 4.5 dB crossover 2 fails only within 0.8 MHz of p/q of the frame rate with q up to 10 as built (1.2 MHz below a half at the budget), up to 10.3 degrees off at a half and on 14 of 16 seeds at a sixth; at 10 dB a half leaves 1 of 16 seeds 1.16 degrees off; at 12 dB every seed locks from 3 MHz beside the common tone; a free tone within 3 MHz of the common tone moves the phase by up to the arcsine of the ratio; the lock condition restated from it (1.5 MHz of a half, 1 MHz of any other p/q with q up to 10, no free tone within 3 MHz of the common tone)
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`r48_beat_sweep`
