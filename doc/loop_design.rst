@@ -240,17 +240,19 @@ failing crossover settled 1.0 to 5.1 degrees off, with no hold and no slip, whic
 than 0.01 dB at the crossover. From -7.5 dB crossovers held, slipped or settled up to 131
 degrees off. Over 64 seeds of the 162 MHz set the first hold or slip came at -6.5 dB (crossover
 2 on 1 seed), then 3 at -7.0 dB, 5 at -7.5 dB and 15 at -8.0 dB, so holds and slips occur from
-about 6.5 dB below the common signal. The failures do not grow steadily as the ratio falls, because the slow error comes
-from products of the beat and depends on the levels and frequencies. At the budget every seed
-locked at 4.5, 3.0 and 1.5 dB.
+about 6.5 dB below the common signal. The failures do not grow steadily as the ratio falls,
+because the slow error comes from products of the beat and depends on the levels and
+frequencies. At the budget every seed locked at 4.5, 3.0 and 1.5 dB.
 
 Every seed locked at 1.5 dB and above. The sweep sets the worse crossover to the ratio, so
-crossover 2 was at 1.84 to 1.91 dB there. With the free tones of the 162 MHz set at 1,175,
-which puts crossover 2 at 1.50 dB, seed 7 failed at crossover 2 by 1.02 degrees as built and
-1.09 at the budget. For these tones we take 1.5 dB as the edge and add 3 dB, which gives the
-4.5 dB of the plan's lock condition. The bench's workload run (common tones of 2,000, free
-tones of 1,500 at 162 MHz) sits at 5.0 and 5.4 dB at crossovers 0 and 2, and on 20 seeds every
-crossover locked at both timings with at most 0.41 degree.
+crossover 2 was at 1.84 to 1.91 dB there. With the free tones of the 162 MHz set at 1,175, which
+puts crossover 2 at 1.50 dB, seed 7 failed at crossover 2 by 1.02 degrees as built and 1.09 at
+the budget. For these tones we take 1.5 dB as the edge and add 3 dB, which gives the 4.5 dB of
+the plan's lock condition. The bench's workload run (common tones of 2,000, free tones of 1,500
+at 162 MHz) sits at 5.0 and 5.4 dB at crossovers 0 and 2, and on 20 seeds every crossover locked
+at both timings with at most 0.41 degree. At 4.5 dB the 60 and 162 MHz sets ran on 512 seeds at
+both timings in run r49: no run failed, and the largest mean, 0.26 degree at crossover 2 of the
+162 MHz set as built, puts the share of runs more than 1 degree off at 0.03 in 10,000.
 
 The three sets put each free tone's beat against the common tone at 51.4, 152.4 and 190.2 MHz
 from crossover 2's. A beat at p/q of the 250 MHz frame rate repeats every q frames, and the
@@ -264,10 +266,11 @@ to 10 with the same offsets on seeds 1 to 16; at 10 dB every p/q with q up to 10
 fraction and 0.3 MHz either side, on seeds 1 to 16. Towards 217 MHz the free tone nears the
 frame sum's null 500 MHz from the crossover, and the ratio asks for more than the converter's
 full scale (4,095 at the band) from 216.9 MHz at 4.5 dB and from 227.8 MHz at 12 dB; those
-beats were left out. The workload's three beats lie outside every region below (51.4 MHz is
-1.4 MHz from a fifth). The beats at which crossover 2 ended more than 1 degree off at 4.5 dB, as
-built, with the seeds of 16 that failed at the fraction itself and the worst mean over the
-region:
+beats were left out. The workload's beats of 51.4 and 152.4 MHz lie outside every region below
+(51.4 MHz is 1.4 MHz from a fifth); 190.2 MHz lies above 186.5 MHz, where the plan asks 12 dB.
+The beats at which crossover 2 ended more than 1 degree off at 4.5 dB, as built, with the seeds
+of 16 that failed at the fraction itself, the worst mean over the region, and the failing beats
+on 8 or 16 seeds (beside six sevenths on 64 seeds, run r49):
 
 ========  ==========  =====  ==========  ========================
 fraction  beat (MHz)  seeds  worst mean  failing beats (MHz)
@@ -287,26 +290,59 @@ fraction  beat (MHz)  seeds  worst mean  failing beats (MHz)
 3/4       187.5       9      3.93 deg    187.2 to 187.5
 4/5       200.0       2      1.12 deg    200.0
 5/6       208.3       13     2.39 deg    208.1 to 208.3
-6/7       214.3       4      1.33 deg    214.3
+6/7       214.3       4      1.33 deg    213.3 to 214.5, 216.1
 ========  ==========  =====  ==========  ========================
 
-No run held or slipped. Every failing beat lies within 0.8 MHz of p/q with q up to 10, and the
-widest region is the half's: from 124.2 to 125.8 MHz, in 0.1 MHz steps on 16 seeds, 3 to 16 of
-them failed. No fraction with q from 11 to 16 failed, and every other beat locked on every
-seed, with at most 1.00 degree. At 10 dB a beat of 125 MHz left 1 of 16 seeds 1.16 degrees
-off, and every other fraction locked, with at most 0.87 degree. At 12 dB every seed locked at
-every beat run from 3 MHz out, with at most 0.57 degree.
+No run held or slipped. On 8 or 16 seeds every failing beat lies within 0.8 MHz of p/q with q
+up to 10, the widest region being the half's (124.2 to 125.8 MHz, 3 to 16 of 16 seeds in 0.1 MHz
+steps), and no fraction with q from 11 to 16 failed. At 10 dB a beat of 125 MHz left 1 of 16
+seeds 1.16 degrees off, and every other fraction locked, with at most 0.87 degree.
+
+So few seeds only show a beat at which a run fails about once in a few tens. Run r49
+(``runs/r49_tail_sweep.py``) measured how often runs fail. Over random starts the end phase of
+crossover 2 spreads normally about a mean that depends on the beat: on 2,048 seeds, 3 runs
+failed at 213.0 MHz as built where a normal spread with the measured mean and deviation gives
+3.2, and 43 at 216.0 MHz at the budget where it gives 45.3. Away from the fractions and the
+common tone the deviation is 0.13 to 0.19 degree. The plan counts a beat as locking when none
+of its runs failed and the mean and deviation put fewer than one run in 10,000 more than
+1 degree off, which with that deviation asks for a mean within about 0.35 to 0.4 degree. The
+share was taken on 512 seeds at the beats that bound the regions and, elsewhere, over a window
+of 1 MHz (48 to 80 runs) from every beat from 5 MHz in 0.25 MHz steps on 16 seeds:
+
+* Below 186.5 MHz every window outside the regions that the plan names stays under 0.4 in
+  10,000 at both timings. On 512 seeds the largest share is 0.26 in 10,000, at 186.0 MHz as
+  built and at 176.25 MHz at the budget, and the largest mean 0.33 degree.
+* From 186.5 MHz up the mean leans by 0.3 to 0.7 degree over most of the range. On 512 seeds the
+  share is 2.9 in 10,000 at 188.75 MHz as built, 1.9 in 10,000 at 192.5 MHz at the budget and 11
+  in 10,000 at 205.0 MHz as built. Beside six sevenths, on 64 seeds in 0.1 MHz steps, runs
+  failed as built from 213.3 to 214.5 MHz and at 216.1 MHz (17 of 4,800), and at the budget at
+  209.7 and 214.3 MHz and from 215.2 to 216.6 MHz (22 of 4,800); the share passes one in 10,000
+  from 212.1 to 215.6 MHz as built and from 214.2 MHz to the converter's full scale at the
+  budget, where at 216.0 MHz 2.1% of runs fail.
+
+Beside six sevenths the share passes one in 10,000 from 4.9 MHz below the fraction (209.4 MHz,
+at the budget) to the converter's full scale above it, and the bias beside three quarters,
+seven ninths and five sixths is of the same kind, so the plan asks 12 dB for every beat from
+186.5 MHz up rather than naming each region.
+
+At 12 dB run r49 ran every beat from 3 MHz in 1 MHz steps and from -5 to -3 MHz on 16 seeds,
+and the sixth, the quarter, the third, the half, two thirds, three quarters and five sixths on
+512 seeds, at both timings. No run failed. The deviation is about 0.07 degree away from the
+fractions and up to 0.16 degree at the half, the largest mean over 512 seeds 0.18 degree and the
+worst run 0.58 degree (the half, at the budget), which leaves the share under one in a million
+at every beat run.
 
 At the 24-cycle latency budget the same 4.5 dB sweeps (every beat from 20 MHz in 0.1 MHz steps
 on seeds 1 to 8, every p/q with q up to 10 and its offsets on seeds 1 to 16) failed at the same
-fractions, and also at 3/7, 4/7, 5/7 and 7/10 (107.1, 142.9, 178.6 and 175 MHz, 1 to 3 seeds
-of 16, at most 1.16 degrees). Each region lies within 0.33 MHz of its fraction except the
-half's, which reaches from 123.8 to 125.8 MHz (1 of 16 seeds at 123.8 and 123.9 MHz, at most
-1.09 degrees); from 123.0 to 123.7 and from 125.9 to 127.0 MHz every seed of 16 locked at both
-timings. At 12 dB every p/q with q up to 10 and its offsets locked on seeds 1 to 8, with at most
-0.50 degree. The plan therefore asks 12 dB for a free tone at any beat, 2 dB above the 10 dB at
-which one seed failed, and keeps 4.5 dB only while no beat lies within 1.5 MHz of a half or
-within 1 MHz of any other p/q with q up to 10.
+fractions, and also at 3/7, 4/7, 5/7 and 7/10 (107.1, 142.9, 178.6 and 175 MHz, 1 to 3 seeds of
+16, at most 1.16 degrees). On those seeds each region lies within 0.33 MHz of its fraction
+except the half's, which reaches from 123.8 to 125.8 MHz (1 of 16 seeds at 123.8 and 123.9 MHz,
+at most 1.09 degrees); from 123.0 to 123.7 and from 125.9 to 127.0 MHz every seed of 16 locked
+at both timings. At 12 dB every p/q with q up to 10 and its offsets locked on seeds 1 to 8, with
+at most 0.50 degree. The plan therefore asks 12 dB for a free tone at any beat, 2 dB above the
+10 dB at which one seed failed, and keeps 4.5 dB only while no beat lies above 186.5 MHz, within
+1.5 MHz of a half or within 1 MHz of any other p/q with q up to 10, and no free tone lies within
+4 MHz of the common tone.
 
 A free tone near the common tone adds to that band's part of it, and the loop follows the sum.
 At a beat of 0 the phase moves by up to the arcsine of their amplitude ratio, 14.5 degrees at 12
@@ -314,9 +350,16 @@ dB, 18.4 at 10 dB and 36.6 at 4.5 dB; on 16 seeds crossover 2 ended up to 14.5, 
 degrees off. Crossover 2 ended more than 1 degree off at beats from -1.9 to +1.45 MHz at 12 dB
 (0.05 MHz steps above the common tone, 0.1 MHz below), from 0 to 1.1 MHz at 10 dB (run above
 only) and from -2.6 to +2.2 MHz at 4.5 dB, and at the budget up to 1.3 MHz at 12 dB (run above
-only, seeds 1 to 8). From 3 to 5 MHz either side every seed locked, with at most 0.90 degree,
-and from 5 to 20 MHz at 4.5 dB (0.1 MHz steps, 8 seeds) with at most 0.70 degree. The plan
-therefore leaves free tones within 3 MHz of the common tone out of the condition.
+only, seeds 1 to 8). From 3 to 5 MHz either side every seed of 16 locked, with at most
+0.90 degree, and from 5 to 20 MHz at 4.5 dB (0.1 MHz steps, 8 seeds) with at most 0.70 degree.
+At 4.5 dB the free tone still pulls the phase there, and run r49 found the share of failing runs
+above one in 10,000 close to 3 MHz below the common tone: on 512 seeds the end phase spreads by
+about 0.23 degree and leans by 0.39 degree at -3.0 MHz (2 and 4 runs failed, as built and at
+the budget), 0.25 degree at -3.3 MHz (4.6 and 4.0 in 10,000) and 0.13 degree at -3.6 MHz (0.3
+and 0.2 in 10,000); at -4.0 and +4.2 MHz the share is under 0.1 in 10,000. At 12 dB the
+deviation from 3 to 5 MHz either side is 0.09 to 0.11 degree and the mean at most 0.36 degree,
+at -3.0 MHz. The plan therefore leaves free tones within 3 MHz of the common tone out of the
+condition at 12 dB, and within 4 MHz at 4.5 dB.
 
 The case of review row S6 (common 1,000, free 3,000 at 162 MHz) is -7.1 and -6.6 dB at
 crossovers 0 and 2, well outside the condition. Over seeds 1 to 128 as built, crossover 2 held
@@ -362,10 +405,10 @@ Every figure above comes from the current loop model, with the 9-cycle forward l
 frame-summed pairs (``--report`` with every section, of which ``free`` takes about three minutes
 on four workers). The figures over many seeds, the equal offsets, the level from which
 crossovers hold and the hold after the common signal goes come from the model's scenario
-functions as ``runs/r45_loop_figures.py`` calls them (run r45), and the beat sweep from
-``runs/r48_beat_sweep.py`` (run r48), which places the free tone as run r45 did. The model steps
-its signal path in blocks of 16 band samples, which gives the same registers, errors and phasors
-as stepping cycle by cycle.
+functions as ``runs/r45_loop_figures.py`` calls them (run r45), the beat sweep from
+``runs/r48_beat_sweep.py`` (run r48) and the tail sweep from ``runs/r49_tail_sweep.py`` (run
+r49), which place the free tone as run r45 did. The model steps its signal path in blocks of 16
+band samples, which gives the same registers, errors and phasors as stepping cycle by cycle.
 
 Not covered
 -----------
@@ -383,6 +426,15 @@ Not covered
   a few MHz from the crossover. Beats below -5 MHz, free tones beside crossovers 0 and 1 in that
   sweep, free tones in bands 1 and 2, several free tones in one band, free noise and common
   signals other than tones were not run, and the sweep was not run on the RTL or a netlist.
-* The edges of the beat regions are where the last of 8 or 16 seeds failed; more seeds may widen
-  them. The lock condition keeps 0.3 MHz beyond the half's region at the budget and 0.4 MHz
-  beyond the failing beats below the common tone at 4.5 dB, over those seeds.
+* The condition's edges rest on a share of failing runs estimated from a normal spread of the
+  end phase, which was checked on 2,048 seeds at two beats only. At the edges the share comes
+  from 512 seeds a beat, and elsewhere from windows of 48 to 80 runs on beats 0.25 MHz apart; a
+  bias narrower than 0.25 MHz between those steps would show only on the 8 or 16 seeds of run
+  r48. The condition keeps about a factor of 4 below one in 10,000 at its edges: 0.26 in 10,000
+  at 186.0 MHz, 0.005 and 0.09 in 10,000 at 4.0 MHz below and 4.2 MHz above the common tone, and
+  under 0.4 in 10,000 in the windows beside every region named below 186.5 MHz. The one in
+  10,000 is a margin for what the loop model leaves out; the model and the RTL were not compared
+  on these cases.
+* The share was measured at 4.5 and 12 dB only. Ratios between them ran on 8 or 16 seeds
+  (10 dB at the fractions with q up to 10, and the level sweeps above), and since failures do
+  not grow steadily as the ratio falls, the share between 4.5 and 12 dB is not known.

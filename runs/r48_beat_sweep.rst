@@ -179,3 +179,7 @@ Not run
   it. The condition's margins (0.3 MHz beside a half, 0.4 MHz at the 3 MHz bound below the
   common tone at 4.5 dB) hold over those seeds only.
 - None of these cases was run on the RTL or a netlist here.
+
+Run r49 later ran the same free tone on 64 to 2,048 seeds a beat and found runs failing once in
+a few hundred beside six sevenths, from 209.7 to 216.6 MHz, outside the regions above, and
+3.0 MHz below the common tone at 4.5 dB; the plan's condition was restated from that sweep.

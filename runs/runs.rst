@@ -586,3 +586,13 @@ Every run that decided something, in order. Setup is the worst slack at SS and h
      -
      -
      - :doc:`r48_beat_sweep`
+   * - r49
+     - stitcher loop, loop model
+     - tail sweep of one free tone in band 3 against crossover 2's common tone, 81,152 runs on up to 2,048 seeds a beat: the end phase spreads normally over random starts (3 and 43 runs off of 2,048 where a normal spread gives 3.2 and 45.3); from 186.5 MHz up it leans by 0.3 to 0.7 degree and at 4.5 dB runs fail beside six sevenths outside the regions that 16 seeds showed (up to 2.1% at 216.0 MHz at the budget), and 3.0 MHz below the common tone; the lock condition restated so that fewer than one run in 10,000 fails inside it (4.5 dB only below 186.5 MHz and 4 MHz or more from the common tone)
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`r49_tail_sweep`
