@@ -354,6 +354,44 @@ def run_traffic(rng, args):
     return writes, adc, all_valid(), sorted(slots)
 
 
+# PHASE WRITES IN TRAFFIC
+# The loops run from sample 0 on one tone in each crossover, with the coherence threshold at 0 so
+# that no crossover holds once its pairs carry signal. Software writes each PHASE k four times
+# while the loops run, in slots of the four residues modulo 4, so that for every latency of the
+# crossing some write lands in each phase of the frame against its crossover's step. Four DESKEW
+# writes to band 0, also one in each residue, restart its buffer at samples that differ from one
+# latency to the next. Every partition takes its writes over the same bus, so a single latency
+# must explain both kinds of write.
+RETUNE_OFFSETS = (-0.0041, 0.0023, 0.0067)    # tone offsets from each crossover, cycles a sample
+RETUNE_DESKEW = (3, (3, 6, 0, 2))              # band 0's delay before the stream, then its writes
+
+
+def run_retune(rng, args):
+    samples = SAMPLES
+    n = np.arange(samples)
+    angles = rng.uniform(0, 2 * np.pi, 3)
+    x = np.zeros((sm.BANDS, samples))
+    for k, offset in enumerate(RETUNE_OFFSETS):
+        x[k] += 2500 * np.cos(2 * np.pi * (0.375 + offset) * n + angles[k])
+        x[k + 1] += 2500 * np.cos(2 * np.pi * (0.125 + offset) * n + angles[k])
+    x += rng.normal(0, 20, size=x.shape)
+
+    writes = [band_reg(k, NCO_FREQ, 0x40000000) for k in range(sm.BANDS)]
+    writes += [band_reg(0, DESKEW, RETUNE_DESKEW[0])]
+    writes += [stitcher_reg(PHASE0 + 4 * k, int(value)) for k, value in enumerate(rng.integers(0, 1 << 24, 3))]
+    writes += [stitcher_reg(KP, sm.KP), stitcher_reg(KI, sm.KI), stitcher_reg(COH, sm.COH_SHIFT << 8),
+               stitcher_reg(ST_CTRL, 1)]
+
+    # slot 100 + 50 (3i + k) + i holds PHASE k's write i, and slot 125 + 151 i band 0's DESKEW write i
+    slots = []
+    values = rng.integers(0, 1 << 24, (4, sm.CROSSOVERS))
+    for i in range(4):
+        for k in range(sm.CROSSOVERS):
+            slots.append((100 + 50 * (3 * i + k) + i, STITCHER_BASE + PHASE0 + 4 * k, int(values[i, k])))
+        slots.append((125 + 151 * i, BAND_BASE[0] + DESKEW, RETUNE_DESKEW[1][i]))
+    return writes, to_adc(x), all_valid(samples), sorted(slots)
+
+
 # CALIBRATION RESTART
 # Every band calibrates from sample 0 as in the calibration run, then its channel changes and
 # software clears cal_en, writes a longer TRAIN delay and sets cal_en again. The PRBS and the
@@ -483,18 +521,20 @@ def run_wtap_rails(rng, args):
     return writes, adc, all_valid(samples)
 
 
+# Each run draws its random numbers from its own seed, so that a run added later changes no other.
 RUNS = {
-    "datapath": run_datapath,
-    "gaps": run_gaps,
-    "saturation": run_saturation,
-    "taps": run_taps,
-    "taps2": run_taps2,
-    "rails": run_rails,
-    "calibration": run_calibration,
-    "tracking": run_tracking,
-    "traffic": run_traffic,
-    "training": run_training,
-    "wtap_rails": run_wtap_rails,
+    "datapath": (run_datapath, 2),
+    "gaps": (run_gaps, 3),
+    "saturation": (run_saturation, 5),
+    "taps": (run_taps, 6),
+    "taps2": (run_taps2, 7),
+    "rails": (run_rails, 4),
+    "calibration": (run_calibration, 1),
+    "tracking": (run_tracking, 8),
+    "traffic": (run_traffic, 9),
+    "training": (run_training, 10),
+    "wtap_rails": (run_wtap_rails, 11),
+    "retune": (run_retune, 12),
 }
 
 
@@ -588,6 +628,16 @@ def band_events(timed, band):
     return [(cycle, address & 0xFF, data) for cycle, address, data in timed if address >> 8 == band + 1]
 
 
+def phase_write_effect(timed):
+    """For each PHASE k write in traffic, its crossover, value and the first loop step it meets."""
+    effect = []
+    for cycle, address, data in timed:
+        if address >> 8 == STITCHER_BASE >> 8:
+            k = ((address & 0xFF) - PHASE0) >> 2
+            effect.append((k, data, sm.phase_write_frame(k, cycle)))
+    return tuple(effect)
+
+
 def timed_effect(timed, configs, samples):
     """What the writes in traffic do to each band, so that latencies with one effect share a run."""
     effect = []
@@ -597,7 +647,7 @@ def timed_effect(timed, configs, samples):
         calibrating, ref_i, ref_q = sm.calibration_schedule(samples, config, events)
         bypassed = sm.bypass_schedule(samples, config, events)
         effect.append((restarts, calibrating.tobytes(), ref_i.tobytes(), ref_q.tobytes(), bypassed.tobytes()))
-    return tuple(effect)
+    return tuple(effect) + (phase_write_effect(timed),)
 
 
 def model_run(name, writes, adc, valid, args, timed=()):
@@ -721,8 +771,9 @@ def write_run(name, writes, adc, valid, args, slots=()):
         handle.write(header())
         handle.write("\n".join(lines) + "\n")
 
+    # The bench reads the trace only in runs without writes in traffic.
     stitcher_config = sm.configure(writes, args.eq_taps)[1]
-    if stitcher_config.loop_en:
+    if stitcher_config.loop_en and not slots:
         write_loop_trace(base + ".loop.hex", drained[2], stitcher_config)
     with open(base + ".expect.hex", "w") as handle:
         handle.write(header())
@@ -785,8 +836,9 @@ def main():
     args = parser.parse_args()
 
     for name in args.runs:
-        rng = np.random.default_rng(sorted(RUNS).index(name) + 1)
-        writes, adc, valid, *slots = RUNS[name](rng, args)
+        run, seed = RUNS[name]
+        rng = np.random.default_rng(seed)
+        writes, adc, valid, *slots = run(rng, args)
         results, stitched = write_run(name, writes, adc, valid, args, *slots)
         status = " ".join(f"{r.status:02X}" for r in results)
         print(f"{name}: {adc.shape[1]} samples, {len(writes)} writes, band status {status}, "

@@ -666,6 +666,18 @@ PHASOR_STEP = 16       # pair at the adder to the phasor it gives at the stitche
 CROSSOVER_HISTORY = len(CROSSOVER) - 1 + len(INTERPOLATOR) - 1
 
 
+def phase_step_cycle(k, f):
+    """Cycle in which crossover k takes its step of frame f, which PHASE k shows from the next."""
+    return FRAME * f + k + 1 + ADDER_CYCLE + PHASE_STEP - 1
+
+
+def phase_write_frame(k, cycle):
+    """First frame of crossover k whose step starts from a PHASE k write with reg_valid at the
+    stitcher pin in cycle. The write lands at the end of cycle + 1; a step taken in that cycle or
+    before is overwritten, and the steps from cycle + 2 on continue from the written value."""
+    return max(0, -(-(cycle + 2 - phase_step_cycle(k, 0)) // FRAME))
+
+
 @dataclass
 class LoopTrace:
     """Register values of each crossover after its pair of frame f, which is output 4f + k + 1."""
@@ -704,7 +716,7 @@ def stitcher_block(b_i, b_q, first, last):
     return np.array(w_i), np.array(w_q)
 
 
-def closed_loop(fronts, stitcher_config, block=16):
+def closed_loop(fronts, stitcher_config, block=16, phase_writes=()):
     """Band rotators and stitcher with the phase loops closed, from the equalizer outputs.
 
     Band sample m of band k+1 is rotated with the phasor that stood at the stitcher pins at
@@ -712,6 +724,11 @@ def closed_loop(fronts, stitcher_config, block=16):
     accumulator as it stood after the pair of output t - PHASOR_STEP. A block of band samples
     needs only pairs that earlier blocks have formed, because PHASOR_LOOKBACK + PHASOR_STEP
     is at least twice the block.
+
+    phase_writes are PHASE k writes in traffic as (cycle, k, data), with the cycle of reg_valid at
+    the stitcher pin. Each replaces the accumulator before the step of frame
+    phase_write_frame(k, cycle) and leaves the integrator as it is. The trace's phase holds the
+    accumulator after each step, so a write is seen in it only from that step on.
     """
     assert 2 * block <= PHASOR_LOOKBACK + PHASOR_STEP
     e_i = np.array([front.stages["e_i"] for front in fronts])
@@ -736,6 +753,9 @@ def closed_loop(fronts, stitcher_config, block=16):
     w_i = np.zeros((BANDS, outputs), dtype=np.int64)
     w_q = np.zeros((BANDS, outputs), dtype=np.int64)
     next_pair = [k + 1 for k in range(CROSSOVERS)]
+    pending = [sorted((phase_write_frame(k, cycle), cycle, data & 0xFFFFFF)
+                      for cycle, crossover, data in phase_writes if crossover == k)
+               for k in range(CROSSOVERS)]
 
     for first in range(0, samples, block):
         last = min(first + block, samples)
@@ -759,6 +779,8 @@ def closed_loop(fronts, stitcher_config, block=16):
             while next_pair[k] < 2 * last:
                 n = next_pair[k]
                 f = (n - k - 1) // FRAME
+                while pending[k] and pending[k][0][0] <= f:
+                    loops[k].phase = pending[k].pop(0)[2]
                 a, b = pair_at(w_i, w_q, k, n)
                 error[k, f], held[k, f] = loops[k].update(a, b, config.loop_en)
                 integ[k, f] = loops[k].integ
@@ -786,21 +808,27 @@ def static_phasors(stitcher_config):
 def receiver(adc, valid, writes, eq_taps=EQ_TAPS, lms_delay=LMS_DELAY, trace=False, timed=()):
     """Whole datapath, adc and valid shaped (4, samples).
 
-    writes come before sample 0. timed are band writes in traffic as (cycle, AHB address, data),
-    with the cycle of reg_valid at the partition pins. With loop_en written the loops run closed
-    from sample 0. With trace the loop trace comes third, and it is None while the loop holds.
+    writes come before sample 0. timed are writes in traffic as (cycle, AHB address, data), with
+    the cycle of reg_valid at the partition pins: band writes, and PHASE k writes while the loops
+    run. With loop_en written the loops run closed from sample 0. With trace the loop trace comes
+    third, and it is None while the loop holds.
     """
     bands, stitcher_config = configure(writes, eq_taps)
     events = [[] for _ in range(BANDS)]
+    phase_writes = []
     for cycle, address, data in sorted(timed):
         target = address >> 8
-        if not 1 <= target <= BANDS:
+        offset = address & 0xFF
+        if 1 <= target <= BANDS:
+            events[target - 1].append((cycle, offset, data))
+        elif target == 5 and offset in (0x30, 0x34, 0x38) and stitcher_config.loop_en:
+            phase_writes.append((cycle, (offset - 0x30) >> 2, data))
+        else:
             raise ValueError(f"write to 0x{address:03X} in traffic is not modelled")
-        events[target - 1].append((cycle, address & 0xFF, data))
     fronts = [band_front(adc[k], valid[k], bands[k], lms_delay, events[k]) for k in range(BANDS)]
     loop_trace = None
     if stitcher_config.loop_en:
-        cos, sin, loop_trace = closed_loop(fronts, stitcher_config)
+        cos, sin, loop_trace = closed_loop(fronts, stitcher_config, phase_writes=phase_writes)
         results = [band_rotate(fronts[k], cos[k], sin[k]) for k in range(BANDS)]
     else:
         phasors = static_phasors(stitcher_config)

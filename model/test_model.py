@@ -770,13 +770,46 @@ def test_bypass_in_traffic():
     assert z_i[187] != 0 and z_i[249] != 0
 
 
+def test_phase_write_in_traffic():
+    # crossover k takes its step of frame f in cycle 4f + k + 59; a write with reg_valid at the
+    # pin in cycle c lands at the end of c + 1 and meets the first step from c + 2 on
+    assert [sm.phase_step_cycle(k, 0) for k in range(sm.CROSSOVERS)] == [59, 60, 61]
+    assert sm.phase_write_frame(1, 1000) == 236 and sm.phase_step_cycle(1, 236) == 1004
+    assert sm.phase_write_frame(1, 1002) == 236 and sm.phase_write_frame(1, 1003) == 237
+    assert sm.phase_write_frame(0, 0) == 0
+
+    adc, valid, writes = crossover_stimulus(1600)
+    writes += [(0x530, 0x400000), (0x534, 0x900000), (0x538, 0xE00000), (0x514, sm.COH_SHIFT << 8), (0x500, 1)]
+    _, _, plain = sm.receiver(adc, valid, writes, trace=True)
+    value = 0x123456
+    for k, c in ((0, 1001), (1, 1202), (2, 1203), (2, 1204)):
+        f0 = sm.phase_write_frame(k, c)
+        _, _, trace = sm.receiver(adc, valid, writes, trace=True, timed=[(c, 0x530 + 4 * k, value)])
+        # every loop before the write's step, and the integrator up to it, run as without the write
+        assert np.array_equal(trace.phase[:, :f0], plain.phase[:, :f0]), (k, c)
+        assert np.array_equal(trace.integ[:, :f0 + 1], plain.integ[:, :f0 + 1]), (k, c)
+        # the step of frame f0 starts from the written value
+        assert not trace.held[k, f0]
+        step = trace.integ[k, f0 - 1] + ((int(trace.error[k, f0]) * sm.KP) >> sm.KP_SHIFT)
+        assert trace.phase[k, f0] == (value - step) % sm.PHASE_TURN, (k, c)
+        assert trace.phase[k, f0] != plain.phase[k, f0], (k, c)
+
+    # other stitcher writes in traffic, and PHASE writes while the loops hold, are outside the model
+    for address, extra in ((0x510, []), (0x530, [(0x500, 0)])):
+        try:
+            sm.receiver(adc, valid, writes + extra, timed=[(1500, address, 1)])
+        except ValueError:
+            continue
+        raise AssertionError(f"write to 0x{address:03X} in traffic taken")
+
+
 TESTS = [test_trim_dc, test_nco_frequency, test_sine_table, test_halfband_complementary,
          test_decimator_phase, test_interpolator_and_rotation, test_crossover_sum, test_prbs_and_lms,
          test_lms_update_delay, test_lms_tap_limits, test_phase_error, test_loop_update, test_coherence_hold,
          test_overlap_pairs, test_full_averages, test_closed_loop_holding, test_closed_loop_timing,
          test_closed_loop_locks, test_loop_model_timing, test_forward_latency, test_free_tone_lock,
          test_free_tone_outside, test_coherence_limits, test_deskew_in_traffic, test_calibration_restart,
-         test_bypass_in_traffic]
+         test_bypass_in_traffic, test_phase_write_in_traffic]
 
 if __name__ == "__main__":
     for test in TESTS:

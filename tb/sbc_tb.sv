@@ -2324,6 +2324,10 @@ module sbc_tb;
     // closed loops against the model, bit for bit
     run_tracking("tracking");
 
+    // PHASE writes while the loops run, against the model at the latency that band 0's DESKEW
+    // writes in the same run give
+    run_timed("retune");
+
     setup_tone_run(kp, ki);
 
     // lock from random phases, one crossover at a time
