@@ -289,7 +289,9 @@ ways:
   ones, without cell delays. Each run puts one level's netlist among the RTL of the others.
   ``make full_gatesim`` (and ``full_gatesim_b0``) runs the same bench, the closed-loop run
   among its twelve tests, on the final netlists of the top and both partitions together, also
-  without cell delays and in two-state logic; it passes for A0 and B0 (runs r46 and r47).
+  without cell delays and in two-state logic; it passes for A0 and B0 (runs r46 and r47). The
+  loop run's vector set retune, with ``PHASE`` writes while the loops run, joined the bench
+  after those runs and has run on the RTL only (run r50).
 
 Start-up programming
 ====================

@@ -417,7 +417,9 @@ Not covered
   transport, which the model self-test measures on the RTL. Its other delays are the figures
   above. The RTL loop is checked against the reference model instead. The bench's loop run closes the loops on
   the vector set tracking, compares the wideband output with the model bit for bit and checks
-  875 ``INTEG`` and ``PHASE`` reads taken while the loops run.
+  875 ``INTEG`` and ``PHASE`` reads taken while the loops run. On the vector set retune it
+  writes each ``PHASE`` k four times while the loops run and compares the output bit for bit
+  too.
 * Converter noise shaping, gain mismatch between bands and the deskew and equalizer delays
   (equal for every band) are not modelled.
 * The lock condition rests on free tones in the outer bands, 60 to 200 MHz from the crossover,

@@ -364,8 +364,9 @@ Writes in traffic
 
 Cycle ``c`` is the cycle in which a write's ``reg_valid`` rises at the band channel's pin, and
 the write lands at the end of c + 1. The reference model applies ``DESKEW``, ``CTRL`` and
-``TRAIN`` writes made while the stream runs by the rules below. Other writes in traffic are
-outside the model.
+``TRAIN`` writes made while the stream runs by the rules below, and ``PHASE`` k writes made
+while the loops run by the rule in section Loop arithmetic. Other writes in traffic are outside
+the model.
 
 - ``DESKEW``. The buffer takes the new delay ``D`` in the frame of four cycles after the one in
   which the write lands, and the fill restarts at band sample::
@@ -532,6 +533,16 @@ For the pair read in slot k, ``a`` is band k+1's ``P`` and ``b`` is band k's ``P
 5. Phasor. Band k+1 takes ``(cos, sin)`` of ``phase_k[23:14]`` from the same quarter table as
    the NCO, and band 0 takes ``BAND0_PHASE[23:14]``. Each phasor is refreshed once a frame and
    held in between. Reset sets every phasor to the table value at angle 0, (32767, 101).
+
+A ``PHASE`` k write reaches every partition's pin in the same cycle ``c``, counted as in the
+band channel, and lands at the end of c + 1. Crossover k takes its step of frame ``f`` in cycle
+4f + k + 59, 12 cycles after its pair is at the adder's inputs, and ``PHASE`` k shows it from
+the next cycle. The first step taken in cycle c + 2 or later starts from the written value, and
+its phasor with it; a step taken in c + 1 or before is overwritten, though its phasor still
+reaches the band. The reference model applies ``PHASE`` writes made while the loops run by this
+rule, and the vector set retune of the bench's loop run checks it: the RTL matches the model in
+every output sample, while the model with the writes one or two cycles earlier or later differs
+from that output in 2,756 to 3,512 of its 4,000 samples (run r50).
 
 The loop is proportional-integral, so a start-up offset settles instead of ringing. ``KP`` and
 ``KI`` reset to 0x380 (896) and 0x1C0 (448), chosen in the loop model for a damping factor near

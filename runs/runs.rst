@@ -596,3 +596,13 @@ Every run that decided something, in order. Setup is the worst slack at SS and h
      -
      -
      - :doc:`r49_tail_sweep`
+   * - r50
+     - bench, reference model
+     - vector set retune in ``test=loop``: ``PHASE`` k written four times a crossover while the loops run, with four ``DESKEW`` writes to band 0, against the model's streams over latencies 0 to 17; the RTL matches at latency 6 in all 4,000 samples, a copy with the stitcher's register block taking a held ``reg_valid`` again in every cycle fails (2,916 samples differ), and moving the writes by one or two cycles in the model changes 2,756 to 3,512 samples; run on the RTL only
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`r50_phase_writes_in_traffic`

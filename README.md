@@ -8,11 +8,11 @@ The picture is the routed top (504.414 x 165.78 um) from run r40, which run r46'
 
 ## Status
 
-The RTL is frozen at commit `4eb1bb5`. Commit `12b9370` corrected the shift constraints of every level: the scan enable's constant now sits on the scan flops' `SE` pins instead of the `scan_en` port, so the registers behind the clock gates (1,500 of the band channel's 3,544 and 70 of the stitcher's, which the earlier files left without a clock in mode `shift`) are clocked and constrained in both modes, and the placement gate checks it again. Run r46 (`runs/r46_shift_constraints_signed_off.rst`) rebuilt the partitions' A0 and B0 and the top's A0 at that commit from an empty `build/` folder and ran sign-off on them: A0 and B0 of `band_channel` and `stitcher` and A0 of `sbc_top` have SIGNOFF PASS at commit `12b9370` (recorded in `runs/signoff.csv`). The partitions came out with the sign-off figures of runs r13, r25 and r28 but for the count of timed endpoints, and the top's A0 came out with run r40's figures and layout picture (setup +181.2 ps at SS, hold +5.02 ps at FF in both modes, 6,341 cells). Run r47 (`runs/r47_top_b0_shift_constraints.rst`) then built the top's B0 on those databases and ran its sign-off: B0 of `sbc_top` has SIGNOFF PASS at commit `c33122a` (recorded), whose flow and constraints are those of `12b9370`, with run r42's figures and layout picture (setup +206.8 ps, hold +5.22 ps, 6,772 cells). Every level and revision is therefore signed off under the corrected shift constraints. Release 1.3 (tag `release-1.3`, run r44) and the earlier releases hold the earlier shift constraints. CI passed at commit `d7cb99f` (20.8 minutes on an otherwise idle machine). The README's figures come from runs r46 and r47 (commits `12b9370` and `c33122a`), and its loop figures from runs r45, r48 and r49 on the loop model of commit `d3703fd`, unchanged since.
+The RTL is frozen at commit `4eb1bb5`. Commit `12b9370` corrected the shift constraints of every level: the scan enable's constant now sits on the scan flops' `SE` pins instead of the `scan_en` port, so the registers behind the clock gates (1,500 of the band channel's 3,544 and 70 of the stitcher's, which the earlier files left without a clock in mode `shift`) are clocked and constrained in both modes, and the placement gate checks it again. Run r46 (`runs/r46_shift_constraints_signed_off.rst`) rebuilt the partitions' A0 and B0 and the top's A0 at that commit from an empty `build/` folder and ran sign-off on them: A0 and B0 of `band_channel` and `stitcher` and A0 of `sbc_top` have SIGNOFF PASS at commit `12b9370` (recorded in `runs/signoff.csv`). The partitions came out with the sign-off figures of runs r13, r25 and r28 but for the count of timed endpoints, and the top's A0 came out with run r40's figures and layout picture (setup +181.2 ps at SS, hold +5.02 ps at FF in both modes, 6,341 cells). Run r47 (`runs/r47_top_b0_shift_constraints.rst`) then built the top's B0 on those databases and ran its sign-off: B0 of `sbc_top` has SIGNOFF PASS at commit `c33122a` (recorded), whose flow and constraints are those of `12b9370`, with run r42's figures and layout picture (setup +206.8 ps, hold +5.22 ps, 6,772 cells). Every level and revision is therefore signed off under the corrected shift constraints. Commit `f1c6c84` added the vector set retune to the bench's loop run after those runs (run r50, `runs/r50_phase_writes_in_traffic.rst`); with the RTL unchanged, the bench, mutants and coverage have run with it in CI, and no sign-off run, gate simulation or netlist run has. Release 1.3 (tag `release-1.3`, run r44) and the earlier releases hold the earlier shift constraints. CI passed at commit `f1c6c84` (14.7 minutes on an otherwise idle machine). The README's figures come from runs r46 and r47 (commits `12b9370` and `c33122a`), and its loop figures from runs r45, r48 and r49 on the loop model of commit `d3703fd`, unchanged since.
 
 Closed:
 
-- RTL, reference model and testbench of all three levels, at full size. All twelve bench runs pass, including the loop run compared bit for bit with the loops closed.
+- RTL, reference model and testbench of all three levels, at full size. All twelve bench runs pass, including the loop run compared bit for bit with the loops closed, on the vector set tracking and on the vector set retune, which writes every `PHASE` k four times while the loops run (run r50). A copy of the stitcher whose register block takes a held `reg_valid` as a new transfer in every cycle fails that run.
 - A0, `band_channel` and `stitcher`: SIGNOFF PASS at commit `12b9370` under the corrected shift constraints (run r46), on layouts with the figures of run r13 (band channel setup +42.6 ps, hold +5.03 ps in both modes; stitcher setup +14.1 ps, hold +3.95 ps); earlier with `--release` in r27, r29, r30 and r44 under the earlier shift constraints. Figures in `runs/signoff.csv`.
 - A0, `sbc_top`: SIGNOFF PASS at commit `12b9370` (run r46), 28 checks passing (setup +181.2 ps at SS, hold +5.02 ps at FF in both modes, static drop 0.765%, worst register clock pin 51.6 ps at TT, worst data transition 142.5 ps at SS, DRC, LVS, electrical, clocks, routing, crossings, equivalence with the RTL, bench, mutants, coverage and levels among them), on a layout with run r40's figures: 6,341 cells, a buffer on each long clock leg, clock nets on M4 to M7 at twice the minimum spacing and padding buffers with a slew floor of 75 ps at SS (`runs/r40_top_clock_spacing_signed_off.rst`); earlier with `--release` in r44 under the earlier shift constraints.
 - Flat timing of the whole design (`make flat_timing`, run r46): setup and hold pass in both modes at SS and FF (setup +14.15 ps, worst hold +4.53 ps at FF in both modes), with every register of every level clocked and constrained in both modes under the delivered SDCs, and the boundary registers arrive within 20.3 ps at SS and 20.2 ps at FF, inside the plan's 25 ps window (review row R9). Under the B0 constraints (`make flat_timing_b0`, run r47) it passes as well (setup +16.34 ps, hold +1.98 ps at FF in both modes, every register clocked and constrained, window 24.4 ps at SS and 19.5 ps at FF).
@@ -29,7 +29,7 @@ Closed:
 Open (`signoff/pending` is empty; each item is listed here with its figure):
 
 - Phase-matching loop lock (r21, r45, r48, r49): lock within 1 degree is specified only when the common signal exceeds the strongest free tone by at least 12 dB in each half of every crossover's pair after the frame sum and no free tone lies within 3 MHz of that crossover's common tone, or by 4.5 dB while, in addition, no free tone lies within 4 MHz of that common tone and no free tone's beat against it lies above 186.5 MHz, within 1.5 MHz of half the 250 MHz frame rate or within 1 MHz of any other p/q of it with q from 3 to 10. At 4.5 and 12 dB inside the condition the loop model leaves fewer than one random start in 10,000 more than 1 degree off, by the mean and spread of the end phase; other ratios were not run on many seeds. In the loop model's beat sweeps (runs r48 and r49) such beats left crossover 2 up to 10.3 degrees off at 4.5 dB (14 of 16 seeds at a sixth, 41.7 MHz); from 186.5 MHz up the end phase leans by 0.3 to 0.7 degree, and at 4.5 dB up to 2.1% of runs failed (216.0 MHz at the budget, 2,048 seeds); a half left 1 of 16 seeds 1.16 degrees off at 10 dB, and a free tone at the common tone's frequency moved it up to 14.5 degrees at 12 dB; the sweeps cover one free tone in band 3 beside crossover 2 and did not run on the RTL. Outside the condition lock is not specified: with common tones of 1,000 and free tones of 3,000 (-7.1 and -6.6 dB), over 128 seeds crossover 2 holds or slips on 4 and ends more than 1 degree off on 25, crossover 0 ends more than 1 degree off on 31, and holds and slips occur from about 6.5 dB below the common signal (review row S6). Common tones at neighbouring crossovers with offsets within about 3 MHz of each other are excluded too: with equal offsets crossover 2 settles 4.4 degrees off, with no free tone stronger than 20.6 dB below the common signal.
-- Weaknesses found and not yet mended: the band channel's mutant #11 and the stitcher's #12 and #108 survive, each proved unable to change an output under the specified operating conditions (`make mutant_proofs`) but not caught by a run. The loop latency script has run on the RTL only; the final netlists carry it by the equivalence proofs of each level. `make full_gatesim` runs the top's bench on the three final netlists together without delays in two-state logic. `make full_gatesim4` and `full_gatesim4_b0` run them in Icarus in four-state logic, every flop, clock-gate latch and SRAM word starting unknown, and saw no unknown output, but Icarus needs 0.2 to 0.4 s a cycle, so they run only the reset and the first 6,000 valid outputs of the tests resets and workload; one whole A0 workload run passed (12,640 cycles, 89 minutes). The other ten tests ran four-state on run r40's A0 netlists by the same script (`scripts/full_gatesim --simulator icarus --tests ...`, not a make target) to their first 6,000 valid outputs, taps and taps2 to their end, and saw no unknown output (`runs/r44_release_1_3.rst`); on run r42's B0 netlists the five shorter ones (registers, events, sweep, taps, taps2) did the same. The later resets of the workload test, its determinism runs, the rest of each longer test and, on B0, the tests loop, datapath, gaps, saturation and calibration have not been run in four-state logic, and none of these runs has delays. `make LEVEL.scan_shift` runs in Verilator, where an unknown bit shows only as a difference between runs from all zeros, all ones and a random start; `make LEVEL.scan_shift4` flushes the same chains four-state in Icarus, and every chain of the three levels' A0 and B0 netlists (run r31's top) passes with no unknown bit once filled, the top in about an hour, as do the A0 top of run r40 (72 minutes) and the B0 top of run r42 (86 minutes); B0 netlists run through `scripts/scan_shift --simulator icarus --levels-from` a folder that links each level's B0 netlist beside A0's chain report, which has no make target. Neither four-state target is part of `make signoff` or CI, for their run time. The boundary balance plans for 20 ps even where the window is already narrower (run r31's third round made 28 moves for 0.9 ps; in run r35 the later rounds found nothing to gain). The top's flow runs no IR analysis of its own, so the grid fault above the band channels was seen only by sign-off (run r35's first build).
+- Weaknesses found and not yet mended: the vector set retune (run r50) has run on the RTL only, after the sign-off runs and netlist simulations of runs r46 and r47. No run places a `STATUS` event in the two cycles after a clearing write lands, so a stitcher register block that repeats a held transfer would pass every run on that effect alone; retune catches it through its `PHASE` writes. The band channel's mutant #11 and the stitcher's #12 and #108 survive, each proved unable to change an output under the specified operating conditions (`make mutant_proofs`) but not caught by a run. The loop latency script has run on the RTL only; the final netlists carry it by the equivalence proofs of each level. `make full_gatesim` runs the top's bench on the three final netlists together without delays in two-state logic. `make full_gatesim4` and `full_gatesim4_b0` run them in Icarus in four-state logic, every flop, clock-gate latch and SRAM word starting unknown, and saw no unknown output, but Icarus needs 0.2 to 0.4 s a cycle, so they run only the reset and the first 6,000 valid outputs of the tests resets and workload; one whole A0 workload run passed (12,640 cycles, 89 minutes). The other ten tests ran four-state on run r40's A0 netlists by the same script (`scripts/full_gatesim --simulator icarus --tests ...`, not a make target) to their first 6,000 valid outputs, taps and taps2 to their end, and saw no unknown output (`runs/r44_release_1_3.rst`); on run r42's B0 netlists the five shorter ones (registers, events, sweep, taps, taps2) did the same. The later resets of the workload test, its determinism runs, the rest of each longer test and, on B0, the tests loop, datapath, gaps, saturation and calibration have not been run in four-state logic, and none of these runs has delays. `make LEVEL.scan_shift` runs in Verilator, where an unknown bit shows only as a difference between runs from all zeros, all ones and a random start; `make LEVEL.scan_shift4` flushes the same chains four-state in Icarus, and every chain of the three levels' A0 and B0 netlists (run r31's top) passes with no unknown bit once filled, the top in about an hour, as do the A0 top of run r40 (72 minutes) and the B0 top of run r42 (86 minutes); B0 netlists run through `scripts/scan_shift --simulator icarus --levels-from` a folder that links each level's B0 netlist beside A0's chain report, which has no make target. Neither four-state target is part of `make signoff` or CI, for their run time. The boundary balance plans for 20 ps even where the window is already narrower (run r31's third round made 28 moves for 0.9 ps; in run r35 the later rounds found nothing to gain). The top's flow runs no IR analysis of its own, so the grid fault above the band channels was seen only by sign-off (run r35's first build).
 
 ## Targets and results
 
@@ -60,7 +60,7 @@ A0 is signed off on the base figures; B0 raises hold uncertainty to 10 ps and cu
 make ci
 ```
 
-It runs the sign-off command's function checks (lock, design, bench, mutants and coverage) at every level, the three levels side by side, takes the band channel through synthesis, scan, floorplan, grid and placement with the placement gate, its bad twin and the floorplan check, runs the early constraint check on every level (the stitcher's on its floorplan, where its scan flops exist), and runs the model self-test, the loop latency check and the four-state reset simulation. `.ci/run` installs what it needs and calls it. CI passed at commit `d7cb99f` in 20.8 minutes, in a fresh clone with an empty home folder, on the 15-core machine with nothing else running, and at commit `ece1459` in 25.7 minutes beside a 10-thread sign-off run.
+It runs the sign-off command's function checks (lock, design, bench, mutants and coverage) at every level, the three levels side by side, takes the band channel through synthesis, scan, floorplan, grid and placement with the placement gate, its bad twin and the floorplan check, runs the early constraint check on every level (the stitcher's on its floorplan, where its scan flops exist), and runs the model self-test, the loop latency check and the four-state reset simulation. `.ci/run` installs what it needs and calls it. CI passed at commit `f1c6c84` in 14.7 minutes, in a fresh clone with an empty home folder, on the 15-core machine with nothing else running, at commit `d7cb99f` in 20.8 minutes the same way, and at commit `ece1459` in 25.7 minutes beside a 10-thread sign-off run.
 
 The project needs these tools: the machine's `signoff` command (the project's sign-off), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog, Python 3 with NumPy, GNU make, and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
 
