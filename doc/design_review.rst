@@ -247,23 +247,26 @@ model and the workload run, and row S7 from the bench's calibration restart run.
        in 48-bit and 47-bit accumulators. The loop model now steps the built forward latency of
        9 cycles, and at the bench's workload levels every crossover locked on 20 of 20 random
        starts. The plan specifies lock only when, in each half of every pair, the common signal
-       exceeds the strongest free tone (content in one band only) by at least 12 dB after the
-       frame sum and no free tone lies within 3 MHz of the crossover's common tone, or by 4.5 dB
-       while, in addition, no free tone lies within 4 MHz of that tone and no free tone's beat
-       against it lies above 186.5 MHz, within 1.5 MHz of half the frame rate or within 1 MHz of
-       any other p/q of it with q up to 10, and not where common tones at neighbouring
-       crossovers have offsets within about 3 MHz of each other (up to 4.4 degrees off with
-       equal offsets). At 4.5 and 12 dB inside the condition the loop model leaves fewer than
-       one random start in 10,000 more than 1 degree off, by the mean and spread of the end
-       phase. A sweep at 60, 162 and 200 MHz from the crossover locked every seed from 1.5 dB
-       up. A sweep of the beat in 0.1 MHz steps (run r48) left crossover 2 more than 1 degree
-       off at 4.5 dB at those fractions and within 3 MHz of the common tone (up to 10.3 degrees
-       at a half, 14 of 16 seeds at a sixth, 41.7 MHz) and 1 of 16 seeds 1.16 degrees off at
-       10 dB at a half. On 64 to 2,048 seeds a beat (run r49) the end phase leans by 0.3 to 0.7
-       degree from 186.5 MHz up, and at 4.5 dB runs failed from 209.7 to 216.6 MHz, outside the
-       regions that 16 seeds had shown (2.1% of 2,048 runs at 216.0 MHz at the budget), and
-       3.0 MHz below the common tone; at 12 dB no run failed, on 512 seeds at the seven largest
-       fractions and on 16 at every beat from 3 MHz in 1 MHz steps, with at most 0.58 degree.
+       exceeds the strongest free tone (content in one band only) by at least 12 dB after the frame
+       sum, no free tone lies within 3 MHz of the crossover's common tone and the independent noise
+       in each band lies at least 22 dB below the common tone, and not where common tones at
+       neighbouring crossovers have offsets within about 3 MHz of each other (up to 4.4 degrees off
+       with equal offsets). Inside the condition the loop model at 12 dB and the reference model at
+       12 dB at p/q of the frame rate with q from 11 to 22 (run r51) leave fewer than one random
+       start in 10,000 more than 1 degree off, by the mean and spread of the end phase. A sweep at
+       60, 162 and 200 MHz from the crossover locked every seed from 1.5 dB up. A sweep of the beat
+       in 0.1 MHz steps (run r48) left crossover 2 more than 1 degree off at 4.5 dB within 1 MHz of
+       p/q with q up to 10 and within 3 MHz of the common tone (up to 10.3 degrees at a half, 14 of
+       16 seeds at a sixth, 41.7 MHz) and 1 of 16 seeds 1.16 degrees off at 10 dB at a half. On 64
+       to 2,048 seeds a beat (run r49) the end phase leans by 0.3 to 0.7 degree from 186.5 MHz up,
+       and at 4.5 dB runs failed from 209.7 to 216.6 MHz (2.1% of 2,048 runs at 216.0 MHz at the
+       budget) and 3.0 MHz below the common tone; at 12 dB no run failed, on 512 seeds at the seven
+       largest fractions and on 16 at every beat from 3 MHz in 1 MHz steps, with at most 0.58
+       degree. On the reference model (run r51) beats within about 15 kHz of p/q with q from 11 to
+       22 fail at 4.5 dB, by an amount that depends on the common signal's level and the noise: about
+       half of the runs at the elevenths with common tones of 3,000 at the converters, and 72
+       of 128 at a twelfth with 20 counts rms of noise. Lock below 12 dB is therefore not
+       specified.
        Open limit: outside the condition lock is not specified. The case with common tones at
        1,000 and free tones at 3,000 (-7.1 and -6.6 dB at crossovers 0 and 2), run on 128 seeds
        at the built 9 cycles: crossover 2 held or slipped on 4 and ended more than 1 degree off
@@ -272,7 +275,8 @@ model and the workload run, and row S7 from the bench's calibration restart run.
      - ``test=workload``, the capture check of ``test=registers``, the loop report of the
        loop model, the model self-test, which measures the forward latency on the RTL and
        requires lock on 8 seeds at 4.5 dB at both timings, the loop model's sweeps of run r45,
-       its beat sweep of run r48 and its tail sweep of run r49.
+       its beat sweep of run r48 and its tail sweep of run r49, and the reference model's runs beside
+       fractions of the frame rate in run r51.
    * - S7
      - A calibration cleared and started again while the stream runs, with ``TRAIN.delay``
        above 0. ``band_lms`` loaded the 0x7FFF seed only into the next-state term of the start

@@ -246,13 +246,14 @@ frequencies. At the budget every seed locked at 4.5, 3.0 and 1.5 dB.
 
 Every seed locked at 1.5 dB and above. The sweep sets the worse crossover to the ratio, so
 crossover 2 was at 1.84 to 1.91 dB there. With the free tones of the 162 MHz set at 1,175, which
-puts crossover 2 at 1.50 dB, seed 7 failed at crossover 2 by 1.02 degrees as built and 1.09 at
-the budget. For these tones we take 1.5 dB as the edge and add 3 dB, which gives the 4.5 dB of
-the plan's lock condition. The bench's workload run (common tones of 2,000, free tones of 1,500
-at 162 MHz) sits at 5.0 and 5.4 dB at crossovers 0 and 2, and on 20 seeds every crossover locked
-at both timings with at most 0.41 degree. At 4.5 dB the 60 and 162 MHz sets ran on 512 seeds at
-both timings in run r49: no run failed, and the largest mean, 0.26 degree at crossover 2 of the
-162 MHz set as built, puts the share of runs more than 1 degree off at 0.03 in 10,000.
+puts crossover 2 at 1.50 dB, seed 7 failed at crossover 2 by 1.02 degrees as built and 1.09 at the
+budget. For these tones 1.5 dB is the edge, and 3 dB above it is 4.5 dB. The plan specifies no
+lock below 12 dB, since at 4.5 dB beats near p/q of the frame rate fail (below). The bench's
+workload run (common tones of 2,000, free tones of 1,500 at 162 MHz) sits at 5.0 and 5.4 dB at
+crossovers 0 and 2, and on 20 seeds every crossover locked at both timings with at most 0.41
+degree. At 4.5 dB the 60 and 162 MHz sets ran on 512 seeds at both timings in run r49: no run
+failed, and the largest mean, 0.26 degree at crossover 2 of the 162 MHz set as built, puts the
+share of runs more than 1 degree off at 0.03 in 10,000.
 
 The three sets put each free tone's beat against the common tone at 51.4, 152.4 and 190.2 MHz
 from crossover 2's. A beat at p/q of the 250 MHz frame rate repeats every q frames, and the
@@ -267,7 +268,7 @@ fraction and 0.3 MHz either side, on seeds 1 to 16. Towards 217 MHz the free ton
 frame sum's null 500 MHz from the crossover, and the ratio asks for more than the converter's
 full scale (4,095 at the band) from 216.9 MHz at 4.5 dB and from 227.8 MHz at 12 dB; those
 beats were left out. The workload's beats of 51.4 and 152.4 MHz lie outside every region below
-(51.4 MHz is 1.4 MHz from a fifth); 190.2 MHz lies above 186.5 MHz, where the plan asks 12 dB.
+(51.4 MHz is 1.4 MHz from a fifth); 190.2 MHz lies above 186.5 MHz.
 The beats at which crossover 2 ended more than 1 degree off at 4.5 dB, as built, with the seeds
 of 16 that failed at the fraction itself, the worst mean over the region, and the failing beats
 on 8 or 16 seeds (beside six sevenths on 64 seeds, run r49):
@@ -295,7 +296,9 @@ fraction  beat (MHz)  seeds  worst mean  failing beats (MHz)
 
 No run held or slipped. On 8 or 16 seeds every failing beat lies within 0.8 MHz of p/q with q
 up to 10, the widest region being the half's (124.2 to 125.8 MHz, 3 to 16 of 16 seeds in 0.1 MHz
-steps), and no fraction with q from 11 to 16 failed. At 10 dB a beat of 125 MHz left 1 of 16
+steps), and no fraction with q from 11 to 16 failed on those seeds in the loop model. The
+reference model fails at p/q with q from 11 to 22 within about 15 kHz of the fraction, at the
+levels and noise of run r51 below. At 10 dB a beat of 125 MHz left 1 of 16
 seeds 1.16 degrees off, and every other fraction locked, with at most 0.87 degree.
 
 So few seeds only show a beat at which a run fails about once in a few tens. Run r49
@@ -309,9 +312,12 @@ of its runs failed and the mean and deviation put fewer than one run in 10,000 m
 share was taken on 512 seeds at the beats that bound the regions and, elsewhere, over a window
 of 1 MHz (48 to 80 runs) from every beat from 5 MHz in 0.25 MHz steps on 16 seeds:
 
-* Below 186.5 MHz every window outside the regions that the plan names stays under 0.4 in
-  10,000 at both timings. On 512 seeds the largest share is 0.26 in 10,000, at 186.0 MHz as
-  built and at 176.25 MHz at the budget, and the largest mean 0.33 degree.
+* Below 186.5 MHz every window outside the regions round p/q with q up to 10 (1.5 MHz round a
+  half, 1 MHz round the rest) stays under 0.4 in 10,000 at both timings, in the loop model.
+  Windows of 1 MHz over beats 0.25 MHz apart cannot show a region a few tens of kHz wide; run r51
+  found such regions round p/q with q from 11 to 22 on the reference model. On 512 seeds the
+  largest share is 0.26 in 10,000, at 186.0 MHz as built and at 176.25 MHz at the budget, and the
+  largest mean 0.33 degree.
 * From 186.5 MHz up the mean leans by 0.3 to 0.7 degree over most of the range. On 512 seeds the
   share is 2.9 in 10,000 at 188.75 MHz as built, 1.9 in 10,000 at 192.5 MHz at the budget and 11
   in 10,000 at 205.0 MHz as built. Beside six sevenths, on 64 seeds in 0.1 MHz steps, runs
@@ -322,8 +328,7 @@ of 1 MHz (48 to 80 runs) from every beat from 5 MHz in 0.25 MHz steps on 16 seed
 
 Beside six sevenths the share passes one in 10,000 from 4.9 MHz below the fraction (209.4 MHz,
 at the budget) to the converter's full scale above it, and the bias beside three quarters,
-seven ninths and five sixths is of the same kind, so the plan asks 12 dB for every beat from
-186.5 MHz up rather than naming each region.
+seven ninths and five sixths is of the same kind.
 
 At 12 dB run r49 ran every beat from 3 MHz in 1 MHz steps and from -5 to -3 MHz on 16 seeds,
 and the sixth, the quarter, the third, the half, two thirds, three quarters and five sixths on
@@ -340,9 +345,9 @@ except the half's, which reaches from 123.8 to 125.8 MHz (1 of 16 seeds at 123.8
 at most 1.09 degrees); from 123.0 to 123.7 and from 125.9 to 127.0 MHz every seed of 16 locked
 at both timings. At 12 dB every p/q with q up to 10 and its offsets locked on seeds 1 to 8, with
 at most 0.50 degree. The plan therefore asks 12 dB for a free tone at any beat, 2 dB above the
-10 dB at which one seed failed, and keeps 4.5 dB only while no beat lies above 186.5 MHz, within
-1.5 MHz of a half or within 1 MHz of any other p/q with q up to 10, and no free tone lies within
-4 MHz of the common tone.
+10 dB at which one seed failed, and specifies no lock below it: at 4.5 dB the beats near p/q of
+the frame rate fail, with q up to 10 in the loop model and, in run r51 below, with q from 11 to
+22 on the reference model.
 
 A free tone near the common tone adds to that band's part of it, and the loop follows the sum.
 At a beat of 0 the phase moves by up to the arcsine of their amplitude ratio, 14.5 degrees at 12
@@ -359,7 +364,47 @@ the budget), 0.25 degree at -3.3 MHz (4.6 and 4.0 in 10,000) and 0.13 degree at 
 and 0.2 in 10,000); at -4.0 and +4.2 MHz the share is under 0.1 in 10,000. At 12 dB the
 deviation from 3 to 5 MHz either side is 0.09 to 0.11 degree and the mean at most 0.36 degree,
 at -3.0 MHz. The plan therefore leaves free tones within 3 MHz of the common tone out of the
-condition at 12 dB, and within 4 MHz at 4.5 dB.
+condition.
+
+Run r51 (``runs/r51_fraction_regions.py``) ran beats near p/q with q from 11 to 22 on the
+reference model, which the RTL matches bit for bit, from converter streams: common tones at the
+converters of crossovers 0 to 2 with the offsets above, one free tone at converter 3 under the
+common signal in band 3's half of crossover 2's pair, independent noise at every converter,
+random ``PHASE`` and ``BAND0_PHASE`` and ``loop_en`` before the streams, as built, locked as
+above. With common tones drawn from 1,600 to 2,400 at the converters (3,200 to 4,800 at the
+band) and 60 counts rms of noise (161 at the band), every p/q with q from 11 to 13 below
+186.5 MHz failed at 4.5 dB: at the fraction the end phase spreads by 0.35 to 0.52 degree over
+random starts and 88 of 2,176 runs ended more than 1 degree off, 209 of 11,904 within 15 kHz
+of it (worst 1.65 degrees). The spread falls back to that of other beats within about 20 kHz,
+and at 50 and 75 kHz no run of 20,480 failed. The fourteenths and fifteenths fail at the
+fraction too (up to 14 in 10,000 at 9/14, on 256 seeds), and with q from 16 to 20 the share
+stayed under 0.6 in 10,000 (13/19 on 2,048 seeds).
+
+At fixed levels the picture changes. The detector scales each product by its leading one, and
+where the product's magnitude lies between two powers of two decides how much of the beat's
+q-frame pattern the scaling rectifies. With common tones of 1,000 to 3,000 at the converters in
+steps of 400, on 64 seeds at every p/q with q from 11 to 20 at 4.5 dB, the share passed one in
+10,000 at 11 to 55 of the 73 fractions at each level, at q up to 20, and at 3,000 every
+eleventh left about half of its runs more than 1 degree off (a spread of 1.0 degree). With
+20 counts rms of noise instead of 60, at 2,000, a twelfth left 72 of 128 runs off, seven
+elevenths 5, 11/16 33 and 7/22 3. Beats 100 kHz or more from every p/q with q up to 30 spread
+by 0.09 to 0.17 degree at every level from 1,400 to 3,400. At 600 (the noise 17 dB below the common
+tone at the band) every beat spreads by about 0.3 degree and passes one in 10,000, near a
+fraction or not; at 1,000 (22 dB) the other beats stay under 0.2 in 10,000. In run r48's scene
+the loop model spreads by 0.17 to 0.19 degree at the elevenths and 0.38 to 0.43 at the
+twelfths, and the reference model at that scene's levels (common tones of 500 at the
+converters, 1,000 at the band, and 22.3 counts rms of noise, 60 at the band) spreads by 0.19
+and 0.37: the two models agree, and the level decides.
+
+At 12 dB the same fractions held: at 1/11, 7/11, 1/12, 5/12, 11/16, 14/19 and 7/22 and at
+97.7 MHz, on 128 seeds with common tones of 2,000, 2,200 and 3,000 at the converters and 20
+counts rms of noise, 2,200 with 60, and 3,200 with 60 at 1/11, 7/11, 1/14 and 14/19, no run
+failed and the share stayed under 0.4 in 10,000, the largest at the elevenths at 2,200 with
+20 counts of noise (a spread of 0.21 degree). The noise matters at
+12 dB too: at 31.1 and 97.7 MHz, 1/12 and 7/11, with common tones of 600 at the converters (the
+noise 17 dB below the common tone at the band) the end phase spreads by 0.24 to 0.25 degree and
+the share is 1.5 to 2.7 in 10,000, at 1,000 (22 dB) 0.14 to 0.15 degree and under 0.001 in
+10,000. The plan therefore asks the noise to lie 22 dB or more below the common tone.
 
 The case of review row S6 (common 1,000, free 3,000 at 162 MHz) is -7.1 and -6.6 dB at
 crossovers 0 and 2, well outside the condition. Over seeds 1 to 128 as built, crossover 2 held
@@ -386,57 +431,70 @@ COH_THRESH  shift  held frames      coherence (/256)   phase wander of
 0           10     0, 0, 0 %        253, 16, 244       2750
 ==========  =====  ===============  =================  =================
 
-Common noise at a crossover gave a ratio of 186 to 199, so a threshold of 48 tracks it.
-Without the hold an idle crossover also drags the band above it. With a tone at crossover 2
-alone and COH_THRESH at 0, its residual wandered by up to 12.8 degrees (3.7 degrees rms) on
-three seeds, against at most 0.28 degree with the threshold at 48. The average shift of 10 is slow, with a time
-constant of 1024 frames. When crossover 1's two tones were pulled 24 MHz apart in the
-three-tone run above, the hold took 10,288 cycles as built and 11,088 at the budget to engage,
-and the loop kept updating until then. When the common signal goes altogether, the averages
-decay by a factor e every 2^shift frames, so the hold engages once mag(avg_p) * 256 has fallen
-to COH_THRESH * avg_mag, about 50,000 cycles after a tone of 6,000 at the band over 40 counts
-of noise (47,020 to 48,768 cycles in the loop model, one tone at each crossover in turn, 8
-seeds each), and the loop updates until then.
+Common noise at a crossover gave a ratio of 186 to 199, so a threshold of 48 tracks it. Without
+the hold an idle crossover also drags the band above it. With a tone at crossover 2 alone and
+COH_THRESH at 0, its residual wandered by up to 12.8 degrees (3.7 degrees rms) on three seeds,
+against at most 0.28 degree with the threshold at 48. The average shift of 10 is slow, with a time
+constant of 1024 frames. When crossover 1's two tones were pulled 24 MHz apart in the three-tone
+run above, the hold took 10,288 cycles as built and 11,088 at the budget to engage, and the loop
+kept updating until then. When the common signal goes altogether, the averages decay by a factor e
+every 2^shift frames, so the hold engages once mag(avg_p) * 256 has fallen to COH_THRESH *
+avg_mag, about 50,000 cycles after a tone of 6,000 at the band over 40 counts of noise (47,020 to
+48,768 cycles in the loop model, one tone at each crossover in turn, 8 seeds each), and the loop
+updates until then.
 
 Source of the figures
 ---------------------
 
-Every figure above comes from the current loop model, with the 9-cycle forward latency and the
-frame-summed pairs (``--report`` with every section, of which ``free`` takes about three minutes
-on four workers). The figures over many seeds, the equal offsets, the level from which
-crossovers hold and the hold after the common signal goes come from the model's scenario
+Every figure above except run r51's comes from the current loop model, with the 9-cycle forward
+latency and the frame-summed pairs (``--report`` with every section, of which ``free`` takes about
+three minutes on four workers). The figures over many seeds, the equal offsets, the level from
+which crossovers hold and the hold after the common signal goes come from the model's scenario
 functions as ``runs/r45_loop_figures.py`` calls them (run r45), the beat sweep from
-``runs/r48_beat_sweep.py`` (run r48) and the tail sweep from ``runs/r49_tail_sweep.py`` (run
-r49), which place the free tone as run r45 did. The model steps its signal path in blocks of 16
-band samples, which gives the same registers, errors and phasors as stepping cycle by cycle.
+``runs/r48_beat_sweep.py`` (run r48) and the tail sweep from ``runs/r49_tail_sweep.py`` (run r49),
+which place the free tone as run r45 did. The model steps its signal path in blocks of 16 band
+samples, which gives the same registers, errors and phasors as stepping cycle by cycle. Run r51's
+figures come from the reference model (``model/sbc_model.py``) as ``runs/r51_fraction_regions.py``
+drives it from converter streams; the script steps the closed loop in a faster form of the model's
+own and compares the two, every register and phasor of whole runs, before each section.
 
 Not covered
 -----------
 
 * The loop model is not compared with the RTL except for the forward latency and the band
   transport, which the model self-test measures on the RTL. Its other delays are the figures
-  above. The RTL loop is checked against the reference model instead. The bench's loop run closes the loops on
-  the vector set tracking, compares the wideband output with the model bit for bit and checks
-  875 ``INTEG`` and ``PHASE`` reads taken while the loops run. On the vector set retune it
-  writes each ``PHASE`` k four times while the loops run and compares the output bit for bit
-  too.
+  above. At the elevenths and twelfths at 4.5 dB it spreads as the reference model does at the
+  same levels (run r51). The RTL loop is checked against the reference model instead. The bench's
+  loop run closes the loops on the vector set tracking, compares the wideband output with the
+  model bit for bit and checks 875 ``INTEG`` and ``PHASE`` reads taken while the loops run. On the
+  vector set retune it writes each ``PHASE`` k four times while the loops run and compares the
+  output bit for bit too.
 * Converter noise shaping, gain mismatch between bands and the deskew and equalizer delays
   (equal for every band) are not modelled.
 * The lock condition rests on free tones in the outer bands, 60 to 200 MHz from the crossover,
   on one free tone in band 3 whose beat against crossover 2's common tone was swept from -5 MHz
-  to the converter's full scale (216.9 MHz at 4.5 dB, 227.8 MHz at 12 dB), and on common tones
-  a few MHz from the crossover. Beats below -5 MHz, free tones beside crossovers 0 and 1 in that
-  sweep, free tones in bands 1 and 2, several free tones in one band, free noise and common
-  signals other than tones were not run, and the sweep was not run on the RTL or a netlist.
-* The condition's edges rest on a share of failing runs estimated from a normal spread of the
-  end phase, which was checked on 2,048 seeds at two beats only. At the edges the share comes
-  from 512 seeds a beat, and elsewhere from windows of 48 to 80 runs on beats 0.25 MHz apart; a
-  bias narrower than 0.25 MHz between those steps would show only on the 8 or 16 seeds of run
-  r48. The condition keeps about a factor of 4 below one in 10,000 at its edges: 0.26 in 10,000
-  at 186.0 MHz, 0.005 and 0.09 in 10,000 at 4.0 MHz below and 4.2 MHz above the common tone, and
-  under 0.4 in 10,000 in the windows beside every region named below 186.5 MHz. The one in
-  10,000 is a margin for what the loop model leaves out; the model and the RTL were not compared
-  on these cases.
-* The share was measured at 4.5 and 12 dB only. Ratios between them ran on 8 or 16 seeds
-  (10 dB at the fractions with q up to 10, and the level sweeps above), and since failures do
-  not grow steadily as the ratio falls, the share between 4.5 and 12 dB is not known.
+  to the converter's full scale (227.8 MHz at 12 dB), and on common tones a few MHz from the
+  crossover. Beats below -5 MHz, free tones beside crossovers 0 and 1 in that sweep, free tones
+  in bands 1 and 2, several free tones in one band, free noise and common signals other than
+  tones were not run. The loop model's sweeps were not run on the RTL or a netlist; run r51 ran
+  the reference model, which the RTL matches bit for bit, from converter streams, but only near
+  p/q with q from 11 to 22, at the edges of the regions with q up to 10 and at eight other
+  beats, with one free tone at converter 3, and only as built.
+* At 12 dB the share rests on the loop model at common tones of 1,000 at the band with 60 counts
+  rms of noise (512 seeds at the seven largest fractions, 16 elsewhere), and on the reference
+  model at 128 seeds a beat: seven fractions with q from 11 to 22 and one other beat at common
+  tones of 2,000, 2,200 and 3,000 at the converters with 20 counts rms of noise and 2,200 with
+  60, four beats at 600 and 1,000 with 60, and four fractions at 3,200 with 60. The share at a
+  fraction depends on where the pair's product lies between two powers of two, so a level
+  between those run can be worse; the largest share found at 12 dB inside the condition is 0.3
+  in 10,000 (the elevenths, common tones of 2,200 and 20 counts of noise). Fractions with q
+  above 22, noise below 20 counts rms at the converters and noise between 17 and 22 dB below
+  the common tone were not run at 12 dB.
+* The share is estimated from a normal spread of the end phase, which was checked on 2,048
+  seeds at two beats only, in the loop model.
+* Below 12 dB lock is not specified. At 4.5 dB the loop model's windows of 1 MHz on beats
+  0.25 MHz apart (run r49) stay under 0.4 in 10,000 outside the regions round p/q with q up to
+  10, above 186.5 MHz and within 4 MHz of the common tone, but they cannot show the narrow
+  regions round p/q with q from 11 up that run r51 found on the reference model, whose number
+  and width depend on the level and the noise. Ratios between 4.5 and 12 dB ran on 8 or 16
+  seeds only (10 dB at the fractions with q up to 10, and the level sweeps above).

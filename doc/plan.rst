@@ -598,29 +598,34 @@ Lock condition
 A free tone is content that only one band of a crossover's pair carries, such as a tone that
 only one converter picks up. The loop is specified to lock when, in each band's half of every
 crossover's stored pair, the common signal is at least 12 dB stronger than the strongest free
-tone and no free tone lies within 3 MHz of that crossover's common tone. It needs only 4.5 dB
-while, in addition, no free tone lies within 4 MHz of that common tone and no free tone's beat
-against it lies above 186.5 MHz (1 MHz below three quarters of the 250 MHz frame rate), within
-1.5 MHz of half the frame rate (125 MHz) or within 1 MHz of any other p/q of it with q from 3 to
-10, such as a ninth (27.8 MHz), a sixth (41.7 MHz), a third (83.3 MHz) or two thirds
-(166.7 MHz). At those beats the beat repeats every q frames and the detector's leading-one
-scaling no longer averages out. Above 186.5 MHz the crossover's end phase leans by 0.3 to 0.7
-degree over many MHz, beside three quarters, seven ninths, five sixths and six sevenths, and at
-4.5 dB as many as one random start in 20 ends more than 1 degree off. A free tone within 3 MHz
-of the common tone adds to that band's part of it, and the loop follows the sum, which at 12 dB
-can be 14.5 degrees off; at 4.5 dB its pull still reaches 3.3 MHz below it. Both levels are
-taken where the pair is formed, after the crossover filter, the interpolator, the fixed rotation
-and the frame sum. At the crossover each band keeps about half of the common signal. A free tone
-near the middle of its band passes the crossover filter whole, and the frame sum takes 0.8, 6.8
-and 12.0 dB off it 60, 162 and 200 MHz from the crossover.
+tone and no free tone lies within 3 MHz of that crossover's common tone. Below 12 dB lock is not
+specified. At 4.5 dB the loop locks at most beats of a free tone against the common tone, but not
+beside p/q of the 250 MHz frame rate, such as a sixth (41.7 MHz), a twelfth (20.83 MHz) or seven
+elevenths (159.09 MHz). At those beats the beat repeats every q frames and the detector's
+leading-one scaling no longer averages out. How far the loop errs there depends on where the
+pair's product lies between two powers of two, and so on the common signal's level, and on the
+noise that smooths the scaling's steps; runs found such beats at 4.5 dB with q up to 22,
+within about 1 MHz of the fraction for q up to 10 and about 15 kHz for q from 11 up. Above
+186.5 MHz the crossover's end phase leans by 0.3 to 0.7 degree over many MHz, beside three
+quarters, seven ninths, five sixths and six sevenths, and at 4.5 dB as many as one random start
+in 20 ends more than 1 degree off. A free tone within 3 MHz of the common tone adds to that
+band's part of it, and the loop follows the sum, which at 12 dB can be 14.5 degrees off; at
+4.5 dB its pull still reaches 3.3 MHz below it. Both levels are taken where the pair is formed,
+after the crossover filter, the interpolator, the fixed rotation and the frame sum. At the
+crossover each band keeps about half of the common signal. A free tone near the middle of its
+band passes the crossover filter whole, and the frame sum takes 0.8, 6.8 and 12.0 dB off it 60,
+162 and 200 MHz from the crossover.
 
-Locked means that over the last 4,000 cycles of a 24,000-cycle run, with ``loop_en`` set from
-the start and the accumulators at random values, the crossover holds in no frame and the mean
-phase between the two bands' parts of the common signal is within 1 degree. In the loop model's
-sweeps at 4.5 and 12 dB, the mean and spread of the end phase over random starts leave fewer
-than one run in 10,000 more than 1 degree off at every beat and free-tone set run inside the
-condition. The condition applies as built and at the 24-cycle latency budget, except where
-common tones at neighbouring crossovers have offsets within about 3 MHz of each other. The
+Locked means that over the last 4,000 cycles of a 24,000-cycle run, with ``loop_en`` set from the
+start and the accumulators at random values, the crossover holds in no frame and the mean phase
+between the two bands' parts of the common signal is within 1 degree. The condition holds while
+the independent noise in each band, in rms over the band, lies at least 22 dB below the common
+tone's amplitude there; with more noise the end phase spreads further, and at 17 dB 1.5 to 2.7 runs
+in 10,000 end more than 1 degree off even at 12 dB. In the loop model's sweeps at 12 dB and in the
+reference model's runs at 12 dB at p/q with q from 11 to 22, the mean and spread of the end phase
+over random starts leave fewer than one run in 10,000 more than 1 degree off at every beat run
+inside the condition. The condition applies as built and at the 24-cycle latency budget, except
+where common tones at neighbouring crossovers have offsets within about 3 MHz of each other. The
 neighbour's tone then reaches the wanted product through the frame sum's null at almost the same
 frequency: with equal offsets crossover 2 settles up to 4.4 degrees off, and with offsets 0.5 to
 2.5 MHz apart its residual wanders by up to 5.7 degrees rms. Outside the condition, lock is not

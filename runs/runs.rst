@@ -606,3 +606,13 @@ Every run that decided something, in order. Setup is the worst slack at SS and h
      -
      -
      - :doc:`r50_phase_writes_in_traffic`
+   * - r51
+     - stitcher loop, reference model
+     - beats of one free tone at converter 3 near p/q of the frame rate with q from 11 to 22, on the reference model from converter streams, 139,456 runs and 6,272 of the loop model: at 4.5 dB beats within about 15 kHz of every p/q with q from 11 to 13 fail with common tones drawn from 1,600 to 2,400 at the converters (88 of 2,176 runs at the fraction), and at fixed levels and lower noise fractions with q up to 22 fail, up to a third of the runs at the elevenths; the loop model agrees at its own levels; at 12 dB no run failed and the share stays under 0.4 in 10,000 down to noise 22 dB below the common tone; the lock condition restated: lock specified at 12 dB only, with noise 22 dB or more below the common tone
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`r51_fraction_regions`

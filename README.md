@@ -28,8 +28,8 @@ Closed:
 
 Open (`signoff/pending` is empty; each item is listed here with its figure):
 
-- Phase-matching loop lock (r21, r45, r48, r49): lock within 1 degree is specified only when the common signal exceeds the strongest free tone by at least 12 dB in each half of every crossover's pair after the frame sum and no free tone lies within 3 MHz of that crossover's common tone, or by 4.5 dB while, in addition, no free tone lies within 4 MHz of that common tone and no free tone's beat against it lies above 186.5 MHz, within 1.5 MHz of half the 250 MHz frame rate or within 1 MHz of any other p/q of it with q from 3 to 10. At 4.5 and 12 dB inside the condition the loop model leaves fewer than one random start in 10,000 more than 1 degree off, by the mean and spread of the end phase; other ratios were not run on many seeds. In the loop model's beat sweeps (runs r48 and r49) such beats left crossover 2 up to 10.3 degrees off at 4.5 dB (14 of 16 seeds at a sixth, 41.7 MHz); from 186.5 MHz up the end phase leans by 0.3 to 0.7 degree, and at 4.5 dB up to 2.1% of runs failed (216.0 MHz at the budget, 2,048 seeds); a half left 1 of 16 seeds 1.16 degrees off at 10 dB, and a free tone at the common tone's frequency moved it up to 14.5 degrees at 12 dB; the sweeps cover one free tone in band 3 beside crossover 2 and did not run on the RTL. Outside the condition lock is not specified: with common tones of 1,000 and free tones of 3,000 (-7.1 and -6.6 dB), over 128 seeds crossover 2 holds or slips on 4 and ends more than 1 degree off on 25, crossover 0 ends more than 1 degree off on 31, and holds and slips occur from about 6.5 dB below the common signal (review row S6). Common tones at neighbouring crossovers with offsets within about 3 MHz of each other are excluded too: with equal offsets crossover 2 settles 4.4 degrees off, with no free tone stronger than 20.6 dB below the common signal.
-- Weaknesses found and not yet mended: the vector set retune (run r50) has run on the RTL only, after the sign-off runs and netlist simulations of runs r46 and r47. No run places a `STATUS` event in the two cycles after a clearing write lands, so a stitcher register block that repeats a held transfer would pass every run on that effect alone; retune catches it through its `PHASE` writes. The band channel's mutant #11 and the stitcher's #12 and #108 survive, each proved unable to change an output under the specified operating conditions (`make mutant_proofs`) but not caught by a run. The loop latency script has run on the RTL only; the final netlists carry it by the equivalence proofs of each level. `make full_gatesim` runs the top's bench on the three final netlists together without delays in two-state logic. `make full_gatesim4` and `full_gatesim4_b0` run them in Icarus in four-state logic, every flop, clock-gate latch and SRAM word starting unknown, and saw no unknown output, but Icarus needs 0.2 to 0.4 s a cycle, so they run only the reset and the first 6,000 valid outputs of the tests resets and workload; one whole A0 workload run passed (12,640 cycles, 89 minutes). The other ten tests ran four-state on run r40's A0 netlists by the same script (`scripts/full_gatesim --simulator icarus --tests ...`, not a make target) to their first 6,000 valid outputs, taps and taps2 to their end, and saw no unknown output (`runs/r44_release_1_3.rst`); on run r42's B0 netlists the five shorter ones (registers, events, sweep, taps, taps2) did the same. The later resets of the workload test, its determinism runs, the rest of each longer test and, on B0, the tests loop, datapath, gaps, saturation and calibration have not been run in four-state logic, and none of these runs has delays. `make LEVEL.scan_shift` runs in Verilator, where an unknown bit shows only as a difference between runs from all zeros, all ones and a random start; `make LEVEL.scan_shift4` flushes the same chains four-state in Icarus, and every chain of the three levels' A0 and B0 netlists (run r31's top) passes with no unknown bit once filled, the top in about an hour, as do the A0 top of run r40 (72 minutes) and the B0 top of run r42 (86 minutes); B0 netlists run through `scripts/scan_shift --simulator icarus --levels-from` a folder that links each level's B0 netlist beside A0's chain report, which has no make target. Neither four-state target is part of `make signoff` or CI, for their run time. The boundary balance plans for 20 ps even where the window is already narrower (run r31's third round made 28 moves for 0.9 ps; in run r35 the later rounds found nothing to gain). The top's flow runs no IR analysis of its own, so the grid fault above the band channels was seen only by sign-off (run r35's first build).
+- Phase-matching loop lock (r21, r45, r48, r49, r51): lock within 1 degree is specified only when the common signal exceeds the strongest free tone by at least 12 dB in each half of every crossover's pair after the frame sum, no free tone lies within 3 MHz of that crossover's common tone and the independent noise in each band lies at least 22 dB below the common tone. Below 12 dB lock is not specified: at 4.5 dB beats of a free tone near p/q of the 250 MHz frame rate fail, within about 1 MHz of the fraction for q up to 10 in the loop model (runs r48 and r49: up to 10.3 degrees off at a half, 14 of 16 seeds at a sixth) and within about 15 kHz for q from 11 to 22 on the reference model (run r51), by an amount that depends on the common signal's level and the noise: about half of the runs at the elevenths with common tones of 3,000 at the converters, 72 of 128 at a twelfth with 20 counts rms of noise; from 186.5 MHz up the end phase leans by 0.3 to 0.7 degree and up to 2.1% of runs failed (216.0 MHz at the budget, 2,048 seeds). At 12 dB inside the condition the loop model and the reference model (seven fractions with q from 11 to 22 and one other beat, at four levels and two noise levels, 128 seeds each) leave fewer than one random start in 10,000 more than 1 degree off, by the mean and spread of the end phase, the largest share 0.3 in 10,000; a level between those run can be worse, since the error at a fraction depends on where the pair's product lies between two powers of two. With noise 17 dB below the common tone 1.5 to 2.7 runs in 10,000 fail at 12 dB. A half left 1 of 16 seeds 1.16 degrees off at 10 dB, and a free tone at the common tone's frequency moved the phase up to 14.5 degrees at 12 dB. The sweeps cover one free tone beside crossover 2; the loop model's sweeps did not run on the RTL, and run r51 ran the reference model, which the RTL matches bit for bit, as built only. Outside the condition lock is not specified: with common tones of 1,000 and free tones of 3,000 (-7.1 and -6.6 dB), over 128 seeds crossover 2 holds or slips on 4 and ends more than 1 degree off on 25, crossover 0 ends more than 1 degree off on 31, and holds and slips occur from about 6.5 dB below the common signal (review row S6). Common tones at neighbouring crossovers with offsets within about 3 MHz of each other are excluded too: with equal offsets crossover 2 settles 4.4 degrees off, with no free tone stronger than 20.6 dB below the common signal.
+- Weaknesses found and not yet mended: the lock condition's 12 dB clause rests on the loop model at one level and on the reference model at seven fractions and one other beat at common tones of 1,000 to 3,200 at the converters; fractions with q above 22, noise below 20 counts rms at the converters and noise between 17 and 22 dB below the common tone were not run at 12 dB (run r51). the vector set retune (run r50) has run on the RTL only, after the sign-off runs and netlist simulations of runs r46 and r47. No run places a `STATUS` event in the two cycles after a clearing write lands, so a stitcher register block that repeats a held transfer would pass every run on that effect alone; retune catches it through its `PHASE` writes. The band channel's mutant #11 and the stitcher's #12 and #108 survive, each proved unable to change an output under the specified operating conditions (`make mutant_proofs`) but not caught by a run. The loop latency script has run on the RTL only; the final netlists carry it by the equivalence proofs of each level. `make full_gatesim` runs the top's bench on the three final netlists together without delays in two-state logic. `make full_gatesim4` and `full_gatesim4_b0` run them in Icarus in four-state logic, every flop, clock-gate latch and SRAM word starting unknown, and saw no unknown output, but Icarus needs 0.2 to 0.4 s a cycle, so they run only the reset and the first 6,000 valid outputs of the tests resets and workload; one whole A0 workload run passed (12,640 cycles, 89 minutes). The other ten tests ran four-state on run r40's A0 netlists by the same script (`scripts/full_gatesim --simulator icarus --tests ...`, not a make target) to their first 6,000 valid outputs, taps and taps2 to their end, and saw no unknown output (`runs/r44_release_1_3.rst`); on run r42's B0 netlists the five shorter ones (registers, events, sweep, taps, taps2) did the same. The later resets of the workload test, its determinism runs, the rest of each longer test and, on B0, the tests loop, datapath, gaps, saturation and calibration have not been run in four-state logic, and none of these runs has delays. `make LEVEL.scan_shift` runs in Verilator, where an unknown bit shows only as a difference between runs from all zeros, all ones and a random start; `make LEVEL.scan_shift4` flushes the same chains four-state in Icarus, and every chain of the three levels' A0 and B0 netlists (run r31's top) passes with no unknown bit once filled, the top in about an hour, as do the A0 top of run r40 (72 minutes) and the B0 top of run r42 (86 minutes); B0 netlists run through `scripts/scan_shift --simulator icarus --levels-from` a folder that links each level's B0 netlist beside A0's chain report, which has no make target. Neither four-state target is part of `make signoff` or CI, for their run time. The boundary balance plans for 20 ps even where the window is already narrower (run r31's third round made 28 moves for 0.9 ps; in run r35 the later rounds found nothing to gain). The top's flow runs no IR analysis of its own, so the grid fault above the band channels was seen only by sign-off (run r35's first build).
 
 ## Targets and results
 
